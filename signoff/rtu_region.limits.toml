@@ -83,4 +83,4 @@ max = 32.0
 
 [[goal]]
 figure = "die_area_um2"
-max = 7000000.0
+max = 6220800.0
