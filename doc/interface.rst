@@ -205,17 +205,36 @@ APB transfers
 -------------
 
 ``pready`` is low while the transfer is passed to the core and back, so a
-core access takes several ``pclk`` cycles. These end at once, in the first
-access cycle, with ``pready`` and ``pslverr`` high and no effect:
+core access takes several ``pclk`` cycles. A refused transfer ends with
+``pslverr`` high and has no effect. ``prdata`` is zero whenever ``pslverr``
+is high. The APB front end refuses some transfers at once, in the first
+access cycle, and the core refuses others after the handshake:
 
-- an address outside the map, inside WIN above 8R-1, or not word aligned
-  (``paddr[1:0]`` not 0),
-- a PED access while the synchronized ``run`` bit is set,
-- any access while the core is in reset, as seen in the ``pclk`` domain.
+=============================================  ====================  =============
+refused transfer                               ends                  bench run
+=============================================  ====================  =============
+address outside the map, inside WIN above      first access cycle    apb
+8R-1, or not word aligned (``paddr[1:0]``
+not 0)
+PED access while the synchronized ``run`` bit  first access cycle    apb
+is set
+any access while the core is in reset, as      first access cycle    resets
+seen in the ``pclk`` domain
+LATENCY write with L outside 4 to 120          after the handshake   apb
+PED access that reaches the core while         after the handshake   apb
+``run`` is set
+transfer in flight when ``rst_n`` asserts      within 3 ``pclk``     resets
+                                               cycles
+=============================================  ====================  =============
 
-A PED access that reaches the core while ``run`` is set or the lock is still
-held ends with ``pslverr`` after the handshake, with no effect. ``prdata`` is
-zero whenever ``pslverr`` is high.
+A PED access reaches the core with ``run`` set only where the front end's
+copy of ``run`` lags the core's, as right after ``presetn``, when the
+synchronized bit restarts from zero.
+
+The core also holds PED accesses off while the lock is held. The lock ends at
+most 4 ``clk`` cycles after ``run`` clears, and the next transfer after the
+CTRL write needs at least 6 ``clk`` cycles to reach the core, so this guard
+never refuses a transfer that comes from the pins.
 
 Where requests meet
 -------------------

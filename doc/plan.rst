@@ -233,6 +233,37 @@ fallback with unturned memories was not needed. Static IR drop is shared as
 tile clock pins, the north band, and a spine down the middle channel to the
 ring and south bands, balanced against the tile latency in the tile's views.
 
+Size
+----
+
+The requirements estimate 26,000 cells for each tile and 24,000 of the
+top's own, about 128,000 in all. The frozen design measures as follows
+(synthesis of ``ea0edac``, placement and routing of the layouts signed off
+in runs/signoff.rst; macros and fill cells are not counted):
+
+=========  ===========  =========  ==============================
+level      synthesized  placed     routed
+=========  ===========  =========  ==============================
+tile       20,926       24,942     26,637
+top        6,121        13,186     16,403 (after the hold ECO)
+macro      89,825       112,954    122,951 (four tiles and top)
+=========  ===========  =========  ==============================
+
+The placed count is taken after placement repair, the routed count after
+the clock tree, hold repair and antenna diodes. The tile grows by 27% from
+synthesis to routing. The top more than doubles, mostly by repair on wires
+that cross the 4.3 mm outline (6,571 buffers and inverters in the routed
+top) and by 581 antenna diodes on nets into the tiles.
+
+The top's own logic is well under its estimate because all of its storage
+is in the twelve memories and its datapath runs at the beat rate. The
+samples arrive as 32 towers a cycle, so the pedestal subtraction and the
+ring write handle 32 towers at a time, not 128. What remains in
+flops is the 320-bit input register, the pedestal and ring pipelines, the
+readout and hit-map output registers and the APB and configuration
+registers, 2,983 flops in all. We did not pad the design to reach the
+estimate.
+
 RTL freeze
 ----------
 
