@@ -88,8 +88,9 @@ $(STAMPS)/floorplan: $(NETLIST) FORCE
 	@$(STAMP) $@ --file $(NETLIST) --file $(FLOW_SDC) \
 	  $(call settings,$(stage_vars_floorplan)) --set 'TOOLS=$(TOOL_VERSIONS)' --set 'CORES=$(NUM_CORES)'
 
-$(foreach s,place cts grt route finish,$(STAMPS)/$(s)): $(STAMPS)/%: $(STAMPS)/$$(stage_before_$$*) FORCE
-	@$(STAMP) $@ --file $< $(call settings,$(stage_vars_$*))
+# A level can name further input files of a stage in STAGE_FILES_stage.
+$(foreach s,place cts grt route finish,$(STAMPS)/$(s)): $(STAMPS)/%: $(STAMPS)/$$(stage_before_$$*) $$(STAGE_FILES_$$*) FORCE
+	@$(STAMP) $@ --file $< $(foreach f,$(STAGE_FILES_$*),--file $(f)) $(call settings,$(stage_vars_$*))
 
 # SYNTHESIS
 synth: $(NETLIST)
@@ -229,8 +230,31 @@ scan-check: $(SCAN_NETLIST) $(SCAN_EXTRA_NETLISTS)
 	  $(abspath $(SCAN_NETLIST) $(SCAN_EXTRA_NETLISTS)) $(ROOT)/$(SCAN_TESTBENCH) > $(SCAN_DIR)/files.f
 	$(call run_scan_sim,$(SCAN_DIR)/files.f,$(SCAN_TOP),+flops=$(SCAN_FLOPS) $(SCAN_PLUSARGS),$(SCAN_DIR)/sim.log)
 
-# SIGN-OFF BEFORE ROUTING
+# SIGN-OFF EXTRACTION
+# The parasitics of each corner with the sign-off command's own rules, and
+# the netlist that it writes from the final layout with every cell on a
+# signal net, antenna diodes and delay cells included. Flat timing and the
+# hand-off views read these.
 SIGNOFF_CONFIG ?= signoff/$(LEVEL).toml
+FINAL_LAYOUT ?= 6_final
+EXTRACTION := $(BUILD)/extraction
+EXTRACTION_FILES := $(EXTRACTION)/layout/final.v \
+  $(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C,$(EXTRACTION)/parasitics/$(corner).spef)
+.PHONY: extract
+extract: $(EXTRACTION)/done
+
+$(STAMPS)/extraction: $(RESULTS)/$(FINAL_LAYOUT).gds FORCE
+	@$(STAMP) $@ --file $(RESULTS)/$(FINAL_LAYOUT).def --file $(SIGNOFF_CONFIG) --set 'LAYOUT=$(FINAL_LAYOUT)'
+
+$(EXTRACTION)/done: $(STAMPS)/extraction
+	rm -f $@
+	signoff run $(SIGNOFF_CONFIG) --only parasitics --out $(EXTRACTION) > $(BUILD)/extraction.log 2>&1; \
+	  tail -1 $(BUILD)/extraction.log
+	tail -1 $(BUILD)/extraction.log | grep -q "SIGNOFF PARTIAL"
+	for file in $(EXTRACTION_FILES); do test -s $$file || { echo "extraction: no $$file"; exit 1; }; done
+	touch $@
+
+# SIGN-OFF BEFORE ROUTING
 EARLY_INPUT ?= $(RESULTS)/3_place.def
 EARLY_OUT ?= $(BUILD)/early
 early: $(EARLY_INPUT)

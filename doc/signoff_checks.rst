@@ -47,10 +47,16 @@ The limits stand once, in ``signoff/checks.mk``.
 Flat timing
 -----------
 
-``flat_design.tcl`` reads the final netlists of both levels, links
-``rtu_region`` with its four ``rtu_tile`` instances as netlists, and reads
-the region's ``6_final.spef`` and the tile's ``6_final.spef`` once for each
-tile instance (``read_spef -path``). ``flat_timing.tcl`` then reads
+``flat_design.tcl`` reads the netlists and parasitics of the sign-off
+command's own extraction of each level's final layout (``make extract``,
+under ``build/LEVEL/extraction``). The netlists hold every cell on a signal
+net, the antenna diodes and the hold ECO's delay cells included, and the
+SPEF of each corner is extracted with that corner's rules (maximum RC at
+slow, minimum RC at fast). The script links ``rtu_region`` with its four
+``rtu_tile`` instances as netlists and reads the tile's SPEF once for each
+instance (``read_spef -path``). A driver without parasitics fails the check.
+A driver whose net has no load (the unread ``penable``) has nothing to
+annotate and is counted apart. ``flat_timing.tcl`` then reads
 ``constraints/rtu_region_func.sdc`` or ``rtu_region_shift.sdc`` with the
 clock tree built, one mode and one corner in a session. The memories are
 timed by the flow's copies of their Liberty in ``build/sram_views``, or by
@@ -60,17 +66,14 @@ The insertion delay of a clock pin is taken midway between its early and
 late arrival of the rising ``clk`` edge, as the sign-off command does. The
 sinks are every flop of the region and of the four tiles and the twelve
 memory clock pins (20,235 in all), and the clock gates themselves are left
-out. The skew is the spread of these values. ``pclk`` is not counted.
+out. The skew is the spread of these values at each corner. ``pclk`` is
+not counted.
 
 Limits:
 
-- The SPEF files are the flow's, extracted with the platform's nominal
-  rules. Both corners use them, whereas the sign-off command extracts with
-  its slow and fast rules, about 11% apart from nominal.
-- The final netlists leave out the antenna diodes, so their pin capacitance
-  is missing on the nets that have one (the timer warns of each pin).
 - The region's layout is timed as it was built. If the tile is rebuilt
   after the region, the flat run joins the new tile with the old region.
+- The typical corner is not timed flat.
 
 Timing views
 ------------

@@ -98,3 +98,13 @@ this file.
      - 0
      - 319,654 own cells
      - region_hold_eco.rst, signoff.rst
+   * - flat, sign-off RC
+     - both
+     - flat timing on the final layouts
+     - +0.212
+     - 0
+     - +0.032 fast
+     - none
+     - 0
+     - 20,235 clock sinks
+     - flat_extraction.rst

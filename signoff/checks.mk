@@ -56,17 +56,33 @@ check-signoff-scripts:
 # FLAT TIMING
 # The region with its four tiles as netlists and parasitics, in each mode at
 # the slow and fast corners, one session each. The file name gives both.
+# Netlists and parasitics are the sign-off command's own extraction of each
+# level's final layout, so every cell on a signal net is timed with the
+# corner's own RC.
+CHECK_TILE_EXTRACTION ?= $(ROOT)/build/rtu_tile/extraction
+CHECK_REGION_EXTRACTION ?= $(ROOT)/build/rtu_region/extraction
+check_spef_slow := slow_1p08V_125C.spef
+check_spef_typ := typ_1p20V_25C.spef
+check_spef_fast := fast_1p32V_m40C.spef
 flat_figures := $(foreach mode,func shift,$(foreach corner,slow fast,$(CHECK_DIR)/flat/$(mode)_$(corner).txt))
 check-flat: $(flat_figures)
 	$(PYTHON) $(CHECK_SCRIPTS)/flat_summary.py --latency-max $(CHECK_LATENCY_MAX) --skew-max $(CHECK_SKEW_MAX) $^
 
-flat_inputs = TILE_NETLIST=$(CHECK_TILE_RESULTS)/6_final.v REGION_NETLIST=$(CHECK_REGION_RESULTS)/$(CHECK_REGION_FINAL).v \
-  TILE_SPEF=$(CHECK_TILE_RESULTS)/6_final.spef REGION_SPEF=$(CHECK_REGION_RESULTS)/$(CHECK_REGION_FINAL).spef
+# The inputs of corner $(1)
+flat_inputs = TILE_NETLIST=$(CHECK_TILE_EXTRACTION)/layout/final.v REGION_NETLIST=$(CHECK_REGION_EXTRACTION)/layout/final.v \
+  TILE_SPEF=$(CHECK_TILE_EXTRACTION)/parasitics/$(check_spef_$(1)) \
+  REGION_SPEF=$(CHECK_REGION_EXTRACTION)/parasitics/$(check_spef_$(1))
 
-$(CHECK_DIR)/flat/%.txt: check-force
+# Each level's extraction is brought up to date with its final layout first.
+.PHONY: check-extraction
+check-extraction:
+	$(MAKE) --no-print-directory -C $(ROOT) LEVEL=rtu_tile extract
+	$(MAKE) --no-print-directory -C $(ROOT) LEVEL=rtu_region extract
+
+$(CHECK_DIR)/flat/%.txt: check-force | check-extraction
 	@mkdir -p $(@D)
 	rm -f $@
-	FLAT_LIBS="$(check_libs_$(word 2,$(subst _, ,$*)))" $(flat_inputs) \
+	FLAT_LIBS="$(check_libs_$(word 2,$(subst _, ,$*)))" $(call flat_inputs,$(word 2,$(subst _, ,$*))) \
 	  FLAT_SDC=$(ROOT)/constraints/rtu_region_$(word 1,$(subst _, ,$*)).sdc FLAT_FIGURES=$@.tmp \
 	  $(PNR_BATCH) $(CHECK_SCRIPTS)/flat_timing.tcl > $(@D)/$*.log 2>&1 || { tail -5 $(@D)/$*.log; exit 1; }
 	mv $@.tmp $@
@@ -95,7 +111,7 @@ $(CHECK_DIR)/views/rtu_region_%.lib: check-force
 $(CHECK_DIR)/views/flat_%.lib: check-force
 	@mkdir -p $(@D)
 	rm -f $@
-	FLAT_LIBS="$(check_libs_$*)" $(flat_inputs) FLAT_SDC=$(ROOT)/constraints/rtu_region_flow.sdc \
+	FLAT_LIBS="$(check_libs_$*)" $(call flat_inputs,$*) FLAT_SDC=$(ROOT)/constraints/rtu_region_flow.sdc \
 	  FLAT_CORNER=$* FLAT_VIEW=$@ \
 	  $(PNR_BATCH) $(CHECK_SCRIPTS)/flat_view.tcl > $(@D)/flat_$*.log 2>&1 || { tail -5 $(@D)/flat_$*.log; exit 1; }
 

@@ -63,8 +63,8 @@ export POST_GLOBAL_ROUTE_TCL = $(RTU_ROOT)/flow/rtu_region/antennas.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
 # GDS
-# The tile's own GDS is merged once its layout is finished. Until then the
-# tile stays an empty cell in the GDS.
+# The tile's own GDS is merged into the region's, and the region's GDS stage
+# fails without it.
 TILE_GDS = $(RTU_ROOT)/build/rtu_tile/orfs/results/$(PLATFORM)/rtu_tile/base/6_final.gds
-export GDS_FILES = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(PLATFORM_DIR)/gds/$(SRAM).gds $(wildcard $(TILE_GDS))
-override export GDS_ALLOW_EMPTY := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)$(if $(wildcard $(TILE_GDS)),,|rtu_tile)
+export GDS_FILES = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(PLATFORM_DIR)/gds/$(SRAM).gds $(TILE_GDS)
+override export GDS_ALLOW_EMPTY := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)

@@ -10,6 +10,16 @@ NUM_CORES := 4
 # Hand-off views come from the final layout.
 ABSTRACT_STAGE = finish
 
+# The final layout is the hold ECO's.
+FINAL_LAYOUT = 7_eco
+
+# TILE GDS
+# The region's GDS stage reads the tile's final GDS by content, and stops
+# where the tile has not been finished.
+STAGE_FILES_finish = $(TILE_GDS)
+$(TILE_GDS):
+	@echo "$@ is missing: the region's GDS needs the tile's final GDS (make LEVEL=rtu_tile finish)"; exit 1
+
 # SCAN CHAINS
 # The chains of the ECO netlist run through the tiles' final netlist, and
 # the memories need the kit's functional models. Chain 8 holds exactly the

@@ -15,7 +15,45 @@ foreach tile $tiles {
 }
 read_spef $::env(REGION_SPEF)
 
-with_output_to_variable text {report_parasitic_annotation}
-if {![regexp {Found (\d+) unannotated drivers} $text -> unannotated]} {
+# A driver whose net has no load, such as the unread penable, has no
+# parasitics to annotate and is counted apart.
+with_output_to_variable text {report_parasitic_annotation -report_unannotated}
+if {![regexp {Found (\d+) unannotated drivers} $text -> listed]} {
   error "flat design: no annotation summary"
+}
+set unannotated 0
+set unloaded 0
+set names [regsub {Found \d+ partially.*} [regsub {.*Found \d+ unannotated drivers\.} $text ""] ""]
+foreach line [split $names "\n"] {
+  set name [string trim $line]
+  if {$name eq ""} {
+    continue
+  }
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    set pin [get_ports -quiet $name]
+  }
+  if {$pin eq ""} {
+    error "flat design: cannot find unannotated driver $name"
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  set loads {}
+  if {$net ne ""} {
+    set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+    set loads [concat $loads [get_ports -quiet -of_objects $net -filter "direction == output"]]
+  }
+  if {[llength $loads] == 0} {
+    incr unloaded
+    puts "unloaded driver $name"
+  } else {
+    incr unannotated
+    puts "unannotated driver $name"
+  }
+}
+if {![regexp {Found (\d+) partially unannotated drivers} $text -> partial]} {
+  error "flat design: no count of partially annotated drivers"
+}
+incr unannotated $partial
+if {$unannotated + $unloaded != $listed + $partial} {
+  error "flat design: $listed unannotated drivers reported, [expr {$unannotated + $unloaded}] read"
 }

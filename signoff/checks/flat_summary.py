@@ -3,7 +3,7 @@ import argparse
 import os
 import sys
 
-NEEDED = ("tiles", "unannotated_drivers", "setup_wns_ns", "setup_tns_ns", "hold_wns_ns", "hold_tns_ns",
+NEEDED = ("tiles", "unannotated_drivers", "unloaded_drivers", "setup_wns_ns", "setup_tns_ns", "hold_wns_ns", "hold_tns_ns",
           "top_flops", "tile_flops", "memories", "latency_min_ns", "latency_max_ns", "skew_ns")
 
 

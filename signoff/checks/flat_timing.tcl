@@ -11,6 +11,7 @@ proc figure {name value} {
 }
 figure tiles [llength $tiles]
 figure unannotated_drivers $unannotated
+figure unloaded_drivers $unloaded
 
 # SLACK
 figure setup_wns_ns [format %.4f [sta::worst_slack -max]]
