@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import fnmatch
+import glob
 import os
 import re
 import sys
@@ -38,13 +39,27 @@ CHAINS = {"rtu_tile": 8, "rtu_region": 9}
 TOP_LAYER = {"rtu_tile": "Metal4", "rtu_region": "Metal5"}
 LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
 
-# The tile is sized for 62% at synthesis with scan flops counted. Scan
-# swapping is already in, and placement repair adds buffers and upsizing.
-# The clock tree and hold repair will add about 4 points more, and on four
-# metal layers 68% routed clean where 74% did not, so a placed tile above 70%
-# leaves no room to route.
+# The tile's outline is sized for 62% of the cells that enter placement,
+# scan flops and tie cells included, over its core. Placement repair then
+# adds buffers and upsizing. On four metal layers 68% routed clean where 74%
+# did not, so a placed tile above 70% leaves no room to route.
 TILE_UTILIZATION_TARGET = 0.62
+TILE_UTILIZATION_SLACK = 0.005
 TILE_UTILIZATION_BOUND = 0.70
+
+# Scan chains
+SCAN_FLOP = re.compile(r"sg13g2_sdf")
+PLAIN_FLOP = re.compile(r"sg13g2_df")
+PASS_THROUGH = re.compile(r"sg13g2_(buf|inv|dlygate)")
+CLOCK_GATE = re.compile(r"sg13g2_s?lgcp")
+SYNCHRONIZERS = ("rtu_sync", "rtu_reset_sync")
+CORE_CHAINS = 8
+TILE_CHAIN_SPREAD = 1
+
+# The region's chains 0 to 7 each add one chain of every tile, so their
+# lengths differ by up to five flops. Shift time follows the longest chain,
+# and 1% of it is the bound.
+REGION_CHAIN_SPREAD = 0.01
 
 TILE_CHANNEL_MAX = 40.0
 TILE_EDGE = 20.0
@@ -76,11 +91,13 @@ def read_lef(path, macros):
                 continue
             if words[0] == "MACRO":
                 name = words[1]
-                macros[name] = {"size": (0.0, 0.0), "class": "", "pins": {}}
+                macros[name] = {"size": (0.0, 0.0), "class": "", "subclass": "", "pins": {}}
             elif name is None:
                 continue
             elif words[0] == "CLASS" and pin is None:
-                macros[name]["class"] = words[1]
+                kinds = " ".join(words[1:]).rstrip(";").split()
+                macros[name]["class"] = kinds[0]
+                macros[name]["subclass"] = " ".join(kinds[1:])
             elif words[0] == "SIZE":
                 macros[name]["size"] = (float(words[1]), float(words[3]))
             elif words[0] == "PIN":
@@ -98,10 +115,19 @@ def read_lef(path, macros):
 
 
 # DEF
-def read_def(path):
+def read_def(path, cells_only=False):
     design = {"components": {}, "pins": {}, "nets": {}, "rows": [], "special_layers": set(),
-              "net_layers": set(), "vias": {}}
-    text = open(path).read()
+              "net_layers": set(), "vias": {}, "path": path}
+    with open(path) as handle:
+        if cells_only:
+            lines = []
+            for line in handle:
+                lines.append(line)
+                if line.startswith("END COMPONENTS"):
+                    break
+            text = "".join(lines)
+        else:
+            text = handle.read()
     design["name"] = re.search(r"^DESIGN\s+(\S+)\s*;", text, re.M).group(1)
     units = float(re.search(r"^UNITS DISTANCE MICRONS\s+(\d+)", text, re.M).group(1))
     design["units"] = units
@@ -208,11 +234,18 @@ def overlap(a, b):
     return a[0] < b[2] - TOLERANCE and b[0] < a[2] - TOLERANCE and a[1] < b[3] - TOLERANCE and b[1] < a[3] - TOLERANCE
 
 
-def cell_area(design, macros, kind):
+def core_box(design):
+    rows = design["rows"]
+    return (min(x for x, _, _ in rows), min(y for _, y, _ in rows),
+            max(x + width for x, _, width in rows), max(y for _, y, _ in rows) + ROW_HEIGHT)
+
+
+def standard_cell_area(design, macros):
+    """Cells that placement handles, tie cells included, without fill and tap cells."""
     total = 0.0
     for component in design["components"].values():
         macro = macros.get(component["master"])
-        if macro and macro["class"] == kind:
+        if macro and macro["class"] == "CORE" and macro["subclass"] not in ("SPACER", "WELLTAP"):
             total += macro["size"][0] * macro["size"][1]
     return total
 
@@ -229,18 +262,47 @@ def check_outline(design, level):
             fail(f"{level}: aspect {height / width:.3f} is not 3:1")
 
 
-def check_utilization(design, macros, level):
-    rows = sum(width for _, _, width in design["rows"]) * ROW_HEIGHT
-    cells = cell_area(design, macros, "CORE")
-    if rows == 0:
+def check_utilization(design, macros, level, floorplan, final):
+    if not design["rows"]:
         fail(f"{level}: no rows")
         return
-    utilization = cells / rows
-    note(f"standard cells {cells:.0f} um2 in {rows:.0f} um2 of rows, utilization {100 * utilization:.1f}%")
-    if level == "rtu_tile":
-        note(f"tile target {100 * TILE_UTILIZATION_TARGET:.0f}%, bound {100 * TILE_UTILIZATION_BOUND:.0f}%")
-        if utilization > TILE_UTILIZATION_BOUND:
-            fail(f"{level}: utilization {100 * utilization:.1f}% is above {100 * TILE_UTILIZATION_BOUND:.0f}%")
+    if level != "rtu_tile":
+        rows = sum(width for _, _, width in design["rows"]) * ROW_HEIGHT
+        cells = standard_cell_area(design, macros)
+        note(f"standard cells {cells:.0f} um2 in {rows:.0f} um2 of rows, utilization {100 * cells / rows:.1f}%")
+        return
+
+    # Core from the rows, which must match the configured core
+    core = core_box(design)
+    area = (core[2] - core[0]) * (core[3] - core[1])
+    planned = [float(value) for value in (config_value(level, "CORE_AREA") or "").split()]
+    note(f"core {core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} um, {area:.0f} um2")
+    if len(planned) != 4 or any(abs(a - b) > TOLERANCE for a, b in zip(core, planned)):
+        fail(f"{level}: core from the rows {' '.join(f'{v:.2f}' for v in core)} is not CORE_AREA {planned}")
+
+    # Target at the floorplan, then the placed and routed figures
+    low, high = TILE_UTILIZATION_TARGET - TILE_UTILIZATION_SLACK, TILE_UTILIZATION_TARGET + TILE_UTILIZATION_SLACK
+    if floorplan is None:
+        fail(f"{level}: no floorplan DEF, so the utilization target of {100 * TILE_UTILIZATION_TARGET:.0f}% "
+             "is unchecked")
+    else:
+        cells = standard_cell_area(floorplan, macros)
+        note(f"utilization at floorplan {100 * cells / area:.2f}% ({cells:.0f} um2 of cells, "
+             f"{os.path.basename(floorplan['path'])}), target {100 * low:.1f} to {100 * high:.1f}%")
+        if not low <= cells / area <= high:
+            fail(f"{level}: utilization at floorplan {100 * cells / area:.2f}% is outside "
+                 f"{100 * low:.1f} to {100 * high:.1f}%")
+    cells = standard_cell_area(design, macros)
+    note(f"utilization placed {100 * cells / area:.2f}% ({cells:.0f} um2, "
+         f"{os.path.basename(design['path'])}), bound {100 * TILE_UTILIZATION_BOUND:.0f}%")
+    if cells / area > TILE_UTILIZATION_BOUND:
+        fail(f"{level}: placed utilization {100 * cells / area:.2f}% is above {100 * TILE_UTILIZATION_BOUND:.0f}%")
+    if final is None:
+        note("utilization routed not measured, no final DEF given")
+    else:
+        cells = standard_cell_area(final, macros)
+        note(f"utilization routed {100 * cells / area:.2f}% ({cells:.0f} um2 without fill, "
+             f"{os.path.basename(final['path'])})")
 
 
 def check_pins(design, level):
@@ -401,48 +463,79 @@ def check_region_macros(design, macros):
     note(f"keep-out of {KEEP_OUT:.0f} um around {len(boxes)} macros")
 
 
-def check_chains(design, macros, level):
-    """Trace every chain from scan_in to scan_out through scan flops and tiles."""
+def bit(name):
+    match = re.search(r"\[(\d+)\]$", name)
+    return int(match.group(1)) if match else 0
+
+
+def synchronizer_stages(design):
+    """Scan flops that hold the first stage of a synchronizer, found by the RTL's instance names."""
+    modules = "|".join(SYNCHRONIZERS)
+    instances = set()
+    for path in glob.glob(os.path.join(ROOT, "rtl", "*.sv")):
+        with open(path) as handle:
+            instances |= set(re.findall(rf"^\s*(?:{modules})\s+(?:#\s*\((?:[^()]|\([^()]*\))*\)\s*)?(\w+)\s*\(",
+                                        handle.read(), re.M))
+    if not instances:
+        return None
+    first_stage = re.compile(rf"(?:^|\.)(?:{'|'.join(sorted(instances))})\.stage1(?:\$|$)")
+    return {name for name, component in design["components"].items()
+            if SCAN_FLOP.match(component["master"]) and first_stage.search(name)}
+
+
+def check_chains(design, macros, level, traced):
+    """Trace every chain from scan_in to scan_out, through scan flops and the chains of partitions."""
+    components = design["components"]
+
+    def master(component):
+        return components[component]["master"]
+
+    def partition(component):
+        return macros[master(component)]["class"] == "BLOCK"
+
+    # Drivers and loads of every net
     driver = {}
     sinks = {}
-    for net, connections in design["nets"].items():
-        for component, pin in connections:
-            if component == "PIN":
-                if design["pins"].get(pin, {}).get("direction") == "INPUT":
-                    driver[net] = ("PIN", pin)
-                else:
-                    sinks.setdefault(net, []).append(("PIN", pin))
-                continue
-            master = macros.get(design["components"].get(component, {}).get("master"), {})
-            direction = master.get("pins", {}).get(pin, {}).get("direction", "INPUT")
-            if direction == "OUTPUT":
-                driver[net] = (component, pin)
-            else:
-                sinks.setdefault(net, []).append((component, pin))
     net_of = {}
     for net, connections in design["nets"].items():
         for component, pin in connections:
             net_of[(component, pin)] = net
-
-    def master(component):
-        return design["components"][component]["master"]
-
-    def follow(net):
-        """Chain inputs reached from a net through buffers and inverters."""
-        found = []
-        for component, pin in sinks.get(net, []):
             if component == "PIN":
-                if pin.startswith("scan_out"):
+                drives = design["pins"].get(pin, {}).get("direction") == "INPUT"
+            else:
+                drives = macros.get(master(component), {}).get("pins", {}).get(pin, {}).get("direction") == "OUTPUT"
+            if drives:
+                driver[net] = (component, pin)
+            else:
+                sinks.setdefault(net, []).append((component, pin))
+
+    def outputs(component):
+        return [net_of[(component, pin)] for pin, shape in macros[master(component)]["pins"].items()
+                if shape["direction"] == "OUTPUT" and (component, pin) in net_of]
+
+    def follow(nets):
+        """Scan inputs and scan outputs that nets reach through buffers, inverters and delay cells."""
+        found = []
+        seen = set()
+        pending = [net for net in nets if net]
+        while pending:
+            net = pending.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            for component, pin in sinks.get(net, []):
+                if component == "PIN":
+                    if pin.startswith("scan_out"):
+                        found.append((component, pin))
+                elif PASS_THROUGH.match(master(component)):
+                    pending += outputs(component)
+                elif pin == "SCD" and SCAN_FLOP.match(master(component)):
                     found.append((component, pin))
-            elif re.match(r"sg13g2_(buf|inv|dlygate)", master(component)):
-                output = [p for p, d in macros[master(component)]["pins"].items() if d["direction"] == "OUTPUT"][0]
-                if (component, output) in net_of:
-                    found += follow(net_of[(component, output)])
-            elif pin == "SCD" or (master(component) == "rtu_tile" and pin.startswith("scan_in")):
-                found.append((component, pin))
+                elif pin.startswith("scan_in") and partition(component):
+                    found.append((component, pin))
         return found
 
-    def clock_of(component, pin="CLK"):
+    def clock_of(component, pin):
         """The port that clocks a pin, through buffers, inverters and clock gates."""
         net = net_of.get((component, pin))
         for _ in range(64):
@@ -451,98 +544,198 @@ def check_chains(design, macros, level):
             source, output = driver[net]
             if source == "PIN":
                 return output
-            name = master(source)
-            if re.match(r"sg13g2_(buf|inv|dlygate)", name):
+            if PASS_THROUGH.match(master(source)):
                 net = net_of.get((source, "A"))
-            elif re.match(r"sg13g2_s?lgcp", name):
+            elif CLOCK_GATE.match(master(source)):
                 net = net_of.get((source, "CLK"))
             else:
                 return None
         return None
 
-    flops = {name for name, c in design["components"].items() if re.match(r"sg13g2_s?df", c["master"])}
-    plain = sorted(name for name in flops if not master(name).startswith("sg13g2_sdf"))
+    # FLOPS AND THEIR CLOCKS
+    flops = {name for name, component in components.items() if SCAN_FLOP.match(component["master"])}
+    plain = sorted(name for name, component in components.items() if PLAIN_FLOP.match(component["master"]))
     if plain:
         fail(f"{level}: {len(plain)} flops are not scan flops, such as {plain[0]}")
-    visited = set()
-    chains = sorted((name for name in design["pins"] if name.startswith("scan_in")),
-                    key=lambda n: int(re.search(r"(\d+)", n).group(1)) if "[" in n else 0)
-    if len(chains) != CHAINS[level]:
-        fail(f"{level}: {len(chains)} scan inputs, planned {CHAINS[level]} chains")
-    for start in chains:
-        bit = start[len("scan_in"):]
-        length = 0
-        clocks = set()
-        net = start
-        ended = None
+    clocks = {name: clock_of(name, "CLK") for name in flops}
+    lost = sorted(name for name, clock in clocks.items() if clock is None)
+    if lost:
+        fail(f"{level}: the clock of {len(lost)} scan flops reaches no port, such as {lost[0]}")
+
+    starts = sorted((name for name in design["pins"] if re.fullmatch(r"scan_in(\[\d+\])?", name)), key=bit)
+    ends = [name for name in design["pins"] if re.fullmatch(r"scan_out(\[\d+\])?", name)]
+    if len(starts) != CHAINS[level] or len(ends) != CHAINS[level]:
+        fail(f"{level}: {len(starts)} scan inputs and {len(ends)} scan outputs, planned {CHAINS[level]} chains")
+
+    # TRACE
+    # A partition's chain k is entered at its scan_in[k] and left at its
+    # scan_out[k], so a tile is passed once by each of eight chains.
+    owner = {}
+    chains = []
+    for start in starts:
+        index = bit(start)
+        chain = {"index": index, "steps": [], "flops": [], "length": 0, "clocks": set(), "last": None, "end": None}
+        chains.append(chain)
+        nets = [design["pins"][start]["net"]]
         while True:
-            targets = follow(net)
+            targets = follow(nets)
             if len(targets) != 1:
-                fail(f"{level}: chain {start} reaches {len(targets)} scan inputs after {length} flops")
+                where = f"after {chain['last']}" if chain["last"] else f"at {start}"
+                if targets:
+                    fail(f"{level}: chain {index} forks to {len(targets)} scan inputs {where}")
+                else:
+                    fail(f"{level}: chain {index} is cut {where}, {len(chain['flops'])} own flops in")
                 break
             component, pin = targets[0]
             if component == "PIN":
-                ended = pin
+                chain["end"] = pin
                 break
-            if component in visited:
-                fail(f"{level}: chain {start} loops at {component}")
+            key = (component, bit(pin)) if partition(component) else component
+            if key in owner:
+                if owner[key] == index:
+                    fail(f"{level}: chain {index} loops at {component}")
+                else:
+                    fail(f"{level}: chain {index} runs into chain {owner[key]} at {component}")
                 break
-            visited.add(component)
-            if master(component) == "rtu_tile":
-                out = (component, "scan_out" + pin[len("scan_in"):])
-                clocks.add(clock_of(component, "clk"))
+            owner[key] = index
+            if partition(component):
+                inner = traced.get(master(component), {}).get(bit(pin))
+                if inner is None:
+                    fail(f"{level}: chain {index} enters {component} at {pin}, and that chain of "
+                         f"{master(component)} was not traced")
+                    break
+                chain["steps"].append((component, bit(pin)))
+                chain["length"] += inner["length"]
+                chain["clocks"].add(clock_of(component, inner["clock"]))
+                chain["last"] = f"{component}/{inner['last']}"
+                nets = [net_of.get((component, "scan_out" + pin[len("scan_in"):]))]
             else:
-                out = (component, "Q")
-                clocks.add(clock_of(component))
-                length += 1
-            if out not in net_of:
-                fail(f"{level}: chain {start} stops at {component}")
-                break
-            net = net_of[out]
-        if ended is not None:
-            if ended != "scan_out" + bit:
-                fail(f"{level}: chain {start} ends at {ended}")
-            if len(clocks) != 1 or None in clocks:
-                fail(f"{level}: chain {start} shifts on {' '.join(sorted(str(c) for c in clocks))}")
-            note(f"chain {start}: {length} own flops on {' '.join(sorted(str(c) for c in clocks))}, ends at {ended}")
-    missing = len(flops - visited)
-    if missing:
-        fail(f"{level}: {missing} scan flops are on no chain")
+                chain["steps"].append((component, None))
+                chain["flops"].append(component)
+                chain["length"] += 1
+                chain["clocks"].add(clocks[component])
+                chain["last"] = component
+                nets = outputs(component)
+
+    # EVERY FLOP ON ONE CHAIN
+    loose = sorted(flops - set(owner))
+    if loose:
+        fail(f"{level}: {len(loose)} scan flops are on no chain, such as {loose[0]}")
+
+    # ENDS AND CLOCKS
+    stages = synchronizer_stages(design)
+    if stages is None:
+        fail(f"{level}: no instance of {' or '.join(SYNCHRONIZERS)} found in the RTL")
+        stages = set()
+    note(f"{len(stages)} synchronizer first stages")
+    if level == "rtu_region" and not stages:
+        fail(f"{level}: no synchronizer first stage found by name, so chain ends are unchecked")
+    for chain in chains:
+        index = chain["index"]
+        clock = " and ".join(sorted(c or "no port" for c in chain["clocks"])) or "no clock"
+        through = " ".join(name for name, inner in chain["steps"] if inner is not None)
+        length = f"{len(chain['flops'])} own flops, {chain['length']} through {through}" if through \
+            else f"{chain['length']} flops"
+        note(f"chain {index}: {length}, on {clock}, ends at {chain['end']}, last {chain['last']}")
+        if chain["end"] is None:
+            continue
+        if bit(chain["end"]) != index:
+            fail(f"{level}: chain {index} ends at {chain['end']}")
+        if "clk" in chain["clocks"] and "pclk" in chain["clocks"]:
+            fail(f"{level}: chain {index} mixes clk and pclk")
+        elif len(chain["clocks"]) != 1 or None in chain["clocks"]:
+            fail(f"{level}: chain {index} shifts on {clock}")
+        if chain["last"] in stages:
+            fail(f"{level}: chain {index} ends on {chain['last']}, the first stage of a synchronizer")
+
+    # ORDER AT THE REGION
+    # Chains 0 to 7 pass chain j of tiles 0 to 3 from west to east, then the
+    # region's own clk flops. Chain 8 holds the pclk flops alone.
+    if level == "rtu_region":
+        tiles = sorted((name for name, component in components.items() if component["master"] == "rtu_tile"),
+                       key=lambda name: components[name]["placed"][0] if components[name]["placed"] else 0)
+        pclk_flops = {name for name in flops if clocks[name] == "pclk"}
+        for chain in chains:
+            index = chain["index"]
+            if chain["end"] is None:
+                continue
+            if index < CORE_CHAINS:
+                planned = [(name, index) for name in tiles] + [(name, None) for name in chain["flops"]]
+                if chain["steps"] != planned:
+                    path = []
+                    for name, inner in chain["steps"]:
+                        if inner is not None:
+                            path.append(f"{name} chain {inner}")
+                        elif path and isinstance(path[-1], int):
+                            path[-1] += 1
+                        else:
+                            path.append(1)
+                    path = [f"{step} own flops" if isinstance(step, int) else step for step in path]
+                    fail(f"{level}: chain {index} runs through {', '.join(path)}, planned chain {index} of "
+                         f"{' '.join(tiles)} and then own flops")
+                if len(chain["clocks"]) == 1 and chain["clocks"] != {"clk"}:
+                    fail(f"{level}: chain {index} shifts on {next(iter(chain['clocks']))}, planned clk")
+            else:
+                missing = pclk_flops - set(chain["flops"])
+                other = set(chain["flops"]) - pclk_flops
+                if missing or other or any(inner is not None for _, inner in chain["steps"]):
+                    fail(f"{level}: chain {index} lacks {len(missing)} of the {len(pclk_flops)} pclk flops and holds "
+                         f"{len(other)} others")
+
+    # BALANCE
+    balanced = [chain for chain in chains if chain["end"] is not None and chain["index"] < CORE_CHAINS]
+    if balanced:
+        lengths = [chain["length"] for chain in balanced]
+        spread = max(lengths) - min(lengths)
+        bound = TILE_CHAIN_SPREAD if level == "rtu_tile" else REGION_CHAIN_SPREAD * max(lengths)
+        note(f"chains 0 to {CORE_CHAINS - 1}: {min(lengths)} to {max(lengths)} flops, "
+             f"spread {spread} against at most {bound:.0f}")
+        if spread > bound:
+            fail(f"{level}: chain lengths differ by {spread} flops, more than {bound:.0f}")
+
+    return {chain["index"]: {"length": chain["length"], "clock": next(iter(chain["clocks"])), "last": chain["last"]}
+            for chain in chains if chain["end"] is not None and len(chain["clocks"]) == 1}
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("defs", nargs="+", help="placed DEF of a level")
     parser.add_argument("--lef", action="append", default=[], help="cell and macro LEF")
-    parser.add_argument("--chains", action="store_true", help="trace the scan chains too")
+    parser.add_argument("--floorplan", action="append", default=[], help="DEF of a level after floorplanning")
+    parser.add_argument("--final", action="append", default=[], help="DEF of a level after routing")
     args = parser.parse_args()
 
     macros = {}
-    for path in args.lef + args.defs:
+    for path in args.lef + args.defs + args.floorplan + args.final:
         if not os.path.isfile(path):
             print(f"check_floorplan: missing {path}")
             sys.exit(2)
     for path in args.lef:
         read_lef(path, macros)
-    for path in args.defs:
-        design = read_def(path)
+    floorplans = {design["name"]: design for design in (read_def(path, cells_only=True) for path in args.floorplan)}
+    finals = {design["name"]: design for design in (read_def(path, cells_only=True) for path in args.final)}
+
+    # Partitions first, since a level's chains run through theirs
+    designs = sorted((read_def(path) for path in args.defs),
+                     key=lambda design: list(SIDES).index(design["name"]) if design["name"] in SIDES else -1)
+    traced = {}
+    for design in designs:
         level = design["name"]
-        print(f"== {level} ({path})")
+        print(f"== {level} ({design['path']})")
         if level not in SIDES:
-            fail(f"{path}: design {level} is no level of this flow")
+            fail(f"{design['path']}: design {level} is no level of this flow")
             continue
         missing = sorted({c["master"] for c in design["components"].values()} - set(macros))
         if missing:
             fail(f"{level}: no LEF for {' '.join(missing[:5])}")
             continue
         check_outline(design, level)
-        check_utilization(design, macros, level)
+        check_utilization(design, macros, level, floorplans.get(level), finals.get(level))
         check_pins(design, level)
         check_layers(design, level)
         if level == "rtu_region":
             check_region_macros(design, macros)
-        if args.chains:
-            check_chains(design, macros, level)
+        traced[level] = check_chains(design, macros, level, traced)
 
     if failures:
         print(f"check_floorplan: {len(failures)} failures")

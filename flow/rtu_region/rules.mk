@@ -64,13 +64,28 @@ $(STAMPS)/floorplan: $(TILE_LEF)
 FLOW_SDC = $(RTU_SDC)
 
 # FLOORPLAN TARGETS
-# Both levels' placed layouts against the floorplan. CHAINS=1 traces the
-# scan chains too, once they are stitched.
-TILE_PLACED ?= $(ROOT)/build/rtu_tile/orfs/results/$(PLATFORM)/rtu_tile/base/3_place.def
+# Both levels' placed layouts against the floorplan, with their scan chains
+# traced through the tiles. The tile's utilization target is taken at its
+# floorplan. The tile's layouts are read where its own flow left them and
+# are never rebuilt from here, so a missing one stops the check.
+TILE_RESULTS ?= $(ROOT)/build/rtu_tile/orfs/results/$(PLATFORM)/rtu_tile/base
+TILE_PLACED ?= $(TILE_RESULTS)/3_place.def
+TILE_FLOORPLAN = $(TILE_RESULTS)/2_floorplan.def
+TILE_FINAL = $(TILE_RESULTS)/6_final.def
+FLOORPLAN_CHECK_OPTIONS = --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(foreach lef,$(ADDITIONAL_LEFS),--lef $(lef)) \
+  --floorplan $(TILE_FLOORPLAN) --final $(TILE_FINAL)
+
+$(TILE_RESULTS)/2_floorplan.odb $(TILE_PLACED) $(TILE_FINAL):
+	@echo "$@ is missing: the floorplan check needs the tile's layout (make LEVEL=rtu_tile finish)"; exit 1
+
+$(TILE_FLOORPLAN): $(TILE_RESULTS)/2_floorplan.odb
+	DB_IN=$< DEF_OUT=$@ $(PNR_BATCH) $(ROOT)/flow/common/write_def.tcl > $@.log 2>&1 || { tail $@.log; exit 1; }
+
+# The edited layouts of tests/cases/chains must each fail the same check.
 .PHONY: check-floorplan
-check-floorplan: $(RESULTS)/3_place.def
-	$(PYTHON) flow/check_floorplan.py $(if $(CHAINS),--chains) --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
-	  $(foreach lef,$(ADDITIONAL_LEFS),--lef $(lef)) $(TILE_PLACED) $<
+check-floorplan: $(RESULTS)/3_place.def $(TILE_PLACED) $(TILE_FLOORPLAN) $(TILE_FINAL)
+	$(PYTHON) flow/check_floorplan.py $(FLOORPLAN_CHECK_OPTIONS) $(TILE_PLACED) $<
+	PYTHON=$(PYTHON) bash tests/check_floorplan_cases.sh $(TILE_PLACED) $< $(FLOORPLAN_CHECK_OPTIONS)
 
 # HOLD ECO
 # Sign-off's fast corner extracts with minimum RC and finds hold misses into
