@@ -204,9 +204,9 @@ south   0 to 435          readout, hit-map output, APB, registers, L1 accept
 
 The tile's outline is derived from its netlist at 62% utilization and a
 width of 320 um, so that four tiles, three 40 um channels and two 20 um edge
-strips fill the 1,440 um width. At 16 rows the synthesized tile holds 4,339
-flops (212,584 um2, before the swap to scan flops) and 16,650 other cells,
-which gives a height of 2,268 um. The largest 3:1 outline under 7 mm2 is
+strips fill the 1,440 um width. At 16 rows the first synthesis of the tile
+held 4,339 flops (212,584 um2, before the swap to scan flops) and 16,650
+other cells, which gave a height of 2,268 um. The largest 3:1 outline under 7 mm2 is
 1,527 x 4,583 um, which would allow a tile of about 340 x 2,620 um, or
 0.55 mm2 of cells at 62%. The tile is well inside that, so ``PHI_ROWS``
 stays at 16.
@@ -271,7 +271,25 @@ The RTL is frozen at commit ``ea0edac``, after the first full sign-off runs
 of both levels, with line and branch coverage at 100%. A later RTL change
 needs a reason from a report, a review or a failing test.
 
-The frozen design gives the outline derived above: a tile of 320 x 2,268 um
-at 62% utilization of its synthesized cells (68.7% after scan, clock tree,
-repair and routing), four tiles with 40 um channels and 20 um edges in a
-region of 1,440 x 4,320 um (6.22 mm2, aspect 3:1).
+The frozen design gives the outline derived above: a tile of 320 x 2,268 um,
+four tiles with 40 um channels and 20 um edges in a region of 1,440 x
+4,320 um (6.22 mm2, aspect 3:1).
+
+The tile's utilization target of 62% is held at the floorplan. There it is
+the area of the standard cells that enter placement (scan flops and tie
+cells included, no tap or fill cells) over the core area of 315.84 x
+2,260.44 um. The floorplan check holds it to 62% within half a point and
+prints the later figures beside it, with the same cells over the same core:
+
+===========  ===========  ===============  ===============================
+stage        utilization  cells (um2)      layout
+===========  ===========  ===============  ===============================
+floorplan    61.74%       440,783          after the scan flop swap
+placed       66.67%       475,993          after placement repair
+routed       68.71%       490,576          clock tree, hold repair, diodes
+===========  ===========  ===============  ===============================
+
+The frozen RTL synthesizes to 4,333 flops and 16,593 other cells, slightly
+fewer than the first synthesis above, which is why the floorplan figure is
+just under 62%. The placed tile is also held below 70%, where routing on
+four metal layers starts to fail.

@@ -32,7 +32,7 @@ from commit `48c799f` (excerpts in runs/signoff.rst).
 | insertion delay, skew | at most 5.1 ns and 0.7 ns, over every flop and memory | 1.21 ns, 0.137 ns (own tree) | 2.23 to 2.53 ns, 0.303 ns flat at slow |
 | clock slew at typical | at most 150 ps | 97 ps | 93 ps |
 | port budgets | as the locked limits | derived budgets met | met (slack above) |
-| tile utilization | 62% | 62% at the floorplan, 68.7% routed | |
+| tile utilization | 62% | 61.7% at the floorplan, 66.7% placed, 68.7% routed (standard cells over the core, as defined in the plan, RTL freeze) | |
 | channels between tiles | at most 40 um | | 40 um |
 | outline | under 7 mm2, 3:1 | 320 x 2,268 um | 1,440 x 4,320 um, 6.22 mm2 |
 | static IR drop | at most 2% (1.0% a level) | 0.074% | 0.327% |
