@@ -10,12 +10,13 @@ layout = "7_eco"
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
 # The layout was made with a copy of the tile's LEF that gives its inputs a
-# gate area, so that the router protects the nets that enter it.
+# gate area, so that the router protects the nets that enter it. The tile is
+# timed by its views with the sign-off extraction of each corner.
 [[macro]]
 name = "rtu_tile"
 lef = "build/tile_antenna_lef/rtu_tile.lef"
 gds = "build/rtu_tile/orfs/results/ihp-sg13g2/rtu_tile/base/6_final.gds"
-lib = { slow = "build/rtu_tile/views/rtu_tile_slow.lib", typical = "build/rtu_tile/views/rtu_tile_typ.lib", fast = "build/rtu_tile/views/rtu_tile_fast.lib" }
+lib = { slow = "build/rtu_tile/signoff_views/rtu_tile_slow.lib", typical = "build/rtu_tile/signoff_views/rtu_tile_typ.lib", fast = "build/rtu_tile/signoff_views/rtu_tile_fast.lib" }
 
 [[mode]]
 name = "func"

@@ -10,7 +10,11 @@ if {$::env(VIEW_LIB) ne ""} {
   set ::rtu_views 1
   read_sdc $::env(VIEW_SDC)
   source $::env(PLATFORM_DIR)/setRC.tcl
-  if {[info exists ::env(VIEW_PARASITICS)] && $::env(VIEW_PARASITICS) eq "extraction"} {
+  # A finished layout is read with the corner's own sign-off extraction.
+  if {[info exists ::env(VIEW_PARASITICS)] && $::env(VIEW_PARASITICS) eq "spef"} {
+    read_spef $::env(VIEW_SPEF)
+    source [file join [file dirname [info script]] annotation.tcl]
+  } elseif {[info exists ::env(VIEW_PARASITICS)] && $::env(VIEW_PARASITICS) eq "extraction"} {
     extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
   } else {
     estimate_parasitics -placement

@@ -1,4 +1,4 @@
-LEVEL_GOALS := finish abstract scan-check equivalence
+LEVEL_GOALS := finish abstract signoff-views scan-check equivalence
 
 # Results repeat exactly only at one thread count.
 NUM_CORES := 6
@@ -6,7 +6,8 @@ NUM_CORES := 6
 # The flow reads the constraints that leave scan_en free.
 FLOW_SDC = $(RTU_SDC)
 
-# The region reads the views of the routed tile.
+# The region's flow reads the views of the routed tile with the flow's own
+# extraction. Its sign-off and hand-off views read the sign-off views.
 ABSTRACT_STAGE = finish
 
 # The scan chains of the final netlist are checked by simulation.
