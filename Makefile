@@ -30,9 +30,14 @@ comma := ,
 # LEVEL SETTINGS
 # A level's config.mk is also the design configuration of the stock flow.
 # Its settings are plain assignments, because a default (?=) would take the
-# value that this Makefile exports.
+# value that this Makefile exports. A make started from another level's
+# make would also inherit the settings that only that level exports (its
+# pin script, say), so every level setting that comes from the environment
+# is dropped first.
+level_settings = $(shell sed -n 's/^[[:space:]]*export[[:space:]]\{1,\}\([A-Za-z0-9_]\{1,\}\).*/\1/p' $(1) | sort -u)
+$(foreach v,$(call level_settings,$(wildcard flow/*/config.mk)),$(if $(filter environment,$(origin $(v))),$(eval undefine $(v))))
 include flow/$(LEVEL)/config.mk
-CONFIG_VARS := $(shell sed -n 's/^[[:space:]]*export[[:space:]]\{1,\}\([A-Za-z0-9_]\{1,\}\).*/\1/p' flow/$(LEVEL)/config.mk | sort -u)
+CONFIG_VARS := $(call level_settings,flow/$(LEVEL)/config.mk)
 
 RTL_LIST ?= designs/$(LEVEL).json
 RTL_FILES = $(eval RTL_FILES := $(shell $(PYTHON) flow/common/rtl_files.py $(RTL_LIST)))$(RTL_FILES)
@@ -203,6 +208,30 @@ $(VIEWS)/$(DESIGN_NAME)_%.lib: $(STAMPS)/views $(ABSTRACT_DB)
 	  VIEW_CLOCK_TREE=$(if $(filter $(ABSTRACT_STAGE),$(view_tree)),1,0) \
 	  $(PNR_BATCH) $(ROOT)/flow/common/abstract.tcl > $(VIEWS)/$*.log 2>&1 || { tail $(VIEWS)/$*.log; exit 1; }
 
+# SIGN-OFF VIEWS
+# The same views of the final layout, read with the sign-off command's
+# extraction of each corner, for the sign-off of the level above and its
+# hand-off views. The flow of the level above reads the views before.
+SIGNOFF_VIEWS := $(BUILD)/signoff_views
+view_spef_slow := slow_1p08V_125C
+view_spef_typ := typ_1p20V_25C
+view_spef_fast := fast_1p32V_m40C
+view_spef = $(BUILD)/extraction/parasitics/$(view_spef_$(1)).spef
+.PHONY: signoff-views
+signoff-views: $(foreach c,$(VIEW_CORNERS),$(SIGNOFF_VIEWS)/$(DESIGN_NAME)_$(c).lib)
+
+$(STAMPS)/signoff_views: $(BUILD)/extraction/done FORCE
+	@$(STAMP) $@ $(foreach c,$(VIEW_CORNERS),--file $(call view_spef,$(c))) --file $(FLOW_SDC) \
+	  --file flow/common/abstract.tcl --set 'CORNERS=$(foreach c,$(VIEW_CORNERS),$(lib_$(c)))'
+
+$(SIGNOFF_VIEWS)/$(DESIGN_NAME)_%.lib: $(STAMPS)/signoff_views
+	mkdir -p $(SIGNOFF_VIEWS)
+	DB_IN=$(RESULTS)/$(FINAL_LAYOUT).odb VIEW_SDC=$(abspath $(FLOW_SDC)) VIEW_LIBS="$(lib_$*)" VIEW_LIB=$@ VIEW_LEF= \
+	  VIEW_NAME=$(DESIGN_NAME)_$* PLATFORM_DIR=$(PLATFORM_DIR) VIEW_PARASITICS=spef VIEW_SPEF=$(call view_spef,$*) \
+	  VIEW_CLOCK_TREE=1 \
+	  $(PNR_BATCH) $(ROOT)/flow/common/abstract.tcl > $(SIGNOFF_VIEWS)/$*.log 2>&1 \
+	  || { tail $(SIGNOFF_VIEWS)/$*.log; exit 1; }
+
 $(VIEWS)/$(DESIGN_NAME).lef: $(STAMPS)/views $(ABSTRACT_DB)
 	mkdir -p $(VIEWS)
 	DB_IN=$(ABSTRACT_DB) VIEW_SDC= VIEW_LIBS= VIEW_LIB= VIEW_LEF=$@ \
@@ -233,8 +262,10 @@ scan-check: $(SCAN_NETLIST) $(SCAN_EXTRA_NETLISTS)
 # SIGN-OFF EXTRACTION
 # The parasitics of each corner with the sign-off command's own rules, and
 # the netlist that it writes from the final layout with every cell on a
-# signal net, antenna diodes and delay cells included. Flat timing and the
-# hand-off views read these.
+# signal net, antenna diodes and delay cells included. The sign-off views,
+# flat timing and the hand-off views read these. The extraction is redone
+# only when the layout changes, because its SPEF carries the date and the
+# views would follow every new copy.
 SIGNOFF_CONFIG ?= signoff/$(LEVEL).toml
 FINAL_LAYOUT ?= 6_final
 EXTRACTION := $(BUILD)/extraction
@@ -244,7 +275,7 @@ EXTRACTION_FILES := $(EXTRACTION)/layout/final.v \
 extract: $(EXTRACTION)/done
 
 $(STAMPS)/extraction: $(RESULTS)/$(FINAL_LAYOUT).gds FORCE
-	@$(STAMP) $@ --file $(RESULTS)/$(FINAL_LAYOUT).def --file $(SIGNOFF_CONFIG) --set 'LAYOUT=$(FINAL_LAYOUT)'
+	@$(STAMP) $@ --file $(RESULTS)/$(FINAL_LAYOUT).def --set 'LAYOUT=$(FINAL_LAYOUT)'
 
 $(EXTRACTION)/done: $(STAMPS)/extraction
 	rm -f $@
@@ -271,6 +302,9 @@ FORCE:
 # exports for its own level are taken out of their environment.
 -include signoff/checks.mk
 
+# HAND-OFF VIEWS
+include flow/handoff.mk
+
 .PHONY: check
 check:
 	env $(foreach v,$(CONFIG_VARS),-u $(v)) bash tests/check.sh
@@ -278,14 +312,24 @@ check:
 # SIGN-OFF
 # Every level from its RTL to GDS, the region's ECO included, then the
 # sign-off command on each level, the tile first because the region reads
-# its run, and the project's own checks.
+# its run, the hand-off views and the project's own checks. The sign-off
+# figures are recorded in runs/signoff.csv.
+SIGNOFF_FLAGS ?= --record
 .PHONY: signoff readme-picture
 signoff: all
-	signoff run signoff/rtu_tile.toml
-	signoff run signoff/rtu_region.toml
+	signoff run signoff/rtu_tile.toml $(SIGNOFF_FLAGS)
+	signoff run signoff/rtu_region.toml $(SIGNOFF_FLAGS)
+	$(MAKE) --no-print-directory LEVEL=rtu_region check-floorplan
 	$(MAKE) --no-print-directory LEVEL=rtu_tile scan-check
 	$(MAKE) --no-print-directory LEVEL=rtu_region scan-check
+	$(MAKE) --no-print-directory handoff
 	$(MAKE) --no-print-directory -f signoff/checks.mk check-signoff-scripts
+
+# The integration notes' pin table, from the hand-off abstract
+.PHONY: pin-table
+pin-table: handoff
+	$(PYTHON) flow/common/pin_table.py build/handoff/rtu_region.lef --source "the region's final layout" \
+	  > doc/region_pins.inc
 
 # The README's picture of the region's final layout
 readme-picture:

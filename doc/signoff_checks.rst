@@ -21,8 +21,10 @@ with a line ``N passed, N failed``. Each check can also run alone as its own
 target. Every check prints its figures and exits nonzero on a miss. A
 missing file, a run that stops with an error, a report line that cannot be
 read or a figure that is missing counts as a miss. The checks read the
-results of ``make finish`` under ``build/rtu_tile`` and ``build/rtu_region``
-and never start a stage of the flow. Their own files go to
+final layouts under ``build/rtu_tile`` and ``build/rtu_region``, their
+sign-off extraction (``make extract``) and the hand-off views (``make
+handoff``). They bring those two up to date first, which reruns a stage of
+the flow only where its inputs have changed. Their own files go to
 ``build/checks``. Timing runs use 4 threads (``CHECK_THREADS``).
 
 ====================  ==================================  =========================================
@@ -33,8 +35,10 @@ target                scripts                             passes when
                       ``flat_summary.py``                 insertion delay at most 5.1 ns and skew at
                                                           most 0.7 ns, every driver annotated
 ``check-views``       ``flat_view.tcl``,                  every port delay and constraint table of
-                      ``compare_views.py``                the region's view within 50 ps of the
-                                                          flat design's, at slow, typical and fast
+                      ``compare_views.py``                the hand-off views, and every port's
+                                                          setup or clock-to-output on its paths,
+                                                          within 50 ps of the flat design's, at
+                                                          slow, typical and fast
 ``check-abutment``    ``abut_netlist.py``,                setup and hold met on all 98 neighbor bus
                       ``abut_timing.tcl``                 pins of two abutted copies, slow and fast
 ``check-tm2``         ``tm2_spacing.py``                  no TopMetal2 line wider than 5 um within
@@ -78,40 +82,43 @@ Limits:
 Timing views
 ------------
 
-``check-views`` writes the region's Liberty at each corner from its final
-database with ``flow/common/abstract.tcl``, the script of ``make abstract``,
-with ``constraints/rtu_region_flow.sdc`` and the tiles' own views. It runs
-the script directly, so that a changed stamp cannot start the flow. The
-reference is written by ``flat_view.tcl`` with the same command and
-constraints from the flat design of ``check-flat``. ``compare_views.py``
-pairs the timing groups of the two files by pin, related pin, timing type
-and early or late, evaluates the reference at every index point of the
-view, and fails on a difference over 50 ps or on a group that only one file
-has. It judges the port timing: setup and hold at the inputs, clock to
-output, the pass-through delays and the clock tree path groups. The clock's
-minimum period and pulse width come from paths inside the macro, not from
-its ports, and are only listed. On the final layouts the minimum period of
-``clk`` differs by 79 ps at slow and 55 ps at typical, while the port tables
-differ by at most 6.6 ps.
+``check-views`` judges the Liberty files of ``make handoff`` at the slow,
+typical and fast corners. They are written from the region's final
+database (after its hold ECO), each corner in a session of its own, with
+that corner's sign-off extraction and the tile's views, which are written
+the same way from the tile's final database. The reference is a model that
+``flat_view.tcl`` writes with the same command and constraints from the
+flat design of ``check-flat``. ``compare_views.py`` pairs the timing groups
+of the two files by pin, related pin, timing type and early or late,
+evaluates the reference at every index point of the view, and fails on a
+difference over 50 ps or on a group that only one file has. It judges the
+port timing: setup and hold at the inputs, clock to output, the
+pass-through delays and the clock tree path groups. The clock's minimum
+period and pulse width come from paths inside the macro, not from its
+ports, and are only listed.
+
+Because the view and the model are written by the same command, the same
+flat session also times every port on its paths, without the command that
+writes models: each input's setup (the data path from the port, less the
+capture clock's insertion delay, plus the setup time) and each output's
+clock-to-output at its load. ``compare_views.py`` reads the view's tables
+at zero input slew and fails where one of these figures differs by more
+than 50 ps. The setup tables of ``rst_n``, ``presetn`` and ``test_mode`` are
+not compared with paths, because every path from them is bound by
+``set_max_delay``.
 
 Limits:
 
-- The view and the reference are written by the same command, so the check
-  covers the tiles' views and the region's parasitics, not how the command
-  turns timing into arcs. Two arcs were checked against ``report_checks``
-  in the flat design by hand: the setup of ``smp_data[0]`` agreed within
-  0.1 ps and the clock-to-output of ``hit_valid`` within 1 ps.
+- Hold tables and the early clock-to-output are compared only with the
+  flat model, not with paths.
 - Transition tables and pin capacitances are not compared.
-- The views checked here are the ones written under ``build/checks/views``.
-  The hand-off views of ``make abstract LEVEL=rtu_region`` are the same
-  only when that target is run from the final database.
 
 Two abutted copies
 ------------------
 
 ``abut_netlist.py`` writes a netlist with two ``rtu_region`` instances in
 which the east copy's ``nbr_w_*`` drive the west copy's ``nbr_e_*`` and
-nothing else is connected. ``abut_timing.tcl`` reads the region's view at
+nothing else is connected. ``abut_timing.tcl`` reads the hand-off view at
 the slow or fast corner and times the bus at 6.666 ns with the region's
 uncertainty (0.2 ns setup, 0.05 ns hold) and 5% derates.
 
@@ -126,7 +133,7 @@ off the slack found here.
 TopMetal2 spacing
 -----------------
 
-``tm2_spacing.py`` reads each level's ``6_final.gds`` with KLayout, flattens
+``tm2_spacing.py`` reads each level's final GDS with KLayout, flattens
 TopMetal2 (134/0 drawing and 134/2 pin) under the top cell and merges it.
 Lines wider than 5 um are found by shrinking the layer by 2.5 um and growing
 it back. A spacing check with projection metrics then finds every pair of

@@ -88,39 +88,39 @@ $(CHECK_DIR)/flat/%.txt: check-force | check-extraction
 	mv $@.tmp $@
 
 # TIMING VIEWS
-# The region's views are written from its final database by the script of
-# the abstract target, here rather than through it, so that no stage of the
-# flow can start. The reference is a model of the flat design written the
-# same way, with the tiles as netlists.
+# The views checked are those of make handoff, which is brought up to date
+# first. The reference is a model of the flat design, written with the same
+# command and constraints with the tiles as netlists. The same session
+# times each input's setup and each output's clock-to-output in the flat
+# design, and the views must meet these figures within the limit too.
+CHECK_HANDOFF ?= $(ROOT)/build/handoff
 view_corners := slow typ fast
-check-views: $(foreach corner,$(view_corners),$(CHECK_DIR)/views/rtu_region_$(corner).lib $(CHECK_DIR)/views/flat_$(corner).lib)
+.PHONY: check-handoff
+check-handoff:
+	$(MAKE) --no-print-directory -C $(ROOT) handoff
+
+check-views: $(foreach corner,$(view_corners),$(CHECK_DIR)/views/flat_$(corner).lib) | check-handoff
 	@status=0; for corner in $(view_corners); do \
 	  echo "corner $$corner"; \
 	  $(PYTHON) $(CHECK_SCRIPTS)/compare_views.py --limit-ps $(CHECK_VIEW_LIMIT_PS) \
-	    $(CHECK_DIR)/views/rtu_region_$$corner.lib $(CHECK_DIR)/views/flat_$$corner.lib || status=1; \
+	    --figures $(CHECK_DIR)/views/flat_$$corner.ports \
+	    $(CHECK_HANDOFF)/rtu_region_$$corner.lib $(CHECK_DIR)/views/flat_$$corner.lib || status=1; \
 	done; exit $$status
 
-$(CHECK_DIR)/views/rtu_region_%.lib: check-force
+$(CHECK_DIR)/views/flat_%.lib: check-force | check-extraction
 	@mkdir -p $(@D)
-	rm -f $@
-	DB_IN=$(CHECK_REGION_RESULTS)/$(CHECK_REGION_FINAL).odb VIEW_SDC=$(ROOT)/constraints/rtu_region_flow.sdc \
-	  VIEW_LIBS="$(check_libs_$*) $(CHECK_TILE_VIEWS)/rtu_tile_$*.lib" VIEW_LIB=$@ VIEW_LEF= \
-	  VIEW_NAME=rtu_region_$* PLATFORM_DIR=$(PLATFORM_DIR) VIEW_PARASITICS=extraction VIEW_CLOCK_TREE=1 \
-	  $(PNR_BATCH) $(ROOT)/flow/common/abstract.tcl > $(@D)/region_$*.log 2>&1 || { tail -5 $(@D)/region_$*.log; exit 1; }
-
-$(CHECK_DIR)/views/flat_%.lib: check-force
-	@mkdir -p $(@D)
-	rm -f $@
+	rm -f $@ $(@:.lib=.ports)
 	FLAT_LIBS="$(check_libs_$*)" $(call flat_inputs,$*) FLAT_SDC=$(ROOT)/constraints/rtu_region_flow.sdc \
-	  FLAT_CORNER=$* FLAT_VIEW=$@ \
+	  FLAT_CORNER=$* FLAT_VIEW=$@ FLAT_PORTS=$(@:.lib=.ports) \
 	  $(PNR_BATCH) $(CHECK_SCRIPTS)/flat_view.tcl > $(@D)/flat_$*.log 2>&1 || { tail -5 $(@D)/flat_$*.log; exit 1; }
 
 # TWO ABUTTED COPIES
+# The hand-off views of the slow and fast corners
 abutment_corners := slow fast
-check-abutment: $(foreach corner,$(abutment_corners),$(CHECK_DIR)/views/rtu_region_$(corner).lib)
+check-abutment: | check-handoff
 	@mkdir -p $(CHECK_DIR)/abutment
 	@status=0; for corner in $(abutment_corners); do \
-	  view=$(CHECK_DIR)/views/rtu_region_$$corner.lib; netlist=$(CHECK_DIR)/abutment/two_copies_$$corner.v; \
+	  view=$(CHECK_HANDOFF)/rtu_region_$$corner.lib; netlist=$(CHECK_DIR)/abutment/two_copies_$$corner.v; \
 	  log=$(CHECK_DIR)/abutment/$$corner.log; \
 	  $(PYTHON) $(CHECK_SCRIPTS)/abut_netlist.py $$view > $$netlist || { status=1; continue; }; \
 	  ABUT_CORNER=$$corner ABUT_VIEW=$$view ABUT_NETLIST=$$netlist ABUT_PERIOD=$(CHECK_PERIOD) \

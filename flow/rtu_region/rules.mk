@@ -1,16 +1,14 @@
 # The tiles enter synthesis as a macro from their own layout, so the region
 # reads only its own RTL.
 RTL_LIST := flow/rtu_region/rtl_files.txt
-LEVEL_GOALS := finish eco abstract equivalence scan-check
+LEVEL_GOALS := finish eco handoff equivalence scan-check
 EQ_CLOCKS := clk pclk
 
 # Results repeat exactly only at one thread count.
 NUM_CORES := 4
 
-# Hand-off views come from the final layout.
-ABSTRACT_STAGE = finish
-
-# The final layout is the hold ECO's.
+# The final layout is the hold ECO's. Its views are written by make
+# handoff, since the abstract target reads a stage of the stock flow.
 FINAL_LAYOUT = 7_eco
 
 # TILE GDS

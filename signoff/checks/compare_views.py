@@ -123,6 +123,7 @@ def arcs(path):
     if len(cells) != 1:
         raise ValueError(f"{path}: expected one cell")
     found = {}
+    capacitances = {}
     pins = []
     for group in cells[0].groups:
         if group.kind == "pin":
@@ -130,6 +131,7 @@ def arcs(path):
         elif group.kind == "bus":
             pins.extend(child for child in group.groups if child.kind == "pin")
     for pin in pins:
+        capacitances[pin.args[0]] = float(pin.attributes.get("capacitance", 0.0))
         for timing in pin.groups:
             if timing.kind != "timing":
                 continue
@@ -140,7 +142,75 @@ def arcs(path):
             for table in timing.groups:
                 if table.kind in DELAYS:
                     found[key + (table.kind,)] = Table(table, templates)
-    return cells[0].args[0], found
+    return cells[0].args[0], found, capacitances
+
+
+# The flat design's figure of each kind, and the view's table that holds it
+FIGURES = {"setup": ("setup_rising", "constraint"), "output": ("rising_edge", "cell")}
+
+
+def port_figures(path):
+    figures = {}
+    bound = set()
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            words = line.split()
+            if len(words) == 4 and words[0] == "bound":
+                bound.add((words[1], words[3]))
+                continue
+            if len(words) not in (5, 6) or words[0] not in FIGURES:
+                raise ValueError(f"{path}:{number}: cannot read '{line.strip()}'")
+            kind, port, clock, edge = words[:4]
+            timing_type, table = FIGURES[kind]
+            key = (port, clock, timing_type, "late", f"{table}_{edge}" if table == "cell" else f"{edge}_{table}")
+            figures[key] = (float(words[4]), float(words[5]) if len(words) == 6 else 0.0)
+    return figures, bound
+
+
+# The view's setup and clock-to-output at zero input slew against the flat
+# design's paths, each output at its own pin capacitance plus the load that
+# the constraints give it. Setup tables of ports whose paths are all bound
+# by set_max_delay are listed and left out.
+def compare_figures(view, capacitances, figures, bound, limit_ps, worst_count):
+    failed = False
+    timing_types = {timing_type for timing_type, _ in FIGURES.values()}
+    tables = {key for key in view if key[2] in timing_types and key[3] == "late"}
+    exempt = sorted(key for key in tables if key[2] == "setup_rising" and (key[0], key[4].split("_")[0]) in bound)
+    if exempt:
+        print(f"{len(exempt)} setup tables not compared, of ports bound by set_max_delay: "
+              f"{', '.join(sorted({key[0] for key in exempt}))}")
+    tables -= set(exempt)
+    missing = sorted(tables - set(figures))
+    extra = sorted(set(figures) - tables)
+    for key in (missing + extra)[:worst_count]:
+        print(f"  no {'flat figure' if key in tables else 'view table'}: {' '.join(key)}")
+    if missing or extra:
+        print(f"{len(missing)} view tables without a flat figure, {len(extra)} flat figures without a view table")
+        failed = True
+    differences = []
+    for key in sorted(tables & set(figures)):
+        flat, load = figures[key]
+        table = view[key]
+        at = {"related_pin_transition": 0.0, "constrained_pin_transition": 0.0, "input_net_transition": 0.0,
+              "total_output_net_capacitance": capacitances.get(key[0], 0.0) + load}
+        if any(variable not in at for variable in table.variables if variable):
+            print(f"  indexed by {table.variables}: {' '.join(key)}")
+            failed = True
+            continue
+        row, column = ([at[variable] for variable in table.variables if variable] + [0.0, 0.0])[:2]
+        differences.append(((table.at(row, column) - flat) * 1000.0, key))
+    if not differences:
+        print("no port figures compared")
+        return True
+    differences.sort(key=lambda entry: -abs(entry[0]))
+    kinds = {kind: sum(1 for _, key in differences if key[2] == timing_type)
+             for kind, (timing_type, _) in FIGURES.items()}
+    over = [entry for entry in differences if abs(entry[0]) > limit_ps]
+    print(f"{len(differences)} port figures compared with the flat design's paths ({kinds['setup']} setup, "
+          f"{kinds['output']} clock to output), worst {abs(differences[0][0]):.1f} ps, {len(over)} over the limit")
+    for delta, key in differences[:worst_count]:
+        print(f"  {delta:+7.1f} ps  {key[0]} {key[2]} {key[4]} from {key[1]}")
+    return failed or bool(over)
 
 
 def main():
@@ -148,11 +218,12 @@ def main():
     parser.add_argument("view", help="timing view of the macro")
     parser.add_argument("reference", help="model written from the flat, extracted layout")
     parser.add_argument("--limit-ps", type=float, required=True)
+    parser.add_argument("--figures", help="port figures timed in the flat design")
     parser.add_argument("--worst", type=int, default=10, help="differences to list")
     options = parser.parse_args()
 
-    view_cell, view = arcs(options.view)
-    reference_cell, reference = arcs(options.reference)
+    view_cell, view, capacitances = arcs(options.view)
+    reference_cell, reference, _ = arcs(options.reference)
     failed = False
     if view_cell != reference_cell:
         print(f"cell {view_cell} against {reference_cell}")
@@ -200,6 +271,9 @@ def main():
             print(f"  not judged: {key[0]} {key[2]} ({key[3]}) differs by {size:.1f} ps")
     print(f"worst port difference {max((entry[0] for entry in differences if entry[1][2] not in CLOCK_ONLY), default=0.0):.1f} ps, {len(over)} tables over the limit")
     failed = failed or bool(over)
+    if options.figures:
+        figures, bound = port_figures(options.figures)
+        failed = compare_figures(view, capacitances, figures, bound, options.limit_ps, options.worst) or failed
     print(f"timing view {options.view}: {'FAIL' if failed else 'PASS'}")
     return 1 if failed else 0
 
