@@ -1,0 +1,202 @@
+Region trigger unit integration notes
+=====================================
+
+The region trigger unit is a hard macro of 1,440 x 4,320 um (6.22 mm2) in
+IHP SG13G2. The chip places four copies side by side along eta, east edge
+to west edge, so that the neighbor bus of each copy connects to the next by
+abutment. Each copy needs ``clk`` at 150 MHz and ``pclk`` at 50 MHz, the
+1.2 V supply on its TopMetal1 straps, and its own APB select. The figures
+below come from the final layout of the release named in the README, and
+the hand-off views of ``make handoff``.
+
+Hand-off files
+--------------
+
+``make handoff`` writes these files to ``build/handoff`` from the final
+database of ``rtu_region`` (after its hold ECO), with a ``MANIFEST`` that
+gives each file's size, SHA-256 and commit.
+
+=========================  ====================================================
+file                       content
+=========================  ====================================================
+``rtu_region.gds``         layout with the tile and the memories merged, the
+                           file that sign-off checks
+``rtu_region.lef``         abstract: pins with layers, obstructions, supply
+                           pins on TopMetal1
+``rtu_region_slow.lib``    timing view at 1.08 V, 125 C, maximum RC
+``rtu_region_typ.lib``     timing view at 1.20 V, 25 C, typical RC
+``rtu_region_fast.lib``    timing view at 1.32 V, -40 C, minimum RC
+``rtu_region.v``           netlist of the region, every cell on a signal net
+``rtu_tile.v``             netlist of the tile, the same way
+``*_slow.spef``,           parasitics of both levels at the slow and fast
+``*_fast.spef``            corners, extracted as at sign-off
+``rtu_region_func.sdc``,   constraints of the two modes with every figure
+``rtu_region_shift.sdc``   written out
+=========================  ====================================================
+
+Each timing view is written in a session of its own with only its corner
+loaded, from that corner's extraction. The memories have their own slow,
+typical and fast Liberty, so no figure here rests on a typical-only model.
+
+Pins
+----
+
+Signal pins are 0.2 um wide on Metal4 at the north and south edges and on
+Metal3 at the east and west edges. The sample bus and ``clk`` are on the
+north edge, and triggers, readout, L1 accept, APB, reset and scan on the
+south edge.
+
+.. include:: region_pins.inc
+
+Neighbor bus
+------------
+
+Each ``nbr_w_*`` output sits at exactly the offset and on the layer of the
+``nbr_e_*`` input of the same name and bit, so the west pins of one copy
+meet the east pins of the copy to its west when the two abut, and no wire
+is routed between them. The floorplan check holds every pair to the same
+offset and layer.
+
+- The east-most copy's ``nbr_e_valid``, ``nbr_e_first`` and ``nbr_e_data``
+  must be tied low. With ``nbr_e_valid`` low its columns 8 to 10 are zero.
+- The west-most copy's ``nbr_w_*`` outputs may be left open.
+
+Clocks
+------
+
+``clk`` enters at the middle of the north edge and ``pclk`` on the south
+edge. ``pclk`` is asynchronous to ``clk``, and every path between them
+passes a two-flop synchronizer or a qualified handshake. In the ``shift``
+mode both clocks run at 25 MHz.
+
+The macro's clock tree drives every flop and memory of the copy, the four
+tiles included. The views carry its insertion delay as the clock tree path
+of ``clk`` (at the smallest input slew of the table):
+
+=======  ======================  ======================  ==================
+corner   ``clk`` insertion (ns)  flat, every sink (ns)   ``pclk`` (ns)
+=======  ======================  ======================  ==================
+slow     2.25 to 2.62            2.43 to 2.71            0.40 to 0.43
+typical  1.49 to 1.73            not timed flat          0.26 to 0.29
+fast     1.08 to 1.23            1.14 to 1.27            0.18 to 0.21
+=======  ======================  ======================  ==================
+
+The flat figures count the 20,235 flops and memory clock pins of the region
+and its tiles, where the views count only the registers that ports reach.
+The specification allows 5.1 ns of insertion and 0.7 ns of skew, so the
+chip's tree can balance the copies by adding delay ahead of each ``clk``
+pin.
+
+The neighbor bus between two abutted copies has 2.52 ns of setup slack at
+the slow corner and 0.53 ns of hold slack at the fast corner with both
+``clk`` pins at the same arrival, after the specification's uncertainty of
+0.2 ns for setup and 0.05 ns for hold. Where the east copy's ``clk``
+arrives later than its west neighbor's, its outputs leave later, which uses
+setup slack. Where it arrives earlier, it uses hold slack. The chip's tree
+must therefore keep the east copy's ``clk`` within 2.52 ns after and
+0.53 ns before the ``clk`` of its west neighbor.
+
+Resets
+------
+
+Both resets are active low, assert asynchronously and are released by a
+synchronizer in their own clock domain.
+
+===========  ==========================================  ==========================
+reset        minimum length                              clears
+===========  ==========================================  ==========================
+``rst_n``    16 ``clk`` cycles and 4 ``pclk`` cycles,    the core, its pipelines
+             both clocks running                         and the readout
+``presetn``  4 ``pclk`` cycles and 4 ``clk`` cycles,     the APB front end
+             both clocks running
+===========  ==========================================  ==========================
+
+Memory contents survive both. The interface note gives what each reset does
+alone and the accesses that are refused around it.
+
+Registers
+---------
+
+Each copy is an APB3 slave on its own ``psel`` with a 16-bit byte address:
+ID, CTRL, STATUS, LATENCY, COEF, SHIFT and XING at 0x0000 to 0x0018, the
+window thresholds and masks (WIN) from 0x1000 and the pedestal memories
+(PED) from 0x8000. The interface note gives every field, the reset values
+and the refused transfers. Pedestals may only be written with ``run`` clear.
+
+Scan
+----
+
+Full scan uses 9 chains. Chains 0 to 7 shift on ``clk``, each through the
+matching chain of tiles 0 to 3 and then the region's own flops, 2,525 to
+2,530 flops long. Chain 8 holds the 92 ``pclk`` flops. Both clocks shift at
+25 MHz.
+
+- ``scan_en`` high selects shift and opens every clock gate. It is low in
+  functional operation.
+- ``test_mode`` high bypasses both reset synchronizers, so that the reset
+  pins act directly on their domains during test. It is low in functional
+  operation.
+- ``scan_in`` and ``scan_out`` are timed in both modes, with the same budgets
+  as the other ports on their edge.
+
+Power
+-----
+
+The macro has one supply, ``VDD`` at 1.2 V and ``VSS``. Its pins are
+TopMetal1 straps 4 um wide that run north to south over the full height,
+``VSS`` at x = 5.88 + 30k um and ``VDD`` at x = 20.88 + 30k um (left edges,
+k = 0 to 47), so the straps of the two nets alternate every 15 um. Two
+short ``VDD`` straps at x = 13.32 um serve the north and ring bands.
+
+The chip's grid must run TopMetal2 straps east to west across the macro and
+connect them to every TopMetal1 strap of the same net with TopVia2. Where
+two TopMetal2 lines run side by side for more than 50 um and one is wider
+than 5 um, they must be 5 um apart (the kit's rule TM2.bR). The macro draws
+nothing on TopMetal2.
+
+The static IR drop that sign-off finds with every TopMetal1 strap held at
+the supply is 0.327% in the region and 0.074% in the tile, 0.40% together
+of the 2% that the specification allows. The chip's TopMetal2 straps,
+bumps and package must stay within the remaining 1.6%. The region draws
+278.5 mW at the typical corner in the testbench's sustained workload, its
+four tiles included (about 232 mA).
+
+Keep-outs
+---------
+
+The macro obstructs Metal1 to TopMetal1 over its whole outline. The chip
+must not route over it on those layers, and may use only TopMetal2 there,
+for its supply straps and, with the spacing rule above, for other wires.
+The outline edge is the cell boundary, and abutted copies need no space
+between them.
+
+What was checked
+----------------
+
+======================================  =================================================
+view                                    checked against
+======================================  =================================================
+GDS                                     DRC and LVS at sign-off, the tile's cell not
+                                        empty
+LEF                                     supply pins on TopMetal1, and the floorplan
+                                        check on the placed layout (pin sides, facing
+                                        neighbor pins, layers)
+Liberty, slow, typical and fast         the flat design's port timing on sign-off
+                                        parasitics, within 50 ps (worst 7.9 ps)
+Liberty, slow and fast                  two copies abutted, setup and hold on the
+                                        neighbor bus
+netlists, SPEF                          written by the sign-off command from the final
+                                        layouts, and timed flat by the project's check
+SDC                                     every endpoint's slack equal to the committed
+                                        constraints' on the final layout, at each corner
+======================================  =================================================
+
+The written SDC fixes the reference register of each clock's port budgets
+(the one nearest the mean arrival), where sign-off picks it for each
+corner. Port slacks then differ from sign-off's by up to 76 ps at typical,
+and ``scan_out[0]`` to ``scan_out[3]`` by up to 142 ps. Case analysis and
+load limits are written pin by pin without their comments.
+
+Estimates: the power and IR drop figures come from one corner (typical)
+and one workload, and the IR drop assumes an ideal supply at every
+TopMetal1 strap.
