@@ -170,6 +170,13 @@ for its supply straps and, with the spacing rule above, for other wires.
 The outline edge is the cell boundary, and abutted copies need no space
 between them.
 
+The macro holds no metal or Activ fill. The chip's fill step must fill it
+on the flattened layout, since the kit's density rules fail on the macro
+alone (107 windows with the kit's full deck). The same deck marks the
+memories' own Metal1 pin shapes as off the 5 nm grid (1,024 places in each
+of the 12 memories). These shapes come from the kit's memory layout and
+are merged unchanged.
+
 What was checked
 ----------------
 
