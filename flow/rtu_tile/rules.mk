@@ -1,4 +1,5 @@
-LEVEL_GOALS := finish abstract signoff-views scan-check equivalence
+# The placed DEF stays for the floorplan check at the region.
+LEVEL_GOALS := place finish abstract signoff-views scan-check equivalence
 
 # Results repeat exactly only at one thread count.
 NUM_CORES := 6
