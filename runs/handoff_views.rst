@@ -29,11 +29,12 @@ file                       bytes        content
 ``MANIFEST``               1,796        size, sha256 and commit of each file
 =========================  ===========  ===================================================
 
-The manifest names commit ``007b99b`` marked ``-dirty``, since other files
-of the tree had uncommitted changes during the run. A clean run took 40 s.
-Made one at a time, the GDS check and copy took 7 s, each view 3 to 5 s
-and each mode's constraints 7 to 8 s. A second ``make handoff`` rebuilt
-nothing in 6 s, and a second clean run gave the same Liberty and
+In the release run (``make signoff`` on a clean checkout of ``286dc3d``)
+the manifest names that commit, and the files have the sizes above. The
+figures below were the same in that run. A clean run of the target took
+40 s. Made one at a time, the GDS check and copy took 7 s, each view 3 to
+5 s and each mode's constraints 7 to 8 s. A second ``make handoff``
+rebuilt nothing in 6 s, and a second clean run gave the same Liberty and
 constraints files, byte for byte.
 
 Tile views

@@ -108,3 +108,13 @@ this file.
      - 0
      - 20,235 clock sinks
      - flat_extraction.rst
+   * - release 1.0
+     - both
+     - make signoff from a clean checkout, sign-off
+     - +0.154 tile, +0.212 region
+     - 0
+     - +0.054 tile, +0.033 region, fast
+     - none
+     - 0
+     - 490,576 tile, 319,654 region own cells
+     - signoff.rst

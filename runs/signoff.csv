@@ -11,7 +11,7 @@ rtu_region,exceptions,12
 rtu_region,hold_slack_ns,0.032551
 rtu_region,max_delays_ns,26.666
 rtu_region,period_ns,6.666
-rtu_region,power_mw,278.514
+rtu_region,power_mw,278.513
 rtu_region,setup_slack_ns,0.211995
 rtu_region,synth_cells,6121
 rtu_region,timed_endpoints,23356

@@ -1,90 +1,96 @@
 Sign-off
 ========
 
-Both levels were signed off with ``signoff run signoff/LEVEL.toml --record``,
-the tile first, on the layouts of commit ``48c799f``: the tile's routed
-layout, and the region's layout after its hold ECO. The figures are in
-``runs/signoff.csv``.
+Release 1.0 was signed off with ``make signoff`` on a clean checkout of
+commit ``286dc3d`` (``build/`` empty), in 25 minutes on this machine. The
+run rebuilt both levels from the RTL to GDS, the region's hold ECO
+included, ran ``signoff run signoff/LEVEL.toml --record`` on the tile and
+then on the region, and then the floorplan and scan chain check, the scan
+shift simulations, ``make handoff`` and the project's sign-off checks. Every
+step passed. The figures are in ``runs/signoff.csv``. The layouts are the
+same as those signed off before at ``48c799f`` (the sign-off figures agree
+to the last digit, but for 0.001 mW of power), and the region's GDS equals
+the earlier one shape for shape.
 
 Tile
 ----
 
 ::
 
-  N/A   rebuilt      no [[rebuilt]] view is listed
   PASS  lock         2 of 2 items passed, 0 s
   N/A   frozen       the configuration freezes nothing
+  N/A   rebuilt      no [[rebuilt]] view is listed
   PASS  design       14 of 14 items passed, 1 s
-  PASS  size         2 of 2 items passed, 5 s
+  PASS  size         2 of 2 items passed, 4 s
   N/A   macros       the layout holds no macro
-  PASS  structure    7 of 7 items passed, 17 s
-  PASS  antenna      1 of 1 items passed, 29 s
-  PASS  equiv        5 of 5 items passed, 75 s
-  PASS  grid         7 of 7 items passed, 84 s
-  PASS  placement    3 of 3 items passed, 157 s
-  PASS  crossings    2 of 2 items passed, 157 s
-  PASS  parasitics   3 of 3 items passed, 183 s
-  PASS  corners      12 of 12 items passed, 183 s
-  PASS  electrical   19 of 19 items passed, 183 s
-  PASS  slack        42 of 42 items passed, 183 s
-  PASS  lvs          9 of 9 items passed, 311 s
-  PASS  routing      6 of 6 items passed, 412 s
-  PASS  bench        13 of 13 items passed, 469 s
-  PASS  coverage     3 of 3 items passed, 600 s
-  PASS  power        3 of 3 items passed, 626 s
-  PASS  clocks       10 of 10 items passed, 641 s
-  PASS  constrained  19 of 19 items passed, 641 s
-  PASS  exceptions   3 of 3 items passed, 641 s
-  PASS  sdc          20 of 20 items passed, 643 s
-  PASS  drc          3 of 3 items passed, 645 s
-  PASS  ir           2 of 2 items passed, 664 s
-  PASS  gatesim      20 of 20 items passed, 680 s
-  PASS  rtl          6 of 6 items passed, 696 s
-  PASS  mutants      2 of 2 items passed, 725 s
+  PASS  placement    3 of 3 items passed, 8 s
+  PASS  structure    7 of 7 items passed, 11 s
+  PASS  antenna      1 of 1 items passed, 22 s
+  PASS  grid         7 of 7 items passed, 28 s
+  PASS  crossings    2 of 2 items passed, 37 s
+  PASS  equiv        5 of 5 items passed, 53 s
+  PASS  parasitics   3 of 3 items passed, 53 s
+  PASS  corners      12 of 12 items passed, 54 s
+  PASS  electrical   19 of 19 items passed, 54 s
+  PASS  slack        42 of 42 items passed, 55 s
+  PASS  bench        13 of 13 items passed, 159 s
+  PASS  exceptions   3 of 3 items passed, 160 s
+  PASS  constrained  19 of 19 items passed, 160 s
+  PASS  clocks       10 of 10 items passed, 160 s
+  PASS  sdc          20 of 20 items passed, 161 s
+  PASS  routing      6 of 6 items passed, 169 s
+  PASS  lvs          9 of 9 items passed, 233 s
+  PASS  coverage     3 of 3 items passed, 249 s
+  PASS  gatesim      20 of 20 items passed, 282 s
+  PASS  power        3 of 3 items passed, 284 s
+  PASS  rtl          6 of 6 items passed, 298 s
+  PASS  ir           2 of 2 items passed, 318 s
+  PASS  mutants      2 of 2 items passed, 325 s
+  PASS  drc          3 of 3 items passed, 391 s
   N/A   levels       no macro is a hardened block with a gds and no netlist
-  N/A   goals        no [[goal]] has a bound
+  PASS  goals        1 of 1 items passed, 0 s
   N/A   faults       no [[fault]] is listed for this run
   N/A   record       17 figures were written to runs/signoff.csv, not compared
-  SIGNOFF PASS rtu_tile: 27 passed; not applicable: frozen, macros, rebuilt, levels, goals, faults, record
+  SIGNOFF PASS rtu_tile: 28 passed; not applicable: frozen, macros, rebuilt, levels, faults, record
 
 Region
 ------
 
 The region's DRC leaves out the kit's extra rules, as a release of over
-10,000 cells does.
+10,000 cells does. The kit's whole deck was run apart (drc_extra.rst).
 
 ::
 
-  PASS  lock         2 of 2 items passed, 0 s
-  N/A   frozen       the configuration freezes nothing
   N/A   rebuilt      no [[rebuilt]] view is listed
-  PASS  size         2 of 2 items passed, 1 s
+  N/A   frozen       the configuration freezes nothing
+  PASS  lock         2 of 2 items passed, 0 s
+  PASS  size         2 of 2 items passed, 2 s
   PASS  design       14 of 14 items passed, 2 s
   PASS  structure    7 of 7 items passed, 12 s
-  PASS  crossings    9 of 9 items passed, 35 s
-  PASS  equiv        6 of 6 items passed, 70 s
-  PASS  placement    3 of 3 items passed, 200 s
-  PASS  antenna      1 of 1 items passed, 216 s
-  PASS  rtl          6 of 6 items passed, 234 s
-  PASS  bench        16 of 16 items passed, 236 s
-  PASS  routing      6 of 6 items passed, 284 s
-  PASS  coverage     3 of 3 items passed, 287 s
-  PASS  grid         7 of 7 items passed, 296 s
-  PASS  power        4 of 4 items passed, 342 s
-  PASS  parasitics   3 of 3 items passed, 356 s
-  PASS  electrical   19 of 19 items passed, 357 s
-  PASS  slack        48 of 48 items passed, 357 s
-  PASS  corners      12 of 12 items passed, 358 s
-  PASS  lvs          11 of 11 items passed, 517 s
-  PASS  gatesim      24 of 24 items passed, 554 s
-  PASS  macros       11 of 11 items passed, 554 s
-  PASS  clocks       16 of 16 items passed, 566 s
-  PASS  constrained  19 of 19 items passed, 566 s
-  PASS  exceptions   3 of 3 items passed, 566 s
-  PASS  sdc          21 of 21 items passed, 567 s
-  PASS  ir           2 of 2 items passed, 582 s
-  PASS  drc          3 of 3 items passed, 716 s
-  PASS  mutants      2 of 2 items passed, 721 s
+  PASS  crossings    9 of 9 items passed, 32 s
+  PASS  equiv        6 of 6 items passed, 54 s
+  PASS  parasitics   3 of 3 items passed, 57 s
+  PASS  electrical   19 of 19 items passed, 58 s
+  PASS  slack        48 of 48 items passed, 59 s
+  PASS  corners      12 of 12 items passed, 64 s
+  PASS  placement    3 of 3 items passed, 67 s
+  PASS  antenna      1 of 1 items passed, 81 s
+  PASS  bench        16 of 16 items passed, 101 s
+  PASS  rtl          6 of 6 items passed, 101 s
+  PASS  grid         7 of 7 items passed, 108 s
+  PASS  coverage     3 of 3 items passed, 138 s
+  PASS  routing      6 of 6 items passed, 166 s
+  PASS  constrained  19 of 19 items passed, 167 s
+  PASS  clocks       16 of 16 items passed, 167 s
+  PASS  exceptions   3 of 3 items passed, 168 s
+  PASS  gatesim      24 of 24 items passed, 168 s
+  PASS  sdc          21 of 21 items passed, 170 s
+  PASS  macros       11 of 11 items passed, 173 s
+  PASS  power        4 of 4 items passed, 205 s
+  PASS  ir           2 of 2 items passed, 316 s
+  PASS  mutants      2 of 2 items passed, 334 s
+  PASS  lvs          11 of 11 items passed, 536 s
+  PASS  drc          3 of 3 items passed, 711 s
   PASS  levels       1 of 1 items passed, 0 s
   PASS  goals        3 of 3 items passed, 0 s
   N/A   faults       no [[fault]] is listed for this run
@@ -115,7 +121,38 @@ mutants, control                       90%, 100%     100%, 100%
 
 The region's power includes its four tiles (245.8 mW), each counted with
 its own run's power. The region's latency and skew count its own registers
-only. Over every flop and memory clock pin of the macro, tiles included,
-the project's flat timing check gives 2.23 to 2.53 ns of insertion and
-0.303 ns of skew at the slow corner, setup +0.270 ns at the slow corner and
-hold +0.061 ns at the fast corner.
+only, with the tiles timed by their sign-off views.
+
+Project checks in the same run
+------------------------------
+
+::
+
+  mode   corner  setup WNS      TNS  hold WNS      TNS  latency min    max   skew  sinks
+  func   slow        0.212    0.000     0.147    0.000        2.427  2.707  0.280  20235
+  func   fast        1.994    0.000     0.032    0.000        1.142  1.271  0.129  20235
+  shift  slow        1.100    0.000     0.147    0.000        2.427  2.707  0.280  20235
+  shift  fast        4.510    0.000     0.032    0.000        1.142  1.271  0.129  20235
+  flat timing: PASS, 4 runs, limits 5.1 ns insertion, 0.7 ns skew
+  1522 port figures compared with the flat design's paths (976 setup, 546 clock to output), worst 7.9 ps, 0 over the limit
+  1522 port figures compared with the flat design's paths (976 setup, 546 clock to output), worst 5.7 ps, 0 over the limit
+  1522 port figures compared with the flat design's paths (976 setup, 546 clock to output), worst 3.7 ps, 0 over the limit
+  abutment slow: setup_wns_ns 2.5193, hold_wns_ns 1.5655 (98 bus pins)
+  abutment fast: setup_wns_ns 4.9762, hold_wns_ns 0.5285 (98 bus pins)
+  TopMetal2 spacing: PASS (tile and region), 0 TopMetal2 shapes
+  xprop: 527 checks over 400 clk cycles, 0 with an unknown control output
+  5 passed, 0 failed
+
+  utilization at floorplan 61.74% (440783 um2 of cells, 2_floorplan.def), target 61.5 to 62.5%
+  utilization placed 66.67% (475993 um2, 3_place.def), bound 70%
+  utilization routed 68.71% (490576 um2 without fill, 6_final.def)
+  chains 0 to 7: 541 to 542 flops, spread 1 against at most 1           (tile)
+  chains 0 to 7: 2525 to 2530 flops, spread 5 against at most 25       (region)
+  chain 8: 92 flops, on pclk, ends at scan_out[8], last u_apb.hold_wdata[29]$_DFFE_PP_
+  check_floorplan: all targets held
+  SCAN SHIFT PASS: 4333 flops in 8 chains of 541 to 542
+  SCAN SHIFT PASS: 20315 flops in 8 chains of 2525 to 2530 on clk and 92 on pclk
+
+Not run here: the kit's DRC deck with its extra rules on the region
+(drc_extra.rst), the typical corner in flat timing, and any timing of more
+than two abutted copies.

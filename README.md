@@ -12,39 +12,83 @@ each copy holds four instances of one hardened tile (`rtu_tile`) and twelve
 
 <img src="doc/images/rtu_region.png" alt="rtu_region layout" width="200">
 
-Both levels are routed to GDS at full size and sign off: the sign-off
-command gives **SIGNOFF PASS** for `rtu_tile` and for `rtu_region`, and the
-project's own checks pass, the scan shift simulations through the tile's 8
-chains and the region's 9 chains included. Nothing stands open in
-`signoff/pending`. The RTL is frozen at commit `ea0edac`.
+## Release 1.0
+
+Release 1.0 is commit `286dc3d`. `make signoff` on a clean checkout of that
+commit rebuilt both levels from the RTL to GDS, the region's hold ECO
+included, and the sign-off command gave **SIGNOFF PASS** for `rtu_tile`
+(28 checks passed) and for `rtu_region` (30 checks passed). The
+floorplan and scan chain check, the scan shift simulations of both levels,
+the hand-off views and the project's five sign-off checks passed in the same
+run. The RTL is frozen at commit `ea0edac`.
+
+Closed: every target of the specification below, at both levels, and the
+acceptance run of two abutted copies through their views.
+
+Open, and listed in `signoff/pending` where a check stands behind it:
+
+- The kit's DRC deck with its extra rules, run once on the hand-off GDS
+  outside the sign-off command, marks the memories' own Metal1 pins as off
+  the 5 nm grid (12,288 places in the kit's memory layout) and the density
+  rules of a layout without fill (107 windows). Fill is left to the chip.
+- The region is built against the tile's views with the flow's nominal RC,
+  which are up to 0.22 ns optimistic through the tiles. Its sign-off, the
+  flat check and the hand-off views use the sign-off extraction, and pass.
+- Hold margins at the fast corner are thin: +0.033 ns in the region after
+  its hold ECO and +0.054 ns in the tile.
+- Power and IR drop are figures of one corner (typical) and one workload,
+  with an ideal supply on every TopMetal1 strap.
 
 ## Targets
 
-Figures come from the sign-off command's full runs recorded in
-`runs/signoff.csv` and from the project's own checks, on the layouts built
-from commit `48c799f` (excerpts in runs/signoff.rst).
+Figures come from the release run: the sign-off command's reports of both
+levels (recorded in `runs/signoff.csv`, excerpts in the sign-off run record) and
+the project's own checks on the same layouts.
 
 | target | specification | tile | region |
 |---|---|---|---|
 | setup, slow corner, `func` and `shift` | 6.666 ns, 200 ps uncertainty, 5% OCV | +0.154 ns | +0.212 ns |
 | hold, fast corner | 50 ps uncertainty | +0.054 ns | +0.033 ns (after the hold ECO) |
-| flat timing, both levels together | setup and hold met | (in the region's run) | setup +0.270 ns slow, hold +0.061 ns fast |
-| insertion delay, skew | at most 5.1 ns and 0.7 ns, over every flop and memory | 1.21 ns, 0.137 ns (own tree) | 2.23 to 2.53 ns, 0.303 ns flat at slow |
+| flat timing, both levels together, sign-off RC | setup and hold met | (in the region's check) | setup +0.212 ns slow, hold +0.032 ns fast |
+| insertion delay, skew | at most 5.1 ns and 0.7 ns, over every flop and memory | 1.21 ns, 0.137 ns (own tree) | 2.43 to 2.71 ns, 0.280 ns flat at slow |
 | clock slew at typical | at most 150 ps | 97 ps | 93 ps |
 | port budgets | as the locked limits | derived budgets met | met (slack above) |
 | tile utilization | 62% | 61.7% at the floorplan, 66.7% placed, 68.7% routed (standard cells over the core, as defined in the plan, RTL freeze) | |
 | channels between tiles | at most 40 um | | 40 um |
-| outline | under 7 mm2, 3:1 | 320 x 2,268 um | 1,440 x 4,320 um, 6.22 mm2 |
+| outline | under 7 mm2, 3:1 | 320 x 2,268 um (725,760 um2) | 1,440 x 4,320 um, 6.22 mm2 |
 | static IR drop | at most 2% (1.0% a level) | 0.074% | 0.327% |
 | trigger latency | at most 32 cycles | 27 cycles (bench) | 27 cycles (bench) |
 | throughput | 4 cycles a crossing | 4 cycles (bench) | 4 cycles (bench) |
-| timing views | within 50 ps of the routed macro | | 6.6 ps worst port arc |
-| two abutted copies | setup and hold on the neighbor bus | | +2.74 / +1.57 ns slow, +4.94 / +0.58 ns fast |
-| DRC, LVS, router | clean | 0, pass, 0 | 0, pass, 0 |
+| timing views | within 50 ps of the routed macro, slow, typical, fast | | 7.9 ps worst of 1,522 port figures (hand-off views) |
+| two abutted copies | setup and hold on the neighbor bus, slow and fast | | +2.52 / +1.57 ns slow, +4.98 / +0.53 ns fast |
+| scan | full scan, chains balanced, none mixing clocks | 8 chains of 541 to 542 | 8 chains of 2,525 to 2,530 on `clk`, 1 of 92 on `pclk` |
+| DRC, LVS, router | clean | 0, pass, 0 | 0, pass, 0 (kit's extra rules: open, above) |
 | coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 100%, 100%; 27 of 30, 20 of 20 | 100%, 100%; 30 of 30, 20 of 20 |
-| cells | about 128,000 placed | 26,637 | 16,403 own; 122,951 with four tiles |
+| cells | about 128,000 placed | 26,637 | 16,403 own; 122,951 with four tiles (the plan, Size) |
 
-Power at the bench's workload: tile 48.1 mW, region 278.5 mW with its four tiles (245.8 mW).
+Power at the bench's workload (typical corner): tile 48.1 mW, region
+278.5 mW with its four tiles (245.8 mW).
+
+## Hand-off
+
+`make handoff` writes the hand-off files of the region to `build/handoff`
+from its final database, with a `MANIFEST` of sizes, SHA-256 sums and the
+commit. The integration notes in doc/ tell a chip team how to place and
+connect the four copies.
+
+| file | content | checked by |
+|---|---|---|
+| `rtu_region.gds` | layout with the tile and the memories merged | sign-off DRC and LVS (pass); kit's extra rules (open, above) |
+| `rtu_region.lef` | pins, obstructions, supply pins on TopMetal1 | floorplan check of pin sides, facing neighbor pins and layers |
+| `rtu_region_{slow,typ,fast}.lib` | timing views, one corner a session, sign-off RC | within 50 ps of the flat design (worst 7.9 ps) |
+| `rtu_region_{slow,fast}.lib` | | two abutted copies, setup and hold met |
+| `rtu_region.v`, `rtu_tile.v` | netlists with every cell on a signal net | flat timing |
+| `*_{slow,fast}.spef` | parasitics of both levels, sign-off extraction | flat timing |
+| `rtu_region_{func,shift}.sdc` | constraints with every figure written out | same endpoint slacks as the committed constraints |
+
+Not run for the release: the kit's antenna deck beyond the sign-off
+command's own antenna check, a timing run of the chip with four copies
+(only two are abutted), and gate-level simulation with delays.
 
 ## Use
 
@@ -54,38 +98,40 @@ The test command, which CI runs on every landing:
 
 It lints both levels, runs the sign-off command's lock, design, bench,
 coverage and mutant checks at both levels, the reference model's tests and
-the two-copy simulation, builds both levels at full size to GDS, and checks
-the floorplan, the memory input registers, the constraints before routing,
-slack and routing after it, the equivalence of each synthesized netlist
-with the RTL, and the project's own checks. It ends with a line
-`N passed, N failed`.
+the two-copy simulation, builds both levels at full size to GDS with the
+hand-off views, and checks the floorplan and scan chains, the memory input
+registers, the constraints before routing, slack and routing after it, the
+equivalence of each synthesized netlist with the RTL, and the project's own
+checks. It ends with a line `N passed, N failed`.
 
-`make all` rebuilds every result from the committed files. A stage reruns
-only when the content of its inputs changes. Other targets, each with
-`LEVEL=rtu_tile` or `LEVEL=rtu_region`: `synth`, `floorplan`, `place`,
-`cts`, `grt`, `route`, `finish`, `eco` (region), `abstract`, `timing`,
-`picture`, `equivalence`, `scan-check`, `early`. The project's own
-sign-off checks run with `make -f signoff/checks.mk check-signoff-scripts`,
-and the whole sign-off of a level with `signoff run signoff/LEVEL.toml`,
-the tile first.
+`make signoff` rebuilds every result from the committed files and signs off
+both levels (about 40 minutes on this machine). `make all` builds without
+the sign-off runs. A stage reruns only when the content of its inputs
+changes. Other targets, each with `LEVEL=rtu_tile` or `LEVEL=rtu_region`:
+`synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `finish`, `eco`
+(region), `extract`, `abstract` and `signoff-views` (tile), `timing`,
+`picture`, `equivalence`, `scan-check`, `early`, and `check-floorplan`
+(region). Without a level: `handoff`, `drc-extra` (over an hour),
+`pin-table`, `readme-picture`. The project's own sign-off checks run with
+`make -f signoff/checks.mk check-signoff-scripts`.
 
 The project needs the sign-off command `signoff`, OpenROAD-flow-scripts
 with the IHP SG13G2 platform, OpenROAD, KLayout, Verilator, Python 3 with
-NumPy, and the synthesis, layout, simulation and equivalence tools named in
-[tools/README.rst](tools/README.rst), which also gives their versions and the
-step that each runs.
+NumPy and KLayout's module, and the synthesis, layout, simulation and
+equivalence tools named in [tools/README.rst](tools/README.rst), which also
+gives their versions and the step that each runs.
 
 ## Contents
 
 | folder | content |
 |---|---|
-| doc/ | the plan (specification, floorplan, clocking, RTL freeze), the interface, the design review, the tile's budgets, the project's sign-off checks |
+| doc/ | the plan (specification, floorplan, clocking, RTL freeze), the interface, the integration notes, the design review, the tile's budgets, the project's sign-off checks |
 | rtl/ | SystemVerilog, one module per file; `PHI_ROWS` in `rtu_pkg` |
 | tb/ | the self-checking testbench that the sign-off command runs |
 | model/ | the bit-exact reference model |
-| tests/ | lint, the two-copy, scan shift and four-state simulations, model tests, the landing checks |
+| tests/ | lint, the two-copy, scan shift and four-state simulations, model tests, the floorplan check's failing cases, the landing checks |
 | constraints/ | SDC for each level and mode, and the flow's own |
-| flow/ | floorplan, pins, power grid, scan, clock tree, antenna, ECO and checks of each level |
+| flow/ | floorplan, pins, power grid, scan, clock tree, antenna, ECO, hand-off and checks of each level |
 | signoff/ | sign-off configurations, locked limits, open items, the project's own checks |
 | runs/ | the run table, the recorded sign-off figures and a record of each run that decided something |
 | tools/ | everything that names the tools |
