@@ -328,16 +328,17 @@ signoff: all
 # DRC WITH THE KIT'S EXTRA RULES
 # The region's sign-off DRC leaves the kit's extra rules out at its size.
 # This runs the kit's whole deck on the hand-off GDS, outside CI, where the
-# extra rules take over an hour on one core.
+# extra rules take close to three hours on one core. The deck exits nonzero
+# on any marker, so its merged report is what decides.
 PDK_ROOT ?= /opt/pdk
 DRC_EXTRA := $(ROOT)/build/drc_extra
-DRC_EXTRA_TABLES := 39
 .PHONY: drc-extra
 drc-extra: handoff
 	rm -rf $(DRC_EXTRA) && mkdir -p $(DRC_EXTRA)
-	$(PYTHON) $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py --path=$(ROOT)/build/handoff/rtu_region.gds \
-	  --topcell=rtu_region --run_dir=$(DRC_EXTRA)/run --mp=4 > $(DRC_EXTRA)/drc.log 2>&1 || { tail $(DRC_EXTRA)/drc.log; exit 1; }
-	$(PYTHON) flow/common/drc_summary.py $(DRC_EXTRA)/run --expect-tables $(DRC_EXTRA_TABLES) > $(DRC_EXTRA)/summary.txt; \
+	-$(PYTHON) $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py --path=$(ROOT)/build/handoff/rtu_region.gds \
+	  --topcell=rtu_region --run_dir=$(DRC_EXTRA)/run --mp=4 > $(DRC_EXTRA)/drc.log 2>&1
+	grep -q "Total DRC Run time" $(DRC_EXTRA)/drc.log || { tail $(DRC_EXTRA)/drc.log; exit 1; }
+	$(PYTHON) flow/common/drc_summary.py $(DRC_EXTRA)/run/rtu_region_rtu_region_full.lyrdb > $(DRC_EXTRA)/summary.txt; \
 	  status=$$?; cat $(DRC_EXTRA)/summary.txt; exit $$status
 
 # The integration notes' pin table, from the hand-off abstract

@@ -1,7 +1,6 @@
 #!/usr/bin/env python3
 import argparse
 import collections
-import glob
 import os
 import re
 import sys
@@ -9,13 +8,13 @@ import sys
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("run_dir", help="folder of the DRC run's report databases")
-    parser.add_argument("--expect-tables", type=int, default=1, help="least number of reports")
+    parser.add_argument("reports", nargs="+", help="report databases of the DRC run")
     options = parser.parse_args()
 
-    reports = sorted(glob.glob(os.path.join(options.run_dir, "*.lyrdb")))
-    if len(reports) < options.expect_tables:
-        print(f"drc summary: {len(reports)} reports in {options.run_dir}, expected at least {options.expect_tables}")
+    reports = sorted(set(options.reports))
+    missing = [path for path in reports if not os.path.isfile(path)]
+    if missing:
+        print(f"drc summary: no report {' '.join(missing)}")
         return 2
 
     counts = collections.Counter()
@@ -24,8 +23,12 @@ def main():
         if "</report-database>" not in text:
             print(f"drc summary: {path} is cut short")
             return 2
-        for category in re.findall(r"<item>\s*(?:<tags/>|<tags>[^<]*</tags>)?\s*<category>'?([^<']*)'?</category>", text):
-            counts[category] += 1
+        for item in re.findall(r"<item>(.*?)</item>", text, re.S):
+            category = re.search(r"<category>'?([^<']*)'?</category>", item)
+            if not category:
+                print(f"drc summary: an item of {path} has no rule")
+                return 2
+            counts[category.group(1)] += 1
 
     print(f"{len(reports)} reports read")
     for category, count in sorted(counts.items(), key=lambda item: (-item[1], item[0])):
