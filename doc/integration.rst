@@ -58,7 +58,7 @@ is routed between them. The floorplan check holds every pair to the same
 offset and layer.
 
 - The east-most copy's ``nbr_e_valid``, ``nbr_e_first`` and ``nbr_e_data``
-  must be tied low. With ``nbr_e_valid`` low its columns 8 to 10 are zero.
+  must be tied low. The copy then takes its columns 8 to 10 as zero.
 - The west-most copy's ``nbr_w_*`` outputs may be left open.
 
 Clocks

@@ -118,3 +118,13 @@ this file.
      - 0
      - 490,576 tile, 319,654 region own cells
      - signoff.rst
+   * - DRC, extra rules
+     - rtu_region
+     - final GDS, kit's whole deck and sign-off DRC
+     - 
+     - 
+     - 
+     - 
+     - 12,395 markers (kit deck, offgrid and density); sign-off DRC pass
+     - 
+     - drc_extra.rst

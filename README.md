@@ -27,10 +27,12 @@ acceptance run of two abutted copies through their views.
 
 Open, and listed in `signoff/pending` where a check stands behind it:
 
-- The kit's DRC deck with its extra rules, run once on the hand-off GDS
-  outside the sign-off command, marks the memories' own Metal1 pins as off
-  the 5 nm grid (12,288 places in the kit's memory layout) and the density
+- The kit's whole DRC deck, run once on the hand-off GDS outside the
+  sign-off command, marks the memories' own Metal1 pins as off the 5 nm
+  grid (12,288 places, drawn so in the kit's memory layout) and the density
   rules of a layout without fill (107 windows). Fill is left to the chip.
+  The deck's extra rules added no marker, and the sign-off command's own
+  DRC with the extra rules passed (the DRC run record in runs/).
 - The region is built against the tile's views with the flow's nominal RC,
   which are up to 0.22 ns optimistic through the tiles. Its sign-off, the
   flat check and the hand-off views use the sign-off extraction, and pass.
