@@ -142,7 +142,7 @@ For tower (e, p) in crossing n, with sample x and pedestal d of slot s:
 4. K(n) = E(n) if E(n) > E(n-1) and E(n) >= E(n+1), else 0.
 5. S(e, p) = the sum of K over the 16 towers of window (e, p), 12 bits.
 6. Window (e, p) is a local maximum when, for every other window (e', p')
-   with e' in 0 to 7, |e' - e| <= 3 and p' within 3 rows of p modulo R,
+   with e' in 0 to 7, ``|e' - e| <= 3`` and p' within 3 rows of p modulo R,
    S(e, p) > S(e', p') if the index of (e', p') is higher and
    S(e, p) >= S(e', p') if it is lower.
 7. L0 is set when ``mask0`` is clear, S > ``thr0`` and the window is a local
