@@ -107,13 +107,13 @@ equivalence of each synthesized netlist with the RTL, and the project's own
 checks. It ends with a line `N passed, N failed`.
 
 `make signoff` rebuilds every result from the committed files and signs off
-both levels (about 40 minutes on this machine). `make all` builds without
+both levels (25 minutes on this machine). `make all` builds without
 the sign-off runs. A stage reruns only when the content of its inputs
 changes. Other targets, each with `LEVEL=rtu_tile` or `LEVEL=rtu_region`:
 `synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `finish`, `eco`
 (region), `extract`, `abstract` and `signoff-views` (tile), `timing`,
 `picture`, `equivalence`, `scan-check`, `early`, and `check-floorplan`
-(region). Without a level: `handoff`, `drc-extra` (over an hour),
+(region). Without a level: `handoff`, `drc-extra` (about three hours),
 `pin-table`, `readme-picture`. The project's own sign-off checks run with
 `make -f signoff/checks.mk check-signoff-scripts`.
 
