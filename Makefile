@@ -305,6 +305,9 @@ FORCE:
 # HAND-OFF VIEWS
 include flow/handoff.mk
 
+# RELEASE 1.1
+include flow/rtu_region/tower_mask.mk
+
 .PHONY: check
 check:
 	env $(foreach v,$(CONFIG_VARS),-u $(v)) bash tests/check.sh

@@ -136,7 +136,8 @@ Function
 
 For tower (e, p) in crossing n, with sample x and pedestal d of slot s:
 
-1. u = max(x - d, 0), 10 bits; u = 0 for a beat with ``smp_valid`` low.
+1. u = max(x - d, 0), 10 bits; u = 0 for a beat with ``smp_valid`` low, and
+   in release 1.1 also for a tower whose TMASK bit applies to the beat.
 2. y = c0*u(n) + c1*u(n-1) + c2*u(n-2) + c3*u(n-3) + c4*u(n-4), 17 bits.
 3. E(n) = min(y >> SHIFT, 255).
 4. K(n) = E(n) if E(n) > E(n-1) and E(n) >= E(n+1), else 0.
@@ -175,7 +176,8 @@ writes.
 =============  ===========  ====  ======================================  =========
 address        name         acc   fields                                  reset
 =============  ===========  ====  ======================================  =========
-0x0000         ID           RO    [31:16] 0x5254, [15:8] 1, [7:0] R        
+0x0000         ID           RO    [31:16] 0x5254, [15:8] release,         
+                                  [7:0] R
 0x0004         CTRL         RW    [0] run                                 0
 0x0008         STATUS       RW1C  [0] locked (RO), [1] smp_phase_err,     0
                                   [2] nbr_frame_err, [3] l1a_overlap
@@ -183,10 +185,15 @@ address        name         acc   fields                                  reset
 0x0010         COEF         RW    [4i+3:4i] ci, i = 0 to 4                0x00001
 0x0014         SHIFT        RW    [2:0] right shift                       2
 0x0018         XING         RO    [6:0] crossing number at the input      0
+0x0020 + 4k    TMASK[k]     RW    [2R-1:0] tower mask of tile k           0
 0x1000 + 4w    WIN[w]       RW    [11:0] thr0, [15] mask0,                0x80008000
                                   [27:16] thr1, [31] mask1
 0x8000 + ...   PED          RW    see below
 =============  ===========  ====  ======================================  =========
+
+The release field of ID reads 1 in release 1.0 and 2 in release 1.1. TMASK
+exists from release 1.1 on, and release 1.0 refuses its addresses as
+unmapped.
 
 WIN[w] belongs to window index w = e*R + p, 0 to 8R-1. PED covers the four
 pedestal memories: address 0x8000 + 0x800k + 8a + 4h is half h (0 for bits
@@ -236,9 +243,63 @@ most 4 ``clk`` cycles after ``run`` clears, and the next transfer after the
 CTRL write needs at least 6 ``clk`` cycles to reach the core, so this guard
 never refuses a transfer that comes from the pins.
 
+Tower mask
+----------
+
+Release 1.1 adds one mask bit per tower, so that a noisy tower can be
+silenced without masking the 16 windows that it reaches. TMASK[k] covers the
+2R towers of tile k in the lane order of the pedestal words: bit j, with
+beat b = j / 2Q and lane l = j mod 2Q, masks tower (2k + l/Q, b*Q + l mod Q),
+whose pedestal is in bits [8l+7:8l] of PED word 4s + b of memory k. Bits 2R
+to 31 are reserved (none at 16 rows, 24 to 31 at 12 rows).
+
+A masked tower's sample is forced to zero ahead of the pedestal
+subtraction, so its u is zero (step 1 of the function). Its filter history
+then drains, and its Et is zero from crossing m + 4 on, where m is the first
+crossing that the mask applies to that tower (m depends on the tower's
+beat, see below). Everything after the filter sees that
+Et: the ring and readout, ``nbr_w_data``, the window sums and the hit map.
+The mask does not touch the pedestal memories.
+
+Because K(n) also looks at E(n+1), a mask changes the kept Et of crossing
+m - 1 as well. With COEF 0x11111, SHIFT 0 and samples 10, 20 and 40 in
+crossings m - 2, m - 1 and m, K(m - 1) is 0 without the mask and 30 with
+it. Likewise, when a tower whose sample is steady and above its pedestal is
+unmasked, its Et rises over at most five crossings and then stays, and it
+gives a kept Et where a rise is followed by a crossing that does not rise.
+Where Et rises at every step until it levels off (COEF 0x00001, or 0x11111
+with SHIFT 0) that is exactly one kept Et, so its windows can fire once. A
+flat step in between gives more (COEF 0x10001 gives two).
+
+TMASK may be written while ``run`` is set, unlike PED. A write applies at an
+exact cycle, which is found from the pins as follows:
+
+- The front end raises its request to the core at the ``pclk`` edge that
+  ends the first access cycle of the transfer, and the request passes a
+  two-flop synchronizer. The core performs the access in the ``clk`` cycle c
+  that begins at the second rising ``clk`` edge after that ``pclk`` edge.
+  Where the two edges nearly coincide, c can be one cycle later.
+- A TMASK write performed in cycle c applies to every beat on the sample
+  pins in cycle c and later, and beats before cycle c use the old value.
+  For tower (e, p) in beat b = p div Q, the first crossing that uses the new
+  bit is therefore the first crossing n with 4n + b >= c. The crossing in
+  progress in cycle c can thus use the old value for its earlier beats and
+  the new value for its later ones.
+
+TMASK is cleared by ``rst_n`` and kept through ``presetn``. Its accesses
+follow the rules of the core registers: they are refused at once while the
+core is in reset, are never refused because of ``run`` or the lock, and end
+without ``pslverr`` otherwise. A read returns the mask in the same number of
+cycles as the other core registers, and reserved bits read 0 and ignore
+writes. A TMASK write never changes a pedestal word, although PED word
+addresses 0x8020 to 0x802C have the same low address bits.
+
 Where requests meet
 -------------------
 
+- A TMASK write while running applies from an exact cycle, given under Tower
+  mask. A TMASK access and a PED access at aliasing addresses, one after the
+  other, each act only on their own register or memory word.
 - A WIN, COEF or SHIFT write while running applies from the cycle after it
   reaches the core. Each window of the crossing in progress may use either
   the old or the new value. The order is free, and exact results need the
