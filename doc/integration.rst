@@ -30,8 +30,9 @@ file                       content
 ``rtu_tile.v``             netlist of the tile, the same way
 ``*_slow.spef``,           parasitics of both levels at the slow and fast
 ``*_fast.spef``            corners, extracted as at sign-off
-``rtu_region_func.sdc``,   constraints of the two modes with every figure
-``rtu_region_shift.sdc``   written out
+``rtu_region_*_*.sdc``     constraints of each mode (``func``, ``shift``) and
+                           corner (``slow``, ``typ``, ``fast``), every figure
+                           written out
 =========================  ====================================================
 
 Each timing view is written in a session of its own with only its corner
@@ -194,15 +195,21 @@ Liberty, slow and fast                  two copies abutted, setup and hold on th
                                         neighbor bus
 netlists, SPEF                          written by the sign-off command from the final
                                         layouts, and timed flat by the project's check
-SDC                                     every endpoint's slack equal to the committed
-                                        constraints' on the final layout, at each corner
+SDC, each mode and corner               every endpoint's slack equal to the committed
+                                        constraints' at that corner alone, and to
+                                        sign-off's
 ======================================  =================================================
 
-The written SDC fixes the reference register of each clock's port budgets
-(the one nearest the mean arrival), where sign-off picks it for each
-corner. Port slacks then differ from sign-off's by up to 76 ps at typical,
-and ``scan_out[0]`` to ``scan_out[3]`` by up to 142 ps. Case analysis and
-load limits are written pin by pin without their comments.
+Each SDC names the register that sign-off takes at its corner as the
+reference of each clock's port budgets (the one nearest the mean
+arrival), so every endpoint slack matches sign-off's within 0.003 ps when
+the file is read in OpenROAD with only that corner loaded. A flow that
+takes one file per mode can use the slow one, which moves port slacks at
+typical and fast by up to 2.0 ps and 5.7 ps. Another timer may take the
+reference register's latency differently. Our place and route tool takes
+its early latency for the setup of an output, which put output slacks up
+to 200 ps from sign-off's. Case analysis and load limits are written pin
+by pin without their comments.
 
 Estimates: the power and IR drop figures come from one corner (typical)
 and one workload, and the IR drop assumes an ideal supply at every

@@ -36,7 +36,7 @@ handoff_region_libs = $(patsubst $(TILE_VIEWS)/%,$(TILE_SIGNOFF_VIEWS)/%,$(lib_$
 handoff_files := $(addprefix $(HANDOFF)/,$(DESIGN_NAME).gds $(DESIGN_NAME).lef \
   $(foreach corner,$(HANDOFF_CORNERS),$(DESIGN_NAME)_$(corner).lib) $(DESIGN_NAME).v rtu_tile.v \
   $(foreach corner,slow fast,$(DESIGN_NAME)_$(corner).spef rtu_tile_$(corner).spef) \
-  $(foreach mode,$(HANDOFF_MODES),$(DESIGN_NAME)_$(mode).sdc))
+  $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(DESIGN_NAME)_$(mode)_$(corner).sdc)))
 
 handoff-files: $(HANDOFF)/MANIFEST
 
@@ -90,31 +90,52 @@ $(HANDOFF)/rtu_tile_%.spef: $(HANDOFF_TILE_EXTRACTION)/parasitics/$$(handoff_spe
 	cp $< $@
 
 # CONSTRAINTS
-# Each mode's committed constraints are read on the final database with all
-# three corners loaded and written out again. The written file is then
-# timed at each corner alone and must give every endpoint the same slack as
-# the committed one did at that corner. With several corners loaded, the
-# driving cells are written with the slow corner's library, which no other
-# corner has, so the library is taken out and each corner finds its own
-# sg13g2_buf_2.
-handoff_sdc_env = $(foreach corner,$(1),HANDOFF_LIBS_$(corner)="$(call handoff_region_libs,$(corner))" \
-  HANDOFF_SPEF_$(corner)=$(EXTRACTION)/parasitics/$(handoff_spef_$(corner)).spef) \
-  HANDOFF_CORNERS="$(1)" HANDOFF_DB=$(handoff_region_db)
+# Sign-off times each mode at each corner in a session of its own, and the
+# port budgets count from the register nearest that corner's mean clock
+# arrival, so each mode is written once for every corner. The committed file
+# is read with only that corner loaded and written out, and the written file
+# is then timed alone at the same corner. Every endpoint must keep its slack.
+# These sessions run in OpenROAD on sign-off's own database of the layout.
+# The place and route tool picked other reference registers at typical and
+# fast, and timed output delays from the reference register's early
+# latency for setup where sign-off takes the late one, up to 200 ps apart.
+# The header of a written file, which holds the date, is dropped, so that a
+# rebuild gives the same bytes.
+HANDOFF_SDC_DB = $(EXTRACTION)/layout/final.odb
+handoff_sdc_mode = $(firstword $(subst _, ,$(1)))
+handoff_sdc_corner = $(lastword $(subst _, ,$(1)))
+handoff_sdc_spef = $(EXTRACTION)/parasitics/$(handoff_spef_$(call handoff_sdc_corner,$(1))).spef
+handoff_sdc_session = HANDOFF_LIBS="$(call handoff_region_libs,$(call handoff_sdc_corner,$(1)))" \
+  HANDOFF_DB=$(HANDOFF_SDC_DB) HANDOFF_SPEF=$(call handoff_sdc_spef,$(1)) \
+  $(OPENROAD) -no_splash -exit -no_init -threads $(NUM_CORES) flow/common/handoff_sdc.tcl
 
-$(HANDOFF)/$(DESIGN_NAME)_%.sdc: $(handoff_region_db) $(foreach corner,$(HANDOFF_CORNERS),$(TILE_SIGNOFF_VIEWS)/rtu_tile_$(corner).lib \
-  $(EXTRACTION)/parasitics/$(handoff_spef_$(corner)).spef) $(HANDOFF_WORK)/views.stamp flow/common/handoff_sdc.py
-	$(call handoff_sdc_env,$(HANDOFF_CORNERS)) HANDOFF_SDC=$(call handoff_mode_sdc,$*) HANDOFF_SDC_OUT=$@.tmp \
-	  HANDOFF_SLACKS=$(HANDOFF_WORK)/$*_committed.slacks \
-	  $(PNR_BATCH) flow/common/handoff_sdc.tcl > $(HANDOFF_WORK)/$*_committed.log 2>&1 \
-	  || { tail $(HANDOFF_WORK)/$*_committed.log; exit 1; }
-	sed -i '/^set_driving_cell/s/ -library [^ ]*//' $@.tmp
-	$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_sdc_env,$(corner)) HANDOFF_SDC=$@.tmp HANDOFF_SDC_OUT= \
-	  HANDOFF_SLACKS=$(HANDOFF_WORK)/$*_written_$(corner).slacks \
-	  $(PNR_BATCH) flow/common/handoff_sdc.tcl > $(HANDOFF_WORK)/$*_written_$(corner).log 2>&1 \
-	  || { tail $(HANDOFF_WORK)/$*_written_$(corner).log; exit 1; };)
+$(filter %.sdc,$(handoff_files)): $(HANDOFF)/$(DESIGN_NAME)_%.sdc: $(HANDOFF_SDC_DB) \
+  $$(call handoff_sdc_spef,$$*) $(TILE_SIGNOFF_VIEWS)/rtu_tile_$$(call handoff_sdc_corner,$$*).lib \
+  $(HANDOFF_WORK)/views.stamp flow/common/handoff_sdc.py
+	HANDOFF_SDC=$(call handoff_mode_sdc,$(call handoff_sdc_mode,$*)) HANDOFF_SDC_OUT=$@.tmp \
+	  HANDOFF_SLACKS=$(HANDOFF_WORK)/$*_committed.slacks $(call handoff_sdc_session,$*) \
+	  > $(HANDOFF_WORK)/$*_committed.log 2>&1 || { tail $(HANDOFF_WORK)/$*_committed.log; exit 1; }
+	sed -i '1,/^current_design/{/^#/d}' $@.tmp
+	HANDOFF_SDC=$@.tmp HANDOFF_SDC_OUT= HANDOFF_SLACKS=$(HANDOFF_WORK)/$*_written.slacks $(call handoff_sdc_session,$*) \
+	  > $(HANDOFF_WORK)/$*_written.log 2>&1 || { tail $(HANDOFF_WORK)/$*_written.log; exit 1; }
 	$(PYTHON) flow/common/handoff_sdc.py $@.tmp --committed $(HANDOFF_WORK)/$*_committed.slacks \
-	  $(foreach corner,$(HANDOFF_CORNERS),--written $(HANDOFF_WORK)/$*_written_$(corner).slacks) \
-	  --limit-ps $(HANDOFF_SDC_LIMIT_PS)
+	  --written $(HANDOFF_WORK)/$*_written.slacks --limit-ps $(HANDOFF_SDC_LIMIT_PS)
 	mv $@.tmp $@
+
+# The comparison must fail on a written file with one input delay 1 ps later.
+HANDOFF_SDC_CASE := tests/cases/handoff_sdc/input_delay.sed
+HANDOFF_SDC_CASE_STEM := func_slow
+.PHONY: handoff-sdc-case
+handoff-sdc-case: $(HANDOFF)/$(DESIGN_NAME)_$(HANDOFF_SDC_CASE_STEM).sdc
+	sed -f $(HANDOFF_SDC_CASE) $< > $(HANDOFF_WORK)/case.sdc
+	! cmp -s $< $(HANDOFF_WORK)/case.sdc
+	HANDOFF_SDC=$(HANDOFF_WORK)/case.sdc HANDOFF_SDC_OUT= HANDOFF_SLACKS=$(HANDOFF_WORK)/case.slacks \
+	  $(call handoff_sdc_session,$(HANDOFF_SDC_CASE_STEM)) > $(HANDOFF_WORK)/case.log 2>&1 \
+	  || { tail $(HANDOFF_WORK)/case.log; exit 1; }
+	! $(PYTHON) flow/common/handoff_sdc.py $(HANDOFF_WORK)/case.sdc \
+	  --committed $(HANDOFF_WORK)/$(HANDOFF_SDC_CASE_STEM)_committed.slacks --written $(HANDOFF_WORK)/case.slacks \
+	  --limit-ps $(HANDOFF_SDC_LIMIT_PS) > $(HANDOFF_WORK)/case.txt
+	cat $(HANDOFF_WORK)/case.txt
+	grep -q "^MISS slack differs" $(HANDOFF_WORK)/case.txt
 
 endif

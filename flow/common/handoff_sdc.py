@@ -19,12 +19,15 @@ def commands(text):
         yield number, re.sub(r"\{[^{}]*\}", "{}", line)
 
 
-def read_slacks(path):
+def read_slacks(path, misses):
     slacks = {}
     with open(path) as handle:
         for line in handle:
-            corner, side, endpoint, clock, slack = line.split()
-            slacks[(corner, side, endpoint, clock)] = float(slack)
+            side, endpoint, launch, capture, slack = line.split()
+            key = (side, endpoint, launch, capture)
+            if key in slacks:
+                misses.append(f"{path}: {' '.join(key)} listed twice")
+            slacks[key] = float(slack)
     return slacks
 
 
@@ -32,8 +35,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("sdc", help="constraints written from the session")
     parser.add_argument("--committed", required=True, help="endpoint slacks with the committed constraints")
-    parser.add_argument("--written", action="append", required=True,
-                        help="endpoint slacks with the written constraints, one file a corner")
+    parser.add_argument("--written", required=True, help="endpoint slacks with the written constraints")
     parser.add_argument("--limit-ps", type=float, required=True)
     options = parser.parse_args()
 
@@ -49,23 +51,25 @@ def main():
             if re.search(pattern, line):
                 misses.append(f"line {number}: '{pattern}' in '{line.strip()[:80]}'")
 
-    committed = read_slacks(options.committed)
-    written = {}
-    for path in options.written:
-        written.update(read_slacks(path))
+    committed = read_slacks(options.committed, misses)
+    written = read_slacks(options.written, misses)
     only = sorted(set(committed) ^ set(written))
     if only:
         misses.append(f"{len(only)} endpoints timed by one file only, first {' '.join(only[0])}")
     common = set(committed) & set(written)
-    worst = max(((abs(written[key] - committed[key]) * 1000.0, key) for key in common), default=(0.0, None))
+    # Equal slacks count as no difference, so that two unbounded ones agree.
+    worst = max(((0.0 if written[key] == committed[key] else abs(written[key] - committed[key]) * 1000.0, key)
+                 for key in common), default=(0.0, None))
     if not common:
         misses.append("no endpoints timed")
     elif worst[0] > options.limit_ps:
         misses.append(f"slack differs by {worst[0]:.3f} ps at {' '.join(worst[1])}")
 
     commands_count = sum(1 for _ in commands(text))
-    print(f"{options.sdc}: {commands_count} commands, {len(common)} endpoint slacks against the committed "
-          f"constraints, worst difference {worst[0]:.3f} ps")
+    sides = {side: sum(1 for key in common if key[0] == side) for side in ("max", "min")}
+    where = f" at {' '.join(worst[1])}" if worst[0] else ""
+    print(f"{options.sdc}: {commands_count} commands, {len(common)} endpoint slacks ({sides['max']} max, "
+          f"{sides['min']} min) against the committed constraints, worst difference {worst[0]:.3f} ps{where}")
     for miss in misses[:20]:
         print(f"MISS {miss}")
     print(f"stand-alone constraints: {'FAIL' if misses else 'PASS'}")

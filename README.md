@@ -86,7 +86,7 @@ connect the four copies.
 | `rtu_region_{slow,fast}.lib` | | two abutted copies, setup and hold met |
 | `rtu_region.v`, `rtu_tile.v` | netlists with every cell on a signal net | flat timing |
 | `*_{slow,fast}.spef` | parasitics of both levels, sign-off extraction | flat timing |
-| `rtu_region_{func,shift}.sdc` | constraints with every figure written out | same endpoint slacks as the committed constraints |
+| `rtu_region_{func,shift}_{slow,typ,fast}.sdc` | constraints of each mode and corner with every figure written out | same endpoint slacks as the committed constraints and sign-off at that corner |
 
 Not run for the release: the kit's antenna deck beyond the sign-off
 command's own antenna check, a timing run of the chip with four copies
