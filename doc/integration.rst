@@ -124,6 +124,15 @@ window thresholds and masks (WIN) from 0x1000 and the pedestal memories
 (PED) from 0x8000. The interface note gives every field, the reset values
 and the refused transfers. Pedestals may only be written with ``run`` clear.
 
+Release 1.1 adds the tower mask TMASK0 to TMASK3 at 0x0020 to 0x002C, one
+bit per tower of tile k in TMASKk, which may be written while running.
+``rst_n`` clears it and ``presetn`` keeps it. Release 1.0 refuses these
+addresses with ``pslverr``, which tells software which release it talks
+to. Nothing else changes for the chip: the ports, pins, outline, supply
+straps and the tile are those of release 1.0, and the views of release
+1.1 are written to ``build/handoff_tower_mask`` by ``make
+tower-mask-handoff``.
+
 Scan
 ----
 

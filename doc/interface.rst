@@ -176,8 +176,7 @@ writes.
 =============  ===========  ====  ======================================  =========
 address        name         acc   fields                                  reset
 =============  ===========  ====  ======================================  =========
-0x0000         ID           RO    [31:16] 0x5254, [15:8] release,         
-                                  [7:0] R
+0x0000         ID           RO    [31:16] 0x5254, [15:8] 1, [7:0] R        
 0x0004         CTRL         RW    [0] run                                 0
 0x0008         STATUS       RW1C  [0] locked (RO), [1] smp_phase_err,     0
                                   [2] nbr_frame_err, [3] l1a_overlap
@@ -191,9 +190,9 @@ address        name         acc   fields                                  reset
 0x8000 + ...   PED          RW    see below
 =============  ===========  ====  ======================================  =========
 
-The release field of ID reads 1 in release 1.0 and 2 in release 1.1. TMASK
-exists from release 1.1 on, and release 1.0 refuses its addresses as
-unmapped.
+TMASK exists from release 1.1 on. Release 1.0 refuses its addresses as
+unmapped, so a TMASK read that ends with ``pslverr`` tells software that the
+mask is absent. ID is the same in both releases.
 
 WIN[w] belongs to window index w = e*R + p, 0 to 8R-1. PED covers the four
 pedestal memories: address 0x8000 + 0x800k + 8a + 4h is half h (0 for bits

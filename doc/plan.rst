@@ -293,3 +293,85 @@ The frozen RTL synthesizes to 4,333 flops and 16,593 other cells, slightly
 fewer than the first synthesis above, which is why the floorplan figure is
 just under 62%. The placed tile is also held below 70%, where routing on
 four metal layers starts to fail.
+
+Release 1.1: tower mask ECO
+---------------------------
+
+Release 1.1 adds the tower mask of the interface note (TMASK0 to TMASK3) as
+a functional ECO on release 1.0's final routed database, the layout after
+its hold ECO. The tile, the ports, the pins and the outline stay as
+released, and everything above this section describes release 1.0, which
+``make`` still builds and signs off unchanged.
+
+Logic
+~~~~~
+
+===========================  ======  ==============================================
+part                         band    logic
+===========================  ======  ==============================================
+decode                       south   TMASK decoded in ``rtu_regs`` from the full
+                                     address (``hold_addr[15:4]`` = 0x002), and in
+                                     the APB front end as a mapped address
+write strobe                 south   ``start && hold_write && is_mask``, not gated by
+                                     the PED guard, with ``hold_addr[3:2]`` as select
+mask registers               north   128 flops in ``rtu_tower_mask`` beside the
+                                     subtractors, loaded from the hold data lines
+                                     that already reach the pedestal memories
+lane mask                    north   32 flops, the beat's mask bit of each lane,
+                                     selected one stage ahead by the input register's
+                                     beat
+sample clear                 north   320 AND gates ahead of the second sample delay,
+                                     so the subtract and clamp stage is unchanged
+read-back                    north   128-to-32 mux by ``hold_addr[3:2]``, then 32
+                                     nets to the read data flops
+read join                    south   one OR gate ahead of each released read data
+                                     flop, fed by ``mask_read``
+===========================  ======  ==============================================
+
+Two nets of the patched RTL carry ``keep``: ``mask_rdata``, so that the
+select of a read stays in the south band beside the read data flops, and
+``mask_read``, so that the ECO finds each read data flop's new function as
+its released function ORed with that net and adds one gate.
+
+ECO stage
+~~~~~~~~~
+
+The RTL, model and bench changes stand as patches in eco/tower_mask, which
+``make tower-mask-source`` applies to a copy of the tree. ``make
+tower-mask`` then builds the ECO from release 1.0's database:
+
+1. The patched RTL is synthesized with the release's script and settings.
+2. The patch is computed by ``flow/common/eco_patch.py`` on the released
+   and patched netlists. Every register, memory and tile input is an
+   endpoint, paired by name. Random simulation of both netlists from the
+   same register and input values finds the endpoints whose function
+   changed, and a solver (z3) proves the others equal. Each changed
+   endpoint then gets the smallest repair that fits: a join gate where its
+   new function is its old one ORed with a kept net, a rewire of the
+   inputs that differ where the released driver has the new driver's
+   function up to four levels back, or else the copy of its fan-in cone.
+   A cone reuses a released net wherever the solver proves one equal,
+   and released cells that drive nothing afterwards are removed.
+3. New registers join the clock tree through copies of a nearby leaf
+   inverter, one for each group of eight, placed on the leaf's parent net.
+   Released nets that new cells read from afar, or that several new cells
+   read, get one new buffer where the released net comes nearest.
+4. The scan chains of the released layout are read from its netlist. Each
+   new register goes after its nearest released flop on the path, and the
+   path is cut again into eight equal chains, so that only the chain
+   boundaries and the new flops' neighbours change.
+5. The new cells are placed by the global placer from their start spots
+   with every released cell locked, legalized, and the patch is made a
+   second time from those spots, so that twins, buffers, clock leaves and
+   chain places follow the real placement.
+6. Design and setup repair run with released cells locked and held at
+   their sizes, the nets whose pins changed lose their wires, and only
+   those are routed again. Antennas are repaired, fill is placed, and hold
+   is repaired on the sign-off command's fast-corner extraction as in the
+   release.
+
+Sign-off of the ECO has its own configuration with the same limits and a
+``[frozen]`` table against the released layout that keeps ports, pins, pin
+order, outline and placement. The removed cells stand as its exceptions in
+a list that ``make tower-mask-frozen`` writes from the patch, and CI fails
+where that list and the patch differ.

@@ -74,10 +74,12 @@ flat_inputs = TILE_NETLIST=$(CHECK_TILE_EXTRACTION)/layout/final.v REGION_NETLIS
   REGION_SPEF=$(CHECK_REGION_EXTRACTION)/parasitics/$(check_spef_$(1))
 
 # Each level's extraction is brought up to date with its final layout first.
+# The release 1.1 checks name the goal that extracts their own layout.
+CHECK_REGION_EXTRACT ?= LEVEL=rtu_region extract
 .PHONY: check-extraction
 check-extraction:
 	$(MAKE) --no-print-directory -C $(ROOT) LEVEL=rtu_tile extract
-	$(MAKE) --no-print-directory -C $(ROOT) LEVEL=rtu_region extract
+	$(MAKE) --no-print-directory -C $(ROOT) $(CHECK_REGION_EXTRACT)
 
 $(CHECK_DIR)/flat/%.txt: check-force | check-extraction
 	@mkdir -p $(@D)
@@ -94,10 +96,11 @@ $(CHECK_DIR)/flat/%.txt: check-force | check-extraction
 # times each input's setup and each output's clock-to-output in the flat
 # design, and the views must meet these figures within the limit too.
 CHECK_HANDOFF ?= $(ROOT)/build/handoff
+CHECK_HANDOFF_GOAL ?= handoff
 view_corners := slow typ fast
 .PHONY: check-handoff
 check-handoff:
-	$(MAKE) --no-print-directory -C $(ROOT) handoff
+	$(MAKE) --no-print-directory -C $(ROOT) $(CHECK_HANDOFF_GOAL)
 
 check-views: $(foreach corner,$(view_corners),$(CHECK_DIR)/views/flat_$(corner).lib) | check-handoff
 	@status=0; for corner in $(view_corners); do \
@@ -141,10 +144,11 @@ check-tm2:
 # The kit's memory model and the project's clock gate model stand in for
 # the two cells under the RTL.
 PDK_ROOT ?= /opt/pdk
+CHECK_DESIGN ?= $(ROOT)/designs/rtu_region.json
 CHECK_MEMORY_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 check-xprop:
 	@mkdir -p $(CHECK_DIR)/xprop
-	rtl=$$($(PYTHON) $(ROOT)/flow/common/rtl_files.py $(ROOT)/designs/rtu_region.json) || exit 1; \
+	rtl=$$($(PYTHON) $(ROOT)/flow/common/rtl_files.py $(CHECK_DESIGN)) || exit 1; \
 	  printf '%s\n' $(CHECK_MEMORY_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v $(CHECK_MEMORY_MODELS)/$(CHECK_SRAM).v \
 	  $(ROOT)/tests/models/sg13g2_slgcp_1.sv $$rtl $(ROOT)/tests/xprop/xprop_tb.sv > $(CHECK_DIR)/xprop/files.f
 	$(call run_four_state_sim,$(CHECK_DIR)/xprop/files.f,xprop_tb,FUNCTIONAL,$(CHECK_DIR)/xprop/sim.log)

@@ -86,7 +86,7 @@
    logic                       overlap;
 +  logic                       mask_write;
 +  logic [1:0]                 mask_select;
-+  logic [31:0]                mask_rdata;
++  (* keep *) logic [31:0]     mask_rdata;    // runs from the north band to the read data flops
  
    rtu_apb u_apb (
      .pclk       (pclk),
@@ -133,15 +133,6 @@
  );
  
    localparam logic [2:0] ID = 3'd0;
-@@ -42,7 +45,7 @@
-   localparam logic [2:0] COEF = 3'd4;
-   localparam logic [2:0] SHIFT = 3'd5;
-   localparam logic [2:0] XING = 3'd6;
--  localparam logic [31:0] ID_VALUE = {16'h5254, 8'd1, 8'(PHI_ROWS)};
-+  localparam logic [31:0] ID_VALUE = {16'h5254, 8'd2, 8'(PHI_ROWS)};
- 
-   // DECODE
-   logic [2:0] index;
 @@ -52,6 +55,7 @@
    logic       is_reg;
    logic       is_win;
