@@ -54,16 +54,18 @@ EQ_BUDGET_S ?= 3600
 # a level with pclk turns that rule off, and glitches and crossings are left
 # to the crossing check of sign-off.
 EQ_CONTROL_RULE ?= $(if $(word 2,$(EQ_CLOCKS)),off,on)
+# The netlist proved, the synthesized one unless a layout's is named
+EQ_NETLIST ?= $(NETLIST)
 
 .PHONY: eqcheck equivalence
 equivalence: eqcheck
 
-eqcheck: $(NETLIST)
+eqcheck: $(EQ_NETLIST)
 	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
 	cd $(SYNTH_DIR) && $(GATESYN) ref --top $(DESIGN_NAME) $(foreach l,$(SYNTH_LIBS),--lib $(l)) \
 	  $(foreach p,$(EQ_SCAN_OUTPUTS),--remove-port $(p)) --findings $(EQ_DIR)/in/findings.txt \
 	  -o $(EQ_DIR)/in/ref.v $(RTL_FILES) > $(EQ_DIR)/ref.log 2>&1 || { tail -20 $(EQ_DIR)/ref.log; exit 1; }
-	$(PYTHON) $(ROOT)/flow/common/drop_ports.py $(NETLIST) $(DESIGN_NAME) $(EQ_SCAN_OUTPUTS) > $(EQ_DIR)/in/net.v
+	$(PYTHON) $(ROOT)/flow/common/drop_ports.py $(EQ_NETLIST) $(DESIGN_NAME) $(EQ_SCAN_OUTPUTS) > $(EQ_DIR)/in/net.v
 	cp -r $(SYNTH_STAGES) $(EQ_DIR)/in/stages
 	sed -e 's|@TOP@|$(DESIGN_NAME)|g' -e 's|@LIBS@|$(subst $(space),$(comma) ,$(strip $(SYNTH_LIBS)))|' \
 	  -e 's|@CLOCKS@|$(subst $(space),$(comma) ,$(strip $(EQ_CLOCKS)))|' -e 's|@BUDGET@|$(EQ_BUDGET_S)|' \
