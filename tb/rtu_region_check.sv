@@ -944,8 +944,6 @@ module rtu_region_check
       end
     end else if (index == REG_LATENCY && transfer_write && (transfer_data[6:0] < 4 || transfer_data[6:0] > 120 || transfer_data[31:7] != 0)) begin
       expect_error = 1;
-    end else if ((index == DEC_ID || index == DEC_XING) && transfer_write) begin
-      expect_error = 2;
     end
     if (expect_error == 1 && pslverr !== 1'b1) fail($sformatf("transfer to %h ends without pslverr", transfer_addr));
     if (expect_error == 0 && pslverr !== 1'b0) fail($sformatf("transfer to %h ends with pslverr", transfer_addr));

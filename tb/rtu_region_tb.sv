@@ -1131,7 +1131,7 @@ module rtu_region_tb;
 
     // identity and control
     apb_read(ADDR_ID, value);
-    apb_write(ADDR_ID, 32'hFFFFFFFF);
+    apb_expect(ADDR_ID, 1'b1, 32'hFFFFFFFF, 1'b0, 1'b0);
     apb_read(ADDR_ID, value);
     apb_read(ADDR_CTRL, value);
     apb_read(ADDR_STATUS, value);
@@ -1152,8 +1152,11 @@ module rtu_region_tb;
     apb_read(ADDR_SHIFT, value);
     apb_write(ADDR_CTRL, 32'hFFFFFFFE);
     apb_read(ADDR_CTRL, value);
-    apb_write(ADDR_XING, 32'h7F);
+    apb_expect(ADDR_XING, 1'b1, 32'h7F, 1'b0, 1'b0);
     apb_read(ADDR_XING, value);
+    apb_expect(ADDR_XING, 1'b1, 32'hFFFFFFFF, 1'b0, 1'b0);
+    apb_expect(ADDR_ID, 1'b1, 32'h0, 1'b0, 1'b0);
+    read_core_registers();
 
     // latency range
     apb_expect(ADDR_LATENCY, 1'b1, 32'd4, 1'b0, 1'b0);
@@ -1225,6 +1228,9 @@ module rtu_region_tb;
     apb_read(ADDR_STATUS, value);
     if (value[0] !== 1'b1) bench_fail("STATUS.locked low while running");
     apb_read(ADDR_XING, value);
+    apb_expect(ADDR_XING, 1'b1, 32'h0, 1'b0, 1'b0);
+    apb_expect(ADDR_ID, 1'b1, 32'h0000FFFF, 1'b0, 1'b0);
+    read_core_registers();
     send_l1a();
     clk_cycles(4);
     send_l1a();
@@ -1268,6 +1274,17 @@ module rtu_region_tb;
     apb_read(ped_address(2, 40, 1), value);
     apb_read(ADDR_STATUS, value);
     if (value[0] !== 1'b0) bench_fail("STATUS.locked high after run was cleared");
+    apb_read(ADDR_XING, value);
+  endtask
+
+  task automatic read_core_registers();
+    logic [31:0] value;
+    apb_read(ADDR_ID, value);
+    apb_read(ADDR_CTRL, value);
+    apb_read(ADDR_STATUS, value);
+    apb_read(ADDR_LATENCY, value);
+    apb_read(ADDR_COEF, value);
+    apb_read(ADDR_SHIFT, value);
     apb_read(ADDR_XING, value);
   endtask
 
