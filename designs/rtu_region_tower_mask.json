@@ -58,7 +58,7 @@
     ],
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload +seed=1",
+      "+test=workload +seed=1 +tower_mask=random",
       "+test=random +seed=2",
       "+test=gaps +seed=3",
       "+test=neighbor +seed=4",
@@ -66,7 +66,7 @@
       "+test=apb +seed=6",
       "+test=resets +seed=7",
       "+test=pedreset +seed=8",
-      "+test=phase +seed=9",
+      "+test=phase+tower_mask +seed=9",
       "+test=vectors",
       "+test=scan +seed=10",
       "+test=apb +seed=11 +pclk_ns=3.7"
