@@ -313,20 +313,30 @@ check:
 	env $(foreach v,$(CONFIG_VARS),-u $(v)) bash tests/check.sh
 
 # SIGN-OFF
-# Every level from its RTL to GDS, the region's ECO included, then the
-# sign-off command on each level, the tile first because the region reads
-# its run, the hand-off views and the project's own checks. The sign-off
-# figures are recorded in runs/signoff.csv.
+# Every level from its RTL to GDS, the region's hold ECO and the tower mask
+# ECO of release 1.1 included, then the sign-off command on each of the
+# three, the tile first because the region reads its run, the hand-off
+# views and the project's own checks. The sign-off figures are recorded in
+# runs/signoff.csv, and make release then holds every configuration to the
+# release bars against that record.
 SIGNOFF_FLAGS ?= --record
-.PHONY: signoff readme-picture
+SIGNOFF_CONFIGS := signoff/rtu_tile.toml signoff/rtu_region.toml signoff/rtu_region_tower_mask.toml
+.PHONY: signoff release readme-picture
 signoff: all
-	signoff run signoff/rtu_tile.toml $(SIGNOFF_FLAGS)
-	signoff run signoff/rtu_region.toml $(SIGNOFF_FLAGS)
+	$(MAKE) --no-print-directory tower-mask
+	$(foreach config,$(SIGNOFF_CONFIGS),signoff run $(config) $(SIGNOFF_FLAGS) &&) true
 	$(MAKE) --no-print-directory LEVEL=rtu_region check-floorplan
 	$(MAKE) --no-print-directory LEVEL=rtu_tile scan-check
 	$(MAKE) --no-print-directory LEVEL=rtu_region scan-check
 	$(MAKE) --no-print-directory handoff
 	$(MAKE) --no-print-directory -f signoff/checks.mk check-signoff-scripts
+	$(MAKE) --no-print-directory LEVEL=rtu_region tower-mask-floorplan
+	$(MAKE) --no-print-directory LEVEL=rtu_region tower-mask-scan-check
+	$(MAKE) --no-print-directory tower-mask-equivalence
+	$(MAKE) --no-print-directory tower-mask-checks
+
+release:
+	$(foreach config,$(SIGNOFF_CONFIGS),signoff run $(config) --release &&) true
 
 # DRC WITH THE KIT'S EXTRA RULES
 # The region's sign-off DRC leaves the kit's extra rules out at its size.

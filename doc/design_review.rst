@@ -151,3 +151,83 @@ Findings
        register paths.
      - Tile and region sign-off timing, the flat timing check and the
        check of two abutted copies.
+
+Release 1.1: tower mask
+-----------------------
+
+The plan of the tower mask ECO was reviewed the same way, against the
+requirements and the released specification, before its RTL was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - test or run that covers it
+   * - ECO-1
+     - The only write path to the north band is the PED strobe, which the
+       PED guard blocks while running, so a TMASK write while running never
+       arrives. Widened, it would also alias: the north band sees only the
+       low address bits, which are equal for TMASK 0x0020 and PED 0x8020,
+       so the write would land in pedestal memory 0, word 4.
+     - serious
+     - TMASK is decoded in ``rtu_regs`` from the full address, with a
+       write strobe of its own that the PED guard does not gate. The data
+       come on the hold data lines.
+     - Bench run ``tower_mask``: a TMASK write while running, then a
+       read-back of every pedestal word and of the mask, and TMASK and PED
+       accesses at aliasing addresses back to back.
+   * - ECO-2
+     - Masking at the subtract stage changes the data input of all 320
+       subtract-output flops, so the cone copy rebuilds 32 lanes of
+       subtract and clamp and the 32-bit read mux: 2,000 to 2,500 cells
+       added and 1,400 to 1,800 released cells removed.
+     - serious
+     - The mask clears the sample ahead of the second sample delay, so the
+       subtractor is unchanged, and mask reads join each released read
+       data flop through one gate.
+     - The ECO record (runs/tower_mask_eco.rst): cells added, removed and
+       moved against the estimate, the ``[frozen]`` goals on
+       ``cells_added`` and ``cells_moved``, and the equivalence of the ECO
+       netlist with the patched RTL.
+   * - ECO-3
+     - The strobe and the 32 read-back nets run about 4.2 mm between the
+       north and south bands as one-cycle ``clk`` paths. Unbuffered that is
+       about 0.73 pF against a limit of 0.3 pF, with a far-end slew near
+       5.7 ns against 2.5 ns. The ECO steps had no design or setup repair.
+     - serious
+     - The ECO buffers and repairs the new nets for slew, capacitance and
+       setup before routing, with released cells locked, and repairs the
+       last setup misses on the sign-off extraction.
+     - Sign-off of the ECO: ``electrical`` and ``slack`` in every mode and
+       corner, and the flat timing check on the sign-off extraction.
+   * - ECO-4
+     - Chains 0 to 3 lie wholly in the north band. Twenty north flops on
+       each of chains 5 to 7 would need detours of 2.3 to 3.5 mm, and all
+       160 on chains 0 to 4 would raise the spread to 32 to 37 against a
+       bound of 25.
+     - serious
+     - New flops join the released serpentine after their nearest flop,
+       and the path is cut again into eight chains within two flops of
+       equal.
+     - The floorplan and chain check on the ECO layout, the scan shift
+       simulation through all nine chains, and ``structure`` at sign-off.
+   * - ECO-5
+     - A kept Et also looks at the next crossing's Et, so masking from
+       crossing m changes the kept Et of crossing m - 1 (COEF 0x11111,
+       SHIFT 0, samples 10, 20, 40: K(m - 1) becomes 30 instead of 0), and
+       unmasking a steady tower gives a kept Et and can fire its windows.
+     - minor
+     - The interface note states both effects, and when an unmask gives
+       exactly one kept Et.
+     - Bench run ``tower_mask`` and the model's tests, for both cases.
+   * - ECO-6
+     - "Bits above 8R are reserved" marks nothing, since a register has 32
+       bits and tile k uses bits 0 to 2R - 1.
+     - minor
+     - Bits 2R to 31 of each TMASK register are reserved.
+     - Bench run ``tower_mask``: read-back of the reserved bits at the
+       built size, where there are none.

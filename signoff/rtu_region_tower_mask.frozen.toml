@@ -5,16 +5,13 @@ except = [
   "_05900_",
   "_05913_",
   "_07509_",
-  "_07510_",
   "_07511_",
   "_07512_",
   "_07513_",
-  "_07514_",
   "_07515_",
   "_07516_",
   "_07517_",
   "_07518_",
-  "_07519_",
   "_07520_",
   "_07521_",
   "_07522_",
@@ -30,22 +27,7 @@ except = [
   "_08958_",
   "_08969_",
   "hold12945",
-  "hold13570",
-  "hold13573",
-  "hold13574",
-  "hold13577",
-  "hold13581",
-  "hold13583",
-  "hold13587",
-  "hold13600",
-  "hold13674",
   "load_slew9207",
-  "load_slew9354",
-  "load_slew9355",
-  "load_slew9356",
-  "load_slew9357",
-  "load_slew9358",
-  "load_slew9360",
   "rebuffer10025",
   "rebuffer10026",
   "rebuffer10027",
@@ -65,8 +47,4 @@ except = [
   "rebuffer5914",
   "rebuffer5918",
   "rebuffer8144",
-  "rebuffer9946",
-  "rebuffer9947",
-  "rebuffer9948",
-  "rebuffer9949",
 ]

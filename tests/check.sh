@@ -61,6 +61,20 @@ step routed-tile signoff_step build/check/routed_tile.txt run signoff/rtu_tile.t
 step routed-region signoff_step build/check/routed_region.txt run signoff/rtu_region.toml --only slack,routing --out build/check/routed_region
 step project-checks make -f signoff/checks.mk check-signoff-scripts
 
+# RELEASE 1.1
+# The tower mask ECO on release 1.0's final database: its bench on the
+# patched RTL, the layout through routing and hold repair, the removed
+# cells against the sign-off exceptions, the routed layout's slack and
+# rules, and the ECO netlist proved equal to the patched RTL.
+step tower-mask-source make tower-mask-source
+step tower-mask-bench signoff_step build/check/tower_mask_bench.txt run signoff/rtu_region_tower_mask.toml -j 6 --only lock,design,bench,coverage,mutants --out build/check/tower_mask_bench
+step tower-mask-model python3 build/rtu_region_tower_mask/src/tests/test_model.py
+step flow-tower-mask make tower-mask
+step tower-mask-frozen make LEVEL=rtu_region tower-mask-frozen-check
+step tower-mask-floorplan make LEVEL=rtu_region tower-mask-floorplan
+step tower-mask-routed signoff_step build/check/tower_mask_routed.txt run signoff/rtu_region_tower_mask.toml --only slack,routing,frozen,structure --out build/check/tower_mask_routed
+step tower-mask-equivalence make tower-mask-equivalence
+
 echo "failed: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]

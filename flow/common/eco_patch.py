@@ -984,13 +984,23 @@ def main():
                 choice[net] = min(inside, key=lambda t: (level(t), math.dist(place_of_net(t) or middle, (cx, cy))))
         say(f"places of a first layout: {moved} of {len(names)} new cells")
 
+    # The gate that makes a join's term sits at the joined register too, so
+    # that only the read-back net runs the length of the outline.
+    term_gates = set()
+    for key, plan in plans.items():
+        if plan[0] == "join":
+            driver = new.drivers.get(plan[2])
+            if driver and driver[0] in names and old_registers[key[1]] in places:
+                position[driver[0]] = list(places[old_registers[key[1]]])
+                term_gates.add(driver[0])
+
     # EDITS
     edits = []
     for inst, name in names.items():
         master = patched.insts[inst][0]
         master = scan_cells.get(master, master)
         x, y = position[inst]
-        edits.append(f"cell {name} {master} {int(x)} {int(y)}")
+        edits.append(f"cell {name} {master} {int(x)} {int(y)}" + (" hold" if inst in term_gates else ""))
     if fenced:
         low, high = (int(float(v) * scale) for v in options.fence_band.split(":"))
         edits.append(f"fence {options.prefix}_fence {low} {high}")
@@ -1096,11 +1106,14 @@ def main():
     rewired += [net for net, count in before.items() if len(loads.get(net, [])) < count]
 
     # SWEEP
+    # A released net that any edit reads stays driven.
+    read_by_edits = {words[3] for words in (edit.split() for edit in edits)
+                     if words[0] == "connect" and words[2] not in ("X", "Y", "Q", "Q_N", "GCLK", "L_HI", "L_LO")}
     removed = []
     dead = list(rewired)
     while dead:
         net = dead.pop()
-        if loads.get(net) or net in released.ports:
+        if loads.get(net) or net in released.ports or net in read_by_edits:
             continue
         driver = old.drivers.get(net)
         if not driver or old.kind[driver[0]] != "logic" or driver[0] in removed:
@@ -1199,7 +1212,11 @@ def clock_plan(old, released, places, names, position, registers, options, cells
         room[parent] -= 1
         name = f"{options.prefix}_clock_{count}"
         leaf = f"{options.prefix}_clock_net_{count}"
+        # one size up from the leaf, which drives its own sinks and wire
         master = released.insts[inst][0]
+        base, size = master.rsplit("_", 1)
+        if f"{base}_{int(size) * 2}" in cells:
+            master = f"{base}_{int(size) * 2}"
         output = [p for p, (d, fn) in cells[master]["pins"].items() if d == "output"][0]
         edits += [f"cell {name} {master} {int(cx)} {int(cy)} hold", f"net {leaf}",
                   f"connect {name} A {parent}", f"connect {name} {output} {leaf}"]
@@ -1257,10 +1274,12 @@ def scan_plan(old, released, places, names, position, registers, q_nets, loads, 
     for index, chain in enumerate(released_chains):
         port = f"scan_out[{index}]"
         driver = old.drivers.get(released.resolve(port))
+        # up the way while each buffer drives only the next one, so that no
+        # buffer that also serves logic is taken over
         while driver:
             input_net = released.resolve(released.insts[driver[0]][1]["A"])
             upstream = old.drivers.get(input_net)
-            if upstream is None or old.kind[upstream[0]] != "logic":
+            if upstream is None or old.kind[upstream[0]] != "logic" or len(old.loads.get(input_net, [])) != 1:
                 break
             driver = upstream
         if not driver or source_of(released.resolve(released.insts[driver[0]][1]["A"])) != ("flop", chain[-1]):
@@ -1328,11 +1347,13 @@ def scan_plan(old, released, places, names, position, registers, q_nets, loads, 
         for inst in chain:
             if inst in registers:
                 edits.append(f"connect {names[inst]} SCD {feed}")
+                loads.setdefault(feed, []).append((names[inst], "SCD"))
             else:
                 current = released.resolve(released.insts[inst][1]["SCD"])
                 if current != feed and source_of(current) != source_of(feed):
                     edits.append(f"connect {inst} SCD {feed}")
                     loads[current] = [load for load in loads.get(current, []) if load != (inst, "SCD")]
+                    loads.setdefault(feed, []).append((inst, "SCD"))
                     changed += 1
             feed = q_of(inst)
         tail_inst, tail_pin = tails[index]
@@ -1342,6 +1363,7 @@ def scan_plan(old, released, places, names, position, registers, q_nets, loads, 
         if near and source_of(current) != ("flop", chain[-1]):
             edits.append(f"connect {tail_inst} {tail_pin} {feed}")
             loads[current] = [load for load in loads.get(current, []) if load != (tail_inst, tail_pin)]
+            loads.setdefault(feed, []).append((tail_inst, tail_pin))
             changed += 1
         elif chain[-1] in registers or source_of(current) != ("flop", chain[-1]):
             # a buffer at the new last flop drives the way to the port

@@ -6,6 +6,7 @@ TOWER_MASK := $(ROOT)/build/rtu_region_tower_mask
 TOWER_MASK_SRC := $(TOWER_MASK)/src
 TOWER_MASK_EXTRACTION := $(TOWER_MASK)/extraction
 TOWER_MASK_HANDOFF := $(ROOT)/build/handoff_tower_mask
+TOWER_MASK_RTL := flow/rtu_region/tower_mask_rtl_files.txt
 TOWER_MASK_TREES := rtl model tb tests
 TOWER_MASK_PATCHES := $(wildcard $(addprefix eco/tower_mask/,rtl.patch model.patch bench.patch))
 tower_mask_tree_files := $(shell find $(TOWER_MASK_TREES) -type f | sort)
@@ -34,7 +35,6 @@ ifeq ($(LEVEL)/$(BUILD_NAME),rtu_region/rtu_region)
 
 TOWER_MASK_ECO := $(TOWER_MASK)/eco
 TOWER_MASK_NETLIST := $(TOWER_MASK)/synth/netlist.v
-TOWER_MASK_RTL := flow/rtu_region/tower_mask_rtl_files.txt
 TOWER_MASK_LOGS := $(TOWER_MASK_ECO)/logs
 TOWER_MASK_SIGNOFF := signoff/rtu_region_tower_mask.toml
 RELEASED := $(RESULTS)/7_eco
@@ -53,7 +53,7 @@ TOWER_MASK_DIRECT := u_apb.hold_addr[2] u_apb.hold_addr[3]
 # Rows of the south, ring and north bands, in um
 TOWER_MASK_BANDS := 3.78:435 435:1220 3528:4312
 TOWER_MASK_PATCH_OPTIONS = --liberty $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
-  --macro-lef $(PLATFORM_DIR)/lef/$(SRAM).lef --macro-lef $(TILE_LEF) --hold scan_en --hold test_mode \
+  --macro-lef $(PLATFORM_DIR)/lef/$(SRAM).lef --macro-lef $(TILE_LEF) --hold scan_en \
   --ignore-port 'scan_out*' $(foreach term,$(TOWER_MASK_TERMS),--term '$(term)') $(foreach net,$(TOWER_MASK_DIRECT),--direct '$(net)') \
   --clock clk --prefix tower_mask \
   --scan-cell sg13g2_dfrbpq_1:sg13g2_sdfrbpq_1 --scan-cell sg13g2_dfrbpq_2:sg13g2_sdfrbpq_2 \
@@ -119,7 +119,7 @@ $(TOWER_MASK_ECO)/routed.def $(TOWER_MASK_ECO)/routed.v $(TOWER_MASK_ECO)/routed
 # The last setup misses are repaired on sign-off's own slow-corner
 # parasitics of the routed ECO, on the ECO's own cells only.
 TOWER_MASK_SETUP_SIGNOFF := $(TOWER_MASK)/setup_signoff
-TOWER_MASK_FINAL_MARGIN := 0.03
+TOWER_MASK_FINAL_MARGIN := 0.3
 TOWER_MASK_SETUP_SPEF := $(TOWER_MASK_SETUP_SIGNOFF)/parasitics/slow_1p08V_125C.spef
 
 $(TOWER_MASK_SETUP_SPEF): $(TOWER_MASK_ECO)/routed.odb
@@ -130,7 +130,7 @@ $(TOWER_MASK_SETUP_SPEF): $(TOWER_MASK_ECO)/routed.odb
 
 $(TOWER_MASK_ECO)/setup.odb: $(TOWER_MASK_SETUP_SPEF) flow/rtu_region/tower_mask_setup.tcl
 	DB_IN=$(TOWER_MASK_ECO)/routed.odb ECO_ADDED=$(TOWER_MASK_ECO)/routed.added ECO_LIBS="$(lib_slow)" \
-	  ECO_SDC=$(abspath $(FLOW_SDC)) ECO_SPEF=$< ECO_SETUP_MARGIN=$(TOWER_MASK_FINAL_MARGIN) \
+	  ECO_SDC=$(abspath $(FLOW_SDC)) ECO_SPEF=$< ECO_SETUP_MARGIN=$(TOWER_MASK_FINAL_MARGIN) ECO_PERIOD=6.666 \
 	  ECO_OUT=$(TOWER_MASK_ECO)/setup PLATFORM_DIR=$(PLATFORM_DIR) \
 	  $(PNR_BATCH) $(ROOT)/flow/rtu_region/tower_mask_setup.tcl > $(TOWER_MASK_LOGS)/setup.log 2>&1 \
 	  || { tail $(TOWER_MASK_LOGS)/setup.log; exit 1; }
@@ -161,10 +161,19 @@ $(TOWER_MASK_ECO)/tower_mask.odb: $(TOWER_MASK_HOLD_SPEF) flow/rtu_region/eco_ho
 $(TOWER_MASK_ECO)/tower_mask.def $(TOWER_MASK_ECO)/tower_mask.v: $(TOWER_MASK_ECO)/tower_mask.odb ;
 
 # GDS
-$(TOWER_MASK_ECO)/tower_mask.gds: $(TOWER_MASK_ECO)/tower_mask.odb $(TILE_GDS)
+# The flow's layer technology names its LEF files relative to the results
+# folder, where a DEF from elsewhere would lose its vias, so the merge
+# reads a copy with those paths made absolute.
+$(TOWER_MASK_ECO)/klayout.lyt: $(OBJECTS)/klayout.lyt
+	$(PYTHON) -c 'import os, re, sys; text = open(sys.argv[1]).read(); \
+	  fix = lambda m: "<lef-files>" + os.path.normpath(os.path.join(sys.argv[2], m.group(1))) + "</lef-files>"; \
+	  open(sys.argv[3], "w").write(re.sub(r"<lef-files>([^<]*)</lef-files>", fix, text))' $< $(RESULTS) $@
+	grep -q "<lef-files>/" $@
+
+$(TOWER_MASK_ECO)/tower_mask.gds: $(TOWER_MASK_ECO)/tower_mask.odb $(TILE_GDS) $(TOWER_MASK_ECO)/klayout.lyt
 	KLAYOUT_CMD=klayout $(FLOW_HOME)/scripts/klayout.sh -zz -rd design_name=$(DESIGN_NAME) \
 	  -rd in_def=$(TOWER_MASK_ECO)/tower_mask.def -rd in_files="$(GDS_FILES)" -rd seal_file="" \
-	  -rd out_file=$(@:.gds=.tmp.gds) -rd tech_file=$(OBJECTS)/klayout.lyt -rd layer_map="$(GDS_LAYER_MAP)" \
+	  -rd out_file=$(@:.gds=.tmp.gds) -rd tech_file=$(TOWER_MASK_ECO)/klayout.lyt -rd layer_map="$(GDS_LAYER_MAP)" \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(TOWER_MASK_LOGS)/merge.log 2>&1 \
 	  || { tail $(TOWER_MASK_LOGS)/merge.log; exit 1; }
 	mv $(@:.gds=.tmp.gds) $@
@@ -181,6 +190,19 @@ $(TOWER_MASK_EXTRACTION)/done: $(TOWER_MASK)/extraction.stamp
 	for file in $(patsubst $(EXTRACTION)/%,$(TOWER_MASK_EXTRACTION)/%,$(EXTRACTION_FILES)); do \
 	  test -s $$file || { echo "extraction: no $$file"; exit 1; }; done
 	touch $@
+
+# FLOORPLAN AND CHAINS
+# The ECO's final layout against the floorplan targets, with its chains
+# traced through the tiles. Its utilization is that of the routed layout.
+.PHONY: tower-mask-floorplan
+tower-mask-floorplan: $(TOWER_MASK_ECO)/tower_mask.gds $(TILE_PLACED) $(TILE_FLOORPLAN) $(TILE_FINAL)
+	$(PYTHON) flow/check_floorplan.py $(FLOORPLAN_CHECK_OPTIONS) $(TILE_PLACED) $(TOWER_MASK_ECO)/tower_mask.def
+
+# SCAN SHIFT
+.PHONY: tower-mask-scan-check
+tower-mask-scan-check: $(TOWER_MASK_ECO)/tower_mask.gds
+	$(MAKE) --no-print-directory LEVEL=rtu_region scan-check SCAN_NETLIST=$(TOWER_MASK_ECO)/tower_mask.v \
+	  SCAN_DIR=$(TOWER_MASK)/scan_shift
 
 .PHONY: tower-mask-layout tower-mask-routed
 tower-mask-routed: $(TOWER_MASK_ECO)/routed.odb
@@ -215,3 +237,10 @@ tower-mask-checks: tower-mask-handoff
 	  CHECK_HANDOFF=$(TOWER_MASK_HANDOFF) CHECK_HANDOFF_GOAL=tower-mask-handoff \
 	  CHECK_REGION_RESULTS=$(TOWER_MASK)/eco CHECK_REGION_FINAL=tower_mask \
 	  CHECK_DESIGN=$(ROOT)/designs/rtu_region_tower_mask.json
+
+# EQUIVALENCE
+# The ECO's final netlist against the patched RTL
+.PHONY: tower-mask-equivalence
+tower-mask-equivalence: tower-mask
+	$(tower_mask_level) BUILD_NAME=rtu_region_tower_mask RTL_LIST=$(TOWER_MASK_RTL) \
+	  EQ_NETLIST=$(TOWER_MASK)/eco/tower_mask.v eqcheck

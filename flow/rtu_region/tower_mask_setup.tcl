@@ -9,7 +9,24 @@ read_sdc $::env(ECO_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 # The slow corner of sign-off's own extraction decides which paths miss.
+# The repair itself times on the router's extraction, since the paths that
+# it changes lose the parasitics read from a file.
 read_spef $::env(ECO_SPEF)
+report_worst_slack -max -digits 4
+report_tns -digits 4
+set misses [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 -slack_max 0]
+utl::info FLW 312 "tower mask setup: [llength $misses] endpoints miss on the sign-off extraction"
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+
+# Each endpoint that misses on sign-off's parasitics gets its bound
+# tightened, for this session only, by its miss and the margin, so that the
+# repair sees it miss by as much on the router's extraction.
+foreach path $misses {
+  set pin [get_property $path endpoint]
+  set tighter [expr {-[get_property $path slack] + $::env(ECO_SETUP_MARGIN)}]
+  set_max_delay [expr {$::env(ECO_PERIOD) - $tighter}] -ignore_clock_latency -to $pin
+  puts "tightened [get_full_name $pin] by [format %.3f $tighter] ns"
+}
 report_worst_slack -max -digits 4
 report_tns -digits 4
 
@@ -28,8 +45,7 @@ foreach net [$block getNets] {
 
 # RELEASED CELLS
 # Released cells keep their places, and may change only to a size of the
-# same footprint. Released nets that the ECO did not touch keep their
-# buffers.
+# same footprint.
 set added [dict create]
 set added_list [open $::env(ECO_ADDED)]
 while {[gets $added_list name] >= 0} {
@@ -43,23 +59,6 @@ foreach inst [$block getInsts] {
     lappend released $inst
   }
 }
-set held_nets {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ni {POWER GROUND CLOCK}} {
-    set touched 0
-    foreach iterm [$net getITerms] {
-      if {[dict exists $added [[$iterm getInst] getName]]} {
-        set touched 1
-        break
-      }
-    }
-    if {!$touched} {
-      $net setDoNotTouch 1
-      lappend held_nets $net
-    }
-  }
-}
-
 remove_fillers
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 global_route -start_incremental
@@ -67,14 +66,11 @@ global_route -start_incremental
 # REPAIR
 set_opt_config -area_per_period 20 -close_reachable 1
 repair_timing -setup -skip_pin_swap -skip_cell_moves -skip_last_gasp -skip_placing_again -skip_gate_cloning \
-  -skip_buffer_removal -match_cell_footprint -setup_margin $::env(ECO_SETUP_MARGIN)
+  -skip_buffer_removal -match_cell_footprint
 detailed_placement
 check_placement -verbose
 foreach inst $released {
   $inst setPlacementStatus PLACED
-}
-foreach net $held_nets {
-  $net setDoNotTouch 0
 }
 report_worst_slack -max -digits 4
 
