@@ -254,7 +254,8 @@ to 31 are reserved (none at 16 rows, 24 to 31 at 12 rows).
 
 A masked tower's sample is forced to zero ahead of the pedestal
 subtraction, so its u is zero (step 1 of the function). Its filter history
-then drains, and its Et is zero from crossing m + 4 on, where m is the first
+then drains, so its Et and kept Et can still be nonzero in crossings m to
+m + 3, and its Et is zero from crossing m + 4 on, where m is the first
 crossing that the mask applies to that tower (m depends on the tower's
 beat, see below). Everything after the filter sees that
 Et: the ring and readout, ``nbr_w_data``, the window sums and the hit map.
@@ -277,7 +278,11 @@ exact cycle, which is found from the pins as follows:
   ends the first access cycle of the transfer, and the request passes a
   two-flop synchronizer. The core performs the access in the ``clk`` cycle c
   that begins at the second rising ``clk`` edge after that ``pclk`` edge.
-  Where the two edges nearly coincide, c can be one cycle later.
+  This holds where the previous transfer ended at least 4 ``clk`` and 3
+  ``pclk`` cycles before that ``pclk`` edge, since the front end raises a
+  new request only after the previous acknowledge has fallen. Where a
+  ``clk`` edge lies within 10 ps of that ``pclk`` edge, c can be one cycle
+  later.
 - A TMASK write performed in cycle c applies to every beat on the sample
   pins in cycle c and later, and beats before cycle c use the old value.
   For tower (e, p) in beat b = p div Q, the first crossing that uses the new
