@@ -26,7 +26,6 @@ except = [
   "_08957_",
   "_08958_",
   "_08969_",
-  "hold12945",
   "load_slew9207",
   "rebuffer10025",
   "rebuffer10026",

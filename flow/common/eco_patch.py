@@ -503,6 +503,7 @@ def main():
     parser.add_argument("--home-weight", type=int, default=1, help="pull of a new register to its module's registers")
     parser.add_argument("--band", action="append", default=[], help="rows of standard cells, LOW:HIGH in um")
     parser.add_argument("--tap-cell", default="sg13g2_buf_4")
+    parser.add_argument("--tap-inverter", default="sg13g2_inv_4")
     parser.add_argument("--tap-loads", type=int, default=2, help="new loads that a released net takes without a buffer")
     parser.add_argument("--tap-distance-um", type=float, default=600.0)
     parser.add_argument("--fence-band", help="LOW:HIGH in um, the band whose new cells are fenced in it")
@@ -511,7 +512,7 @@ def main():
     parser.add_argument("--leaf-fanout", type=int, default=8)
     parser.add_argument("--chains", type=int, default=8)
     parser.add_argument("--near-um", type=float, default=60.0, help="a new last flop this near the released one drives its port's buffers itself")
-    parser.add_argument("--cut-window", type=int, default=2, help="flops by which a chain cut may leave the equal one")
+    parser.add_argument("--cut-window", type=int, default=0, help="flops by which a chain cut may leave the equal one")
     parser.add_argument("--strip-um", type=float, default=40.0)
     parser.add_argument("--solver", default="z3")
     parser.add_argument("--placed-def", help="a first layout of this patch, for the new cells' places")
@@ -1284,7 +1285,14 @@ def scan_plan(old, released, places, names, position, registers, q_nets, loads, 
             driver = upstream
         if not driver or source_of(released.resolve(released.insts[driver[0]][1]["A"])) != ("flop", chain[-1]):
             sys.exit(f"eco_patch: chain {index} does not end at {port}")
-        tails.append((driver[0], "A"))
+        # inverters between the last flop and the buffer taken over
+        inverted = 0
+        net = released.resolve(released.insts[driver[0]][1]["A"])
+        while old.drivers.get(net) and old.kind[old.drivers[net][0]] == "logic":
+            master, pins = released.insts[old.drivers[net][0]]
+            inverted ^= old.cells[master]["pins"][old.drivers[net][1]][1] == "!(A)"
+            net = released.resolve(pins["A"])
+        tails.append((driver[0], "A", inverted))
 
     # A new register goes after the released flop of the path nearest to
     # it, and several after one flop go in order of distance.
@@ -1356,22 +1364,24 @@ def scan_plan(old, released, places, names, position, registers, q_nets, loads, 
                     loads.setdefault(feed, []).append((inst, "SCD"))
                     changed += 1
             feed = q_of(inst)
-        tail_inst, tail_pin = tails[index]
+        tail_inst, tail_pin, inverted = tails[index]
         current = released.resolve(released.insts[tail_inst][1][tail_pin])
         near = chain[-1] not in registers and \
             math.dist(places[chain[-1]], places[released_chains[index][-1]]) <= options.near_um * options.scale
-        if near and source_of(current) != ("flop", chain[-1]):
+        if near and not inverted and source_of(current) != ("flop", chain[-1]):
             edits.append(f"connect {tail_inst} {tail_pin} {feed}")
             loads[current] = [load for load in loads.get(current, []) if load != (tail_inst, tail_pin)]
             loads.setdefault(feed, []).append((tail_inst, tail_pin))
             changed += 1
         elif chain[-1] in registers or source_of(current) != ("flop", chain[-1]):
-            # a buffer at the new last flop drives the way to the port
+            # a buffer at the new last flop drives the way to the port, an
+            # inverter where the way taken over carried the flop inverted
             name = f"{options.prefix}_scan_out_{index}"
             net = f"{options.prefix}_scan_out_net_{index}"
             x, y = position[chain[-1]] if chain[-1] in registers else places[chain[-1]]
-            edits += [f"cell {name} {options.tap_cell} {int(x)} {int(y)} hold", f"net {net}",
-                      f"connect {name} A {feed}", f"connect {name} X {net}", f"connect {tail_inst} {tail_pin} {net}"]
+            cell = options.tap_inverter if inverted else options.tap_cell
+            edits += [f"cell {name} {cell} {int(x)} {int(y)} hold", f"net {net}",
+                      f"connect {name} A {feed}", f"connect {name} {'Y' if inverted else 'X'} {net}", f"connect {tail_inst} {tail_pin} {net}"]
             loads[current] = [load for load in loads.get(current, []) if load != (tail_inst, tail_pin)]
             changed += 1
     spread = max(len(c) for c in chains) - min(len(c) for c in chains)

@@ -31,7 +31,9 @@ $(TOWER_MASK_SRC)/done: $(TOWER_MASK)/source.stamp
 tower-mask: $(TOWER_MASK_SRC)/done
 	env $(foreach v,$(CONFIG_VARS),-u $(v)) $(MAKE) --no-print-directory LEVEL=rtu_region tower-mask-layout
 
-ifeq ($(LEVEL)/$(BUILD_NAME),rtu_region/rtu_region)
+# The rules of the layout hold for the region's own make, not for the
+# makes that build synthesis or hand-off views of the ECO.
+ifeq ($(LEVEL)/$(BUILD_NAME)/$(TOWER_MASK_VIEWS),rtu_region/rtu_region/)
 
 TOWER_MASK_ECO := $(TOWER_MASK)/eco
 TOWER_MASK_NETLIST := $(TOWER_MASK)/synth/netlist.v
@@ -222,8 +224,8 @@ tower-mask-extract:
 tower-mask-handoff:
 	$(MAKE) --no-print-directory -C $(ROOT) LEVEL=rtu_tile signoff-views extract
 	$(tower_mask_level) tower-mask-extract
-	$(tower_mask_level) handoff-files HANDOFF=$(TOWER_MASK_HANDOFF) RESULTS=$(TOWER_MASK)/eco FINAL_LAYOUT=tower_mask \
-	  EXTRACTION=$(TOWER_MASK_EXTRACTION)
+	$(tower_mask_level) handoff-files TOWER_MASK_VIEWS=1 HANDOFF=$(TOWER_MASK_HANDOFF) RESULTS=$(TOWER_MASK)/eco \
+	  FINAL_LAYOUT=tower_mask EXTRACTION=$(TOWER_MASK_EXTRACTION)
 	$(MAKE) --no-print-directory -C $(ROOT) tower-mask-lef-pins
 
 # The abstract of release 1.1 must equal release 1.0's in every pin.
