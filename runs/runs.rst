@@ -128,3 +128,33 @@ this file.
      - 12,395 markers (kit deck, offgrid and density); sign-off DRC pass
      - 
      - drc_extra.rst
+   * - tower mask ECO, run 1
+     - rtu_region
+     - patch only (whole cones copied)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 1,679 cells added, 1,125 removed
+     - tower_mask_eco.rst
+   * - tower mask ECO, run 2
+     - rtu_region
+     - placed from averaged spots, repaired, routed
+     - -8.5 before repair
+     - 
+     - 
+     - 12,764 tracks
+     - 
+     - 854 cells moved over 12 rows
+     - tower_mask_eco.rst
+   * - tower mask ECO, release run
+     - rtu_region
+     - ECO to GDS, hold repaired, sign-off
+     - see signoff.rst
+     - 0
+     - see signoff.rst
+     - none
+     - 0
+     - 1,511 cells added, 45 removed
+     - tower_mask_eco.rst

@@ -16,6 +16,23 @@ rtu_region,setup_slack_ns,0.211995
 rtu_region,synth_cells,6121
 rtu_region,timed_endpoints,23356
 rtu_region,wire_length_um,2.42556e+06
+rtu_region_tower_mask,bench_cycles_per_crossing,4
+rtu_region_tower_mask,bench_traffic_from_ns,62967.5
+rtu_region_tower_mask,bench_traffic_to_ns,76299.5
+rtu_region_tower_mask,bench_trigger_latency_cycles,27
+rtu_region_tower_mask,cell_area_um2,342555
+rtu_region_tower_mask,core_area_um2,6.18043e+06
+rtu_region_tower_mask,die_area_um2,6.2208e+06
+rtu_region_tower_mask,excepted_endpoints,6998
+rtu_region_tower_mask,exceptions,12
+rtu_region_tower_mask,hold_slack_ns,0.033317
+rtu_region_tower_mask,max_delays_ns,26.666
+rtu_region_tower_mask,period_ns,6.666
+rtu_region_tower_mask,power_mw,279.201
+rtu_region_tower_mask,setup_slack_ns,0.021
+rtu_region_tower_mask,synth_cells,7259
+rtu_region_tower_mask,timed_endpoints,24315
+rtu_region_tower_mask,wire_length_um,2.68683e+06
 rtu_tile,bench_cycles_per_crossing,4
 rtu_tile,bench_traffic_from_ns,62167.6
 rtu_tile,bench_traffic_to_ns,75499.6

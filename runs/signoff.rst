@@ -1,6 +1,49 @@
 Sign-off
 ========
 
+Release 1.1 was signed off with ``make signoff`` on a clean checkout of
+commit ``e8211bb`` (``build/`` empty), in 46 minutes on this machine. The
+run rebuilt the tile and region 1.0 as before, built the tower mask ECO on
+region 1.0's final database, ran ``signoff run ... --record`` on the tile,
+the region and the ECO, and then every project check on release 1.0 and on
+the ECO: the floorplan and chain checks, the scan shift of both levels and
+of the ECO, both hand-offs (the ECO's abstract equals release 1.0's in all
+768 pins), the equivalence of the ECO netlist with the patched RTL, and the
+five sign-off checks of each release. Every step passed. The tile's and the
+region's figures in ``runs/signoff.csv`` are those of release 1.0 to the
+last digit, and the ECO's DEF was byte for byte the one built before in
+the working tree.
+
+Tower mask ECO
+--------------
+
+::
+
+  PASS  lock         1 of 1 items passed, 0 s
+  PASS  size         2 of 2 items passed, 1 s
+  PASS  design       14 of 14 items passed, 2 s
+  PASS  structure    7 of 7 items passed, 12 s
+  PASS  crossings    9 of 9 items passed, 43 s
+  PASS  electrical   19 of 19 items passed, 66 s
+  PASS  slack        48 of 48 items passed, 69 s
+  PASS  equiv        6 of 6 items passed, 109 s
+  PASS  bench        16 of 16 items passed, 119 s
+  PASS  frozen       6 of 6 items passed, 127 s
+  PASS  rtl          6 of 6 items passed, 139 s
+  PASS  clocks       16 of 16 items passed, 187 s
+  PASS  gatesim      24 of 24 items passed, 239 s
+  PASS  mutants      2 of 2 items passed, 354 s
+  PASS  lvs          11 of 11 items passed, 542 s
+  PASS  drc          3 of 3 items passed, 722 s
+  PASS  levels       1 of 1 items passed, 0 s
+  PASS  goals        7 of 7 items passed, 0 s
+  SIGNOFF PASS rtu_region_tower_mask: 31 passed; not applicable: rebuilt, faults, record
+  figures: setup_slack_ns=0.021 hold_slack_ns=0.033317 power_mw=279.2
+  cells_added 1511, cells_removed 45, cells_moved 0, cells_resized 0, nets_rerouted 2802
+
+Release 1.0
+-----------
+
 Release 1.0 was signed off with ``make signoff`` on a clean checkout of
 commit ``286dc3d`` (``build/`` empty), in 25 minutes on this machine. The
 run rebuilt both levels from the RTL to GDS, the region's hold ECO

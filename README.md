@@ -12,6 +12,53 @@ each copy holds four instances of one hardened tile (`rtu_tile`) and twelve
 
 <img src="doc/images/rtu_region.png" alt="rtu_region layout" width="200">
 
+## Release 1.1
+
+Release 1.1 adds a tower mask: one bit per tower in the registers TMASK0 to
+TMASK3 (0x0020 to 0x002C), which silences a noisy tower without masking the
+sixteen windows it reaches and may be written while running. It is made as
+an ECO on release 1.0's final routed database, so the tile, the ports, the
+pins, the outline and every released cell's place stay as released, and
+the abstract equals release 1.0's in all 768 pins. The interface note gives
+the registers and the exact cycle from which a write applies, and the plan
+the ECO's logic and stages.
+
+`make signoff` on a clean checkout of commit `e8211bb` rebuilt the tile,
+region 1.0 and the ECO, and the sign-off command gave **SIGNOFF PASS** for
+all three with `--record`: `rtu_tile` (28 passed), `rtu_region` (30) and
+`rtu_region_tower_mask` (31, its `[frozen]` table and goals included). The
+project's checks of the ECO layout passed in the same run: flat timing,
+the views of both releases, two abutted copies, TopMetal2 spacing, the
+four-state simulation, the floorplan and chain check, the scan shift
+through all nine chains and the equivalence of the ECO netlist with the
+patched RTL. `make release` runs the three configurations with
+`--release` against that record (the sign-off run record in runs/ gives its
+result).
+
+For the chip, release 1.1 changes only the register map (TMASK, and the
+refusal of its addresses in release 1.0) and the views' numbers. The new
+views are in `build/handoff_tower_mask` (`make tower-mask-handoff`).
+
+| figure | release 1.0 | release 1.1 |
+|---|---|---|
+| setup, slow corner | +0.212 ns | +0.021 ns (the TMASK read-back between the bands) |
+| hold, fast corner | +0.033 ns | +0.033 ns |
+| clock latency, skew (sign-off, own registers) | | 2.63 ns, 0.313 ns |
+| clock slew at typical | 93 ps | 106 ps |
+| static IR drop | 0.327% | 0.327% |
+| power (typical, bench workload) | 278.5 mW | 279.2 mW |
+| cells of the top | 16,403 | 17,871 placed (1,511 added, 45 removed, 0 moved, 0 resized) |
+| scan | 8 chains of 2,525 to 2,530 on `clk` | 8 chains of 2,545 to 2,550 on `clk`, 1 of 92 on `pclk` |
+| coverage, mutants (patched RTL and bench) | 100%, 100%; 30 of 30, 20 of 20 | 100%, 100%; 30 of 30, 20 of 20 |
+
+The ECO's record in runs/ gives the patch against its estimate (1,511
+cells against the plan's 900 to 1,000: the synthesis builds each mask
+register's enable from two cells, and the repair of the nets between the
+bands took 194 buffers) and what failed on the way. Open for release 1.1:
+setup is thin, +0.021 ns at sign-off and +0.0015 ns in the project's flat
+check, and the setup stage on sign-off's parasitics made no change, so the
+figure rests on the routed layout.
+
 ## Release 1.0
 
 Release 1.0 is commit `286dc3d`. `make signoff` on a clean checkout of that
@@ -104,17 +151,28 @@ the two-copy simulation, builds both levels at full size to GDS with the
 hand-off views, and checks the floorplan and scan chains, the memory input
 registers, the constraints before routing, slack and routing after it, the
 equivalence of each synthesized netlist with the RTL, and the project's own
-checks. It ends with a line `N passed, N failed`.
+checks. For release 1.1 it runs the same function checks on the patched
+RTL and bench, builds the tower mask ECO through routing and hold repair,
+checks its removed cells against the sign-off exceptions, its floorplan and
+chains, its slack, routing, frozen and structure checks, and proves the
+ECO's final netlist equal to the patched RTL. It ends with a line
+`N passed, N failed`.
 
-`make signoff` rebuilds every result from the committed files and signs off
-both levels (25 minutes on this machine). `make all` builds without
-the sign-off runs. A stage reruns only when the content of its inputs
+`make signoff` rebuilds every result from the committed files, release
+1.1's tower mask ECO included, signs off the tile, the region and the ECO
+with `--record`, and runs the project's checks on release 1.0 and on the
+ECO. `make release` then runs the three configurations with `--release`
+against that record. `make all` builds without the sign-off runs. A stage reruns only when the content of its inputs
 changes. Other targets, each with `LEVEL=rtu_tile` or `LEVEL=rtu_region`:
 `synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `finish`, `eco`
 (region), `extract`, `abstract` and `signoff-views` (tile), `timing`,
 `picture`, `equivalence`, `scan-check`, `early`, and `check-floorplan`
 (region). Without a level: `handoff`, `drc-extra` (about three hours),
-`pin-table`, `readme-picture`. The project's own sign-off checks run with
+`pin-table`, `readme-picture`, and for release 1.1 `tower-mask-source`,
+`tower-mask` (the ECO to GDS), `tower-mask-handoff`,
+`tower-mask-equivalence` and `tower-mask-checks`; with `LEVEL=rtu_region`
+also `tower-mask-floorplan`, `tower-mask-scan-check`, `tower-mask-frozen`
+and `tower-mask-frozen-check`. The project's own sign-off checks run with
 `make -f signoff/checks.mk check-signoff-scripts`.
 
 The project needs the sign-off command `signoff`, OpenROAD-flow-scripts
@@ -133,7 +191,8 @@ gives their versions and the step that each runs.
 | model/ | the bit-exact reference model |
 | tests/ | lint, the two-copy, scan shift and four-state simulations, model tests, the floorplan check's failing cases, the landing checks |
 | constraints/ | SDC for each level and mode, and the flow's own |
-| flow/ | floorplan, pins, power grid, scan, clock tree, antenna, ECO, hand-off and checks of each level |
+| flow/ | floorplan, pins, power grid, scan, clock tree, antenna, ECO, hand-off and checks of each level, the tower mask ECO |
+| eco/ | the patches of release 1.1 to the RTL, model and bench |
 | signoff/ | sign-off configurations, locked limits, open items, the project's own checks |
 | runs/ | the run table, the recorded sign-off figures and a record of each run that decided something |
 | tools/ | everything that names the tools |
