@@ -138,6 +138,27 @@ ns. One held gate (the read term of a read data flop in the south band)
 moved 1,115 um in legalization for want of a free site; the path through it
 meets timing.
 
+Hand-off views
+--------------
+
+``make tower-mask-handoff`` wrote release 1.1's views to
+``build/handoff_tower_mask`` from the ECO's final database, beside release
+1.0's in ``build/handoff``: the GDS (90 MB), the LEF, Liberty at slow,
+typical and fast, both levels' netlists, SPEF at slow and fast, the
+constraints of each mode and corner, and a MANIFEST. The MANIFEST names
+``e8211bb-dirty``, because the record runs had already written
+``runs/signoff.csv`` in that checkout. The abstract is that
+of release 1.0 in every pin; in the release run::
+
+  $ diff build/handoff/rtu_region.lef build/handoff_tower_mask/rtu_region.lef
+  $ python3 flow/common/lef_pins.py build/handoff/rtu_region.lef build/handoff_tower_mask/rtu_region.lef
+  lef_pins: 768 pins in build/handoff/rtu_region.lef, 768 in build/handoff_tower_mask/rtu_region.lef, 0 differ
+
+The first command printed nothing: the two abstracts are equal byte for
+byte, obstructions included. The views of release 1.1 passed the views
+check (worst 7.5 ps of 1,522 port figures at slow, 5.1 ps at typical,
+5.3 ps at fast) and the check of two abutted copies.
+
 Not run
 -------
 
