@@ -246,3 +246,13 @@ tower-mask-checks: tower-mask-handoff
 tower-mask-equivalence: tower-mask
 	$(tower_mask_level) BUILD_NAME=rtu_region_tower_mask RTL_LIST=$(TOWER_MASK_RTL) \
 	  EQ_NETLIST=$(TOWER_MASK)/eco/tower_mask.v eqcheck
+
+# PICTURE
+# The README's picture of the ECO: its new cells over the macros and
+# outline of the final layout.
+.PHONY: tower-mask-picture
+tower-mask-picture: tower-mask
+	{ cat $(TOWER_MASK)/eco/routed.added; grep -o 'eco_hold_[0-9]*' $(TOWER_MASK)/eco/tower_mask.def | sort -u; } \
+	  > $(TOWER_MASK)/eco/added.txt
+	$(PYTHON) flow/common/eco_picture.py $(TOWER_MASK)/eco/tower_mask.def $(TOWER_MASK)/eco/added.txt \
+	  doc/images/rtu_region_tower_mask.png --lef $(PLATFORM_DIR)/lef/$(SRAM).lef --lef $(ROOT)/build/tile_antenna_lef/rtu_tile.lef

@@ -35,6 +35,13 @@ patched RTL. `make release` runs the three configurations with
 `--release` against that record (the sign-off run record in runs/ gives its
 result).
 
+<img src="doc/images/rtu_region_tower_mask.png" alt="new cells of the tower mask ECO" width="160">
+
+The picture shows the ECO's new cells in red over the tiles and memories:
+the mask logic beside each stripe's subtractors in the north band, the
+repeaters of the read-back and strobe nets in the middle channel, and the
+decode and read joins in the south band (`make tower-mask-picture`).
+
 For the chip, release 1.1 changes only the register map (TMASK, and the
 refusal of its addresses in release 1.0) and the views' numbers. The new
 views are in `build/handoff_tower_mask` (`make tower-mask-handoff`).
