@@ -252,7 +252,13 @@ tower-mask-equivalence: tower-mask
 # outline of the final layout.
 .PHONY: tower-mask-picture
 tower-mask-picture: tower-mask
+	$(tower_mask_level) tower-mask-picture-file
+
+ifeq ($(LEVEL),rtu_region)
+.PHONY: tower-mask-picture-file
+tower-mask-picture-file:
 	{ cat $(TOWER_MASK)/eco/routed.added; grep -o 'eco_hold_[0-9]*' $(TOWER_MASK)/eco/tower_mask.def | sort -u; } \
 	  > $(TOWER_MASK)/eco/added.txt
 	$(PYTHON) flow/common/eco_picture.py $(TOWER_MASK)/eco/tower_mask.def $(TOWER_MASK)/eco/added.txt \
-	  doc/images/rtu_region_tower_mask.png --lef $(PLATFORM_DIR)/lef/$(SRAM).lef --lef $(ROOT)/build/tile_antenna_lef/rtu_tile.lef
+	  doc/images/rtu_region_tower_mask.png $(foreach lef,$(ADDITIONAL_LEFS),--lef $(lef))
+endif
