@@ -14,6 +14,13 @@ region's figures in ``runs/signoff.csv`` are those of release 1.0 to the
 last digit, and the ECO's DEF was byte for byte the one built before in
 the working tree.
 
+The record was committed in ``af2995a``, and ``make release`` on that
+commit, in the same checkout, ran the three configurations with
+``--release``, which compares every figure with the record and lets
+nothing stand open: SIGNOFF PASS for ``rtu_tile`` (29 passed), ``rtu_region``
+(31) and ``rtu_region_tower_mask`` (32), the record check included, in 28
+minutes.
+
 Tower mask ECO
 --------------
 

@@ -31,9 +31,9 @@ project's checks of the ECO layout passed in the same run: flat timing,
 the views of both releases, two abutted copies, TopMetal2 spacing, the
 four-state simulation, the floorplan and chain check, the scan shift
 through all nine chains and the equivalence of the ECO netlist with the
-patched RTL. `make release` runs the three configurations with
-`--release` against that record (the sign-off run record in runs/ gives its
-result).
+patched RTL. The record is committed in `af2995a`, and `make release` on
+that commit ran the three configurations with `--release` against it:
+SIGNOFF PASS for all three, with nothing open.
 
 <img src="doc/images/rtu_region_tower_mask.png" alt="new cells of the tower mask ECO" width="160">
 
