@@ -308,6 +308,9 @@ include flow/handoff.mk
 # RELEASE 1.1
 include flow/rtu_region/tower_mask.mk
 
+# RELEASE 1.2
+include flow/rtu_region/timing_eco.mk
+
 .PHONY: check
 check:
 	env $(foreach v,$(CONFIG_VARS),-u $(v)) bash tests/check.sh
