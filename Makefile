@@ -316,27 +316,44 @@ check:
 	env $(foreach v,$(CONFIG_VARS),-u $(v)) bash tests/check.sh
 
 # SIGN-OFF
-# Every level from its RTL to GDS, the region's hold ECO and the tower mask
-# ECO of release 1.1 included, then the sign-off command on each of the
-# three, the tile first because the region reads its run, the hand-off
-# views and the project's own checks. The sign-off figures are recorded in
+# Every level from its RTL to GDS, the region's hold ECO, the tower mask ECO
+# of release 1.1 and the timing ECO of release 1.2 included, then the
+# hand-off of each release, the sign-off command on each of the four
+# configurations, the tile first because the region reads its run, and the
+# project's own checks of each release. The hand-offs are written before
+# the sign-off record changes runs/, so that each manifest names the clean
+# commit that was checked out. The sign-off figures are recorded in
 # runs/signoff.csv, and make release then holds every configuration to the
 # release bars against that record.
 SIGNOFF_FLAGS ?= --record
-SIGNOFF_CONFIGS := signoff/rtu_tile.toml signoff/rtu_region.toml signoff/rtu_region_tower_mask.toml
-.PHONY: signoff release readme-picture
+SIGNOFF_CONFIGS := signoff/rtu_tile.toml signoff/rtu_region.toml signoff/rtu_region_tower_mask.toml \
+  signoff/rtu_region_timing_eco.toml
+HANDOFF_MANIFESTS := build/handoff/MANIFEST build/handoff_tower_mask/MANIFEST build/handoff_timing_eco/MANIFEST
+.PHONY: signoff release readme-picture handoff-commit
 signoff: all
 	$(MAKE) --no-print-directory tower-mask
+	$(MAKE) --no-print-directory timing-eco
+	$(MAKE) --no-print-directory handoff
+	$(MAKE) --no-print-directory tower-mask-handoff
+	$(MAKE) --no-print-directory timing-eco-handoff
+	$(MAKE) --no-print-directory handoff-commit
 	$(foreach config,$(SIGNOFF_CONFIGS),signoff run $(config) $(SIGNOFF_FLAGS) &&) true
 	$(MAKE) --no-print-directory LEVEL=rtu_region check-floorplan
 	$(MAKE) --no-print-directory LEVEL=rtu_tile scan-check
 	$(MAKE) --no-print-directory LEVEL=rtu_region scan-check
-	$(MAKE) --no-print-directory handoff
 	$(MAKE) --no-print-directory -f signoff/checks.mk check-signoff-scripts
 	$(MAKE) --no-print-directory LEVEL=rtu_region tower-mask-floorplan
 	$(MAKE) --no-print-directory LEVEL=rtu_region tower-mask-scan-check
 	$(MAKE) --no-print-directory tower-mask-equivalence
 	$(MAKE) --no-print-directory tower-mask-checks
+	$(MAKE) --no-print-directory LEVEL=rtu_region timing-eco-floorplan
+	$(MAKE) --no-print-directory LEVEL=rtu_region timing-eco-scan-check
+	$(MAKE) --no-print-directory timing-eco-equivalence
+	$(MAKE) --no-print-directory timing-eco-checks
+
+# Each hand-off must name one commit with nothing changed in the checkout.
+handoff-commit:
+	$(PYTHON) flow/common/handoff_manifest.py --root $(ROOT) --check $(HANDOFF_MANIFESTS)
 
 release:
 	$(foreach config,$(SIGNOFF_CONFIGS),signoff run $(config) --release &&) true

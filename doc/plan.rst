@@ -375,3 +375,25 @@ Sign-off of the ECO has its own configuration with the same limits and a
 order, outline and placement. The removed cells stand as its exceptions in
 a list that ``make tower-mask-frozen`` writes from the patch, and CI fails
 where that list and the patch differ.
+
+Release 1.2: timing ECO
+-----------------------
+
+Release 1.2 keeps release 1.1's function and adds margin to it, as an ECO
+on release 1.1's final database. It adds buffers and delay cells only, so
+logic, ports, pins, outline and every released cell's place and size stay
+as in release 1.1, and release 1.1's RTL, bench and synthesis serve it.
+``make timing-eco`` times release 1.1's layout on sign-off's extraction,
+the region alone and flat with its tiles, and picks the fixes:
+
+* a ``buf_4`` or ``buf_8`` beside each gate, flop or weak repeater that
+  takes 0.28 ns or more to drive a net of 25 fF or more on a path under
+  +0.25 ns at the slow corner,
+* a ``dlygate4sd1_1`` in front of each endpoint under +0.08 ns at the fast
+  corner, all of which are memory inputs.
+
+The new cells are legalized around the locked released cells, and only the
+nets whose pins change are routed again. The ECO's own sign-off
+configuration has a ``[frozen]`` table that keeps logic and placement
+besides ports, pins, pin order and outline, and its final netlist is
+proved equal to release 1.1's patched RTL.

@@ -103,3 +103,25 @@ check's worst path, so we expect setup near +0.15 ns, limited by the memory
 reads, and hold near +0.08 ns. The repeaters' extra capacitance is left as
 it is. Moving those nets to a wider spacing would need them routed again
 over 2.4 mm of a crowded channel.
+
+Run 1
+-----
+
+The first build of ``make timing-eco`` placed the 75 cells of the
+estimate and routed 148 nets again in about 25 s (8 threads). Its sign-off
+run (``signoff run signoff/rtu_region_timing_eco.toml`` on commit
+``fa29276`` with the make changes of the next commit) passed every check
+and goal but ``record``, which needs the release run's ``--record``::
+
+  PASS  slack        48 of 48 items passed
+  PASS  frozen       6 of 6 items passed
+  PASS  goals        10 of 10 items passed
+  figures: cells_added=75 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=199
+  setup_slack_ns=0.17966 hold_slack_ns=0.076927 power_mw=279.22
+
+The worst setup path is now the memory 4 read into ``held[46]`` at the
+slow corner (+0.180 ns), and the read-back paths have +0.73 ns and more.
+The flat design in the place and route tool gives +0.178 ns (the core
+reset into tile 3's window gates, which the ECO does not touch) and hold
++0.077 ns. The setup estimate was about +0.15 ns and the hold estimate
++0.08 ns.

@@ -75,6 +75,15 @@ step tower-mask-floorplan make LEVEL=rtu_region tower-mask-floorplan
 step tower-mask-routed signoff_step build/check/tower_mask_routed.txt run signoff/rtu_region_tower_mask.toml --only slack,routing,frozen,structure --out build/check/tower_mask_routed
 step tower-mask-equivalence make tower-mask-equivalence
 
+# RELEASE 1.2
+# The timing ECO on release 1.1's final database: its fixes from sign-off's
+# extraction of that layout, the layout through routing, the routed
+# layout's slack, rules, frozen items and structure, and its netlist proved
+# equal to release 1.1's patched RTL. Its bench is release 1.1's, run above.
+step flow-timing-eco make timing-eco
+step timing-eco-routed signoff_step build/check/timing_eco_routed.txt run signoff/rtu_region_timing_eco.toml --only slack,routing,frozen,structure --out build/check/timing_eco_routed
+step timing-eco-equivalence make timing-eco-equivalence
+
 echo "failed: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]

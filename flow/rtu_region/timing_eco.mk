@@ -169,3 +169,16 @@ timing-eco-checks: timing-eco-handoff
 timing-eco-equivalence: timing-eco
 	$(tower_mask_level) BUILD_NAME=rtu_region_timing_eco SYNTH_DIR=$(TOWER_MASK)/synth RTL_LIST=$(TOWER_MASK_RTL) \
 	  EQ_NETLIST=$(TIMING_ECO)/eco/timing_eco.v eqcheck
+
+# PICTURE
+# The README's picture of the ECO: its buffers and delay cells over the
+# macros and outline of the final layout.
+.PHONY: timing-eco-picture timing-eco-picture-file
+timing-eco-picture: timing-eco
+	$(tower_mask_level) timing-eco-picture-file
+
+ifeq ($(LEVEL),rtu_region)
+timing-eco-picture-file:
+	$(PYTHON) flow/common/eco_picture.py $(TIMING_ECO)/eco/timing_eco.def $(TIMING_ECO)/eco/timing_eco.added \
+	  doc/images/rtu_region_timing_eco.png $(foreach lef,$(ADDITIONAL_LEFS),--lef $(lef))
+endif
