@@ -11,6 +11,7 @@ TIMING_ECO_SIGNOFF := signoff/rtu_region_timing_eco.toml
 .PHONY: timing-eco
 timing-eco:
 	$(MAKE) --no-print-directory -C $(ROOT) tower-mask
+	$(MAKE) --no-print-directory -C $(ROOT) LEVEL=rtu_tile signoff-views extract
 	$(tower_mask_level) tower-mask-extract
 	$(tower_mask_level) timing-eco-layout
 
