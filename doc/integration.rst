@@ -133,6 +133,11 @@ straps and the tile are those of release 1.0, and the views of release
 1.1 are written to ``build/handoff_tower_mask`` by ``make
 tower-mask-handoff``.
 
+Release 1.2 changes no function and no register. It adds buffers and delay
+cells to release 1.1 for timing margin, so only the views' numbers change.
+Its abstract equals release 1.1's byte for byte, and its views are written
+to ``build/handoff_timing_eco`` by ``make timing-eco-handoff``.
+
 Scan
 ----
 
@@ -199,7 +204,9 @@ LEF                                     supply pins on TopMetal1, and the floorp
                                         check on the placed layout (pin sides, facing
                                         neighbor pins, layers)
 Liberty, slow, typical and fast         the flat design's port timing on sign-off
-                                        parasitics, within 50 ps (worst 7.9 ps)
+                                        parasitics, timed in OpenROAD, within 50 ps
+                                        (worst 10.2 ps in release 1.0 and 13.3 ps in
+                                        release 1.1, hold of ``paddr[2]``)
 Liberty, slow and fast                  two copies abutted, setup and hold on the
                                         neighbor bus
 netlists, SPEF                          written by the sign-off command from the final

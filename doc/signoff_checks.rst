@@ -34,11 +34,12 @@ target                scripts                             passes when
                       ``flat_timing.tcl``,                shift at the slow and fast corners, clk
                       ``flat_summary.py``                 insertion delay at most 5.1 ns and skew at
                                                           most 0.7 ns, every driver annotated
-``check-views``       ``flat_view.tcl``,                  every port delay and constraint table of
-                      ``compare_views.py``                the hand-off views, and every port's
-                                                          setup or clock-to-output on its paths,
-                                                          within 50 ps of the flat design's, at
-                                                          slow, typical and fast
+``check-views``       ``flat_spef.py``,                   every input's setup and hold and every
+                      ``flat_view.tcl``,                  output's latest and earliest
+                      ``compare_views.py``                clock-to-output in the hand-off views
+                                                          within 50 ps of the flat design's paths,
+                                                          timed in OpenROAD, at slow, typical and
+                                                          fast
 ``check-abutment``    ``abut_netlist.py``,                setup and hold met on all 98 neighbor bus
                       ``abut_timing.tcl``                 pins of two abutted copies, slow and fast
 ``check-tm2``         ``tm2_spacing.py``                  no TopMetal2 line wider than 5 um within
@@ -86,24 +87,18 @@ Timing views
 typical and fast corners. They are written from the region's final
 database (after its hold ECO), each corner in a session of its own, with
 that corner's sign-off extraction and the tile's views, which are written
-the same way from the tile's final database. The reference is a model that
-``flat_view.tcl`` writes with the same command and constraints from the
-flat design of ``check-flat``. ``compare_views.py`` pairs the timing groups
-of the two files by pin, related pin, timing type and early or late,
-evaluates the reference at every index point of the view, and fails on a
-difference over 50 ps or on a group that only one file has. It judges the
-port timing: setup and hold at the inputs, clock to output, the
-pass-through delays and the clock tree path groups. The clock's minimum
-period and pulse width come from paths inside the macro, not from its
-ports, and are only listed.
-
-Because the view and the model are written by the same command, the same
-flat session also times every port on its paths, without the command that
-writes models: each input's setup (the data path from the port, less the
-capture clock's insertion delay, plus the setup time) and each output's
-clock-to-output at its load. ``compare_views.py`` reads the view's tables
-at zero input slew and fails where one of these figures differs by more
-than 50 ps. The setup tables of ``rst_n``, ``presetn`` and ``test_mode`` are
+the same way from the tile's final database. The check times the flat
+design in OpenROAD, the timer of sign-off, on one SPEF that
+``flat_spef.py`` merges from both levels, since OpenROAD keeps the
+parasitics of a net on its top net and would drop the tile's part of each
+net that crosses a tile pin. Each input's setup and hold (the data path
+from the port against the capture clock's insertion delay and the
+register's constraint) and each output's latest and earliest
+clock-to-output at its load are timed on paths. ``compare_views.py``
+reads the view's tables at zero input slew and fails where one of these
+figures differs by more than 50 ps or where the view lacks a table. The
+check does not compare the tables' slew and load dependence.
+The setup tables of ``rst_n``, ``presetn`` and ``test_mode`` are
 not compared with paths, because every path from them is bound by
 ``set_max_delay``.
 
@@ -182,9 +177,12 @@ Each check was run once on a bad input made in ``build/checks``:
   a setup WNS of -0.504 ns, a tile SPEF with three nets taken out left 12
   drivers unannotated, and a SPEF cut short stopped the session. Each
   failed.
-- ``check-views``: a view with one setup table of ``nbr_e_data[5]`` moved by
-  60 ps failed at 58.5 ps, and a view without the early clock-to-output
-  group of ``hit_valid`` failed on the missing tables.
+- ``check-views``: in the place and route tool, a view with one setup table
+  of ``nbr_e_data[5]`` moved by 60 ps failed at 58.5 ps, and a view without
+  the early clock-to-output group of ``hit_valid`` failed on the missing
+  tables. In OpenROAD, ``make -f signoff/checks.mk check-views-case`` moves
+  the late ``cell_rise`` of ``hit_valid`` in the slow view by 60 ps and
+  must see the check fail (60.7 ps).
 - ``check-abutment``: a view with the setup of every ``nbr_e_data`` pin 3 ns
   later failed with a setup WNS of -0.585 ns, and a netlist with the west
   copy's ``nbr_e_valid`` left open failed on one unchecked pin.

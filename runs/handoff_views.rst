@@ -101,6 +101,12 @@ by ``set_max_delay`` and none is a plain setup check in the flat design.
 The minimum period of ``clk`` at typical differs by 28.5 ps and, as
 before, is only listed.
 
+These figures are from the place and route tool's timer. The check now
+runs in OpenROAD, the timer of sign-off, against port figures timed on
+paths, hold and the earliest clock-to-output included. There the worst
+figure is 10.2, 6.0 and 4.0 ps at slow, typical and fast
+(views_timers.rst).
+
 Two abutted copies
 ------------------
 
@@ -210,8 +216,8 @@ Seen to fail
 Not checked
 -----------
 
-- Hold tables and the early clock-to-output are compared only with the
-  flat model, not with paths.
+- Transition and load dependence of the tables is no longer compared,
+  since the check in OpenROAD compares figures at zero input slew.
 - Transition tables and pin capacitances are not compared.
 - The written constraints were read only by OpenROAD, not by another
   timer, and were not checked against the sign-off command's constraint

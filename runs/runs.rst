@@ -158,3 +158,13 @@ this file.
      - 0
      - 1,511 cells added, 45 removed
      - tower_mask_eco.rst
+   * - views in two timers
+     - both
+     - hand-off views against the flat design in OpenROAD, releases 1.0 and 1.1
+     - +0.021 flat, release 1.1
+     - 0
+     - +0.033 flat, release 1.1, fast
+     - 
+     - 
+     - worst view difference 13.3 ps (limit 50)
+     - views_timers.rst

@@ -6,8 +6,11 @@ PYTHON ?= python3
 ifndef PNR_BATCH
 include $(ROOT)/tools/tools.mk
 endif
+OPENROAD ?= openroad
 
 CHECK_THREADS ?= 4
+# Corners and modes of one check run side by side.
+CHECK_JOBS ?= 3
 CHECK_DIR := $(ROOT)/build/checks
 CHECK_SCRIPTS := $(ROOT)/signoff/checks
 CHECK_TILE_RESULTS ?= $(ROOT)/build/rtu_tile/orfs/results/ihp-sg13g2/rtu_tile/base
@@ -45,7 +48,7 @@ CHECK_TM2_SPACE_UM := 5
 check-signoff-scripts:
 	@passed=0; failed=0; \
 	for target in $(CHECK_TARGETS); do \
-	  if $(MAKE) --no-print-directory -f $(CHECKS_MK) ROOT=$(ROOT) $$target; then \
+	  if $(MAKE) --no-print-directory -j$(CHECK_JOBS) -f $(CHECKS_MK) ROOT=$(ROOT) $$target; then \
 	    passed=$$((passed + 1)); echo "PASS $$target"; \
 	  else \
 	    failed=$$((failed + 1)); echo "FAIL $$target"; \
@@ -78,8 +81,8 @@ flat_inputs = TILE_NETLIST=$(CHECK_TILE_EXTRACTION)/layout/final.v REGION_NETLIS
 CHECK_REGION_EXTRACT ?= LEVEL=rtu_region extract
 .PHONY: check-extraction
 check-extraction:
-	$(MAKE) --no-print-directory -C $(ROOT) LEVEL=rtu_tile extract
-	$(MAKE) --no-print-directory -C $(ROOT) $(CHECK_REGION_EXTRACT)
+	$(MAKE) --no-print-directory -j1 -C $(ROOT) LEVEL=rtu_tile extract
+	$(MAKE) --no-print-directory -j1 -C $(ROOT) $(CHECK_REGION_EXTRACT)
 
 $(CHECK_DIR)/flat/%.txt: check-force | check-extraction
 	@mkdir -p $(@D)
@@ -91,34 +94,63 @@ $(CHECK_DIR)/flat/%.txt: check-force | check-extraction
 
 # TIMING VIEWS
 # The views checked are those of make handoff, which is brought up to date
-# first. The reference is a model of the flat design, written with the same
-# command and constraints with the tiles as netlists. The same session
-# times each input's setup and each output's clock-to-output in the flat
-# design, and the views must meet these figures within the limit too.
+# first. They are timed against the flat design with the tiles as netlists,
+# in the timer that sign-off uses. Each input's setup and hold and each
+# output's latest and earliest clock-to-output are timed on paths, and the
+# views must meet these figures within the limit.
+CHECK_STA = $(OPENROAD) -exit -no_init -threads $(CHECK_THREADS)
 CHECK_HANDOFF ?= $(ROOT)/build/handoff
 CHECK_HANDOFF_GOAL ?= handoff
+CHECK_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(PLATFORM_DIR)/lef/$(CHECK_SRAM).lef
 view_corners := slow typ fast
 .PHONY: check-handoff
 check-handoff:
-	$(MAKE) --no-print-directory -C $(ROOT) $(CHECK_HANDOFF_GOAL)
+	$(MAKE) --no-print-directory -j1 -C $(ROOT) $(CHECK_HANDOFF_GOAL)
 
-check-views: $(foreach corner,$(view_corners),$(CHECK_DIR)/views/flat_$(corner).lib) | check-handoff
+check-views: $(foreach corner,$(view_corners),$(CHECK_DIR)/views/flat_$(corner).ports) | check-handoff
 	@status=0; for corner in $(view_corners); do \
 	  echo "corner $$corner"; \
 	  $(PYTHON) $(CHECK_SCRIPTS)/compare_views.py --limit-ps $(CHECK_VIEW_LIMIT_PS) \
-	    --figures $(CHECK_DIR)/views/flat_$$corner.ports \
-	    $(CHECK_HANDOFF)/rtu_region_$$corner.lib $(CHECK_DIR)/views/flat_$$corner.lib || status=1; \
+	    --figures $(CHECK_DIR)/views/flat_$$corner.ports $(CHECK_HANDOFF)/rtu_region_$$corner.lib || status=1; \
 	done; exit $$status
 
-$(CHECK_DIR)/views/flat_%.lib: check-force | check-extraction
+# Both levels' SPEF merged into one, for a timer that keeps the parasitics
+# of a net on its top net. It is made again only when an input is newer.
+CHECK_SPEF_DIR = $(CHECK_DIR)/spef
+.PRECIOUS: $(CHECK_SPEF_DIR)/flat_%.spef
+$(CHECK_SPEF_DIR)/flat_%.spef: check-force | check-extraction
 	@mkdir -p $(@D)
-	rm -f $@ $(@:.lib=.ports)
-	FLAT_LIBS="$(check_libs_$*)" $(call flat_inputs,$*) FLAT_SDC=$(ROOT)/constraints/rtu_region_flow.sdc \
-	  FLAT_CORNER=$* FLAT_VIEW=$@ FLAT_PORTS=$(@:.lib=.ports) \
-	  $(PNR_BATCH) $(CHECK_SCRIPTS)/flat_view.tcl > $(@D)/flat_$*.log 2>&1 || { tail -5 $(@D)/flat_$*.log; exit 1; }
+	@region=$(CHECK_REGION_EXTRACTION)/parasitics/$(check_spef_$*); tile=$(CHECK_TILE_EXTRACTION)/parasitics/$(check_spef_$*); \
+	if [ -f $@ ] && [ $@ -nt $$region ] && [ $@ -nt $$tile ] && [ $@ -nt $(CHECK_SCRIPTS)/flat_spef.py ]; then exit 0; fi; \
+	echo "merge $$region $$tile"; \
+	$(PYTHON) $(CHECK_SCRIPTS)/flat_spef.py $$region $$tile -o $@.tmp && mv $@.tmp $@
+
+$(CHECK_DIR)/views/flat_%.ports: $(CHECK_SPEF_DIR)/flat_%.spef check-force | check-extraction
+	@mkdir -p $(@D)
+	rm -f $@
+	FLAT_LEFS="$(CHECK_LEFS)" FLAT_LIBS="$(check_libs_$*)" $(call flat_inputs,$*) FLAT_SPEF=$< \
+	  FLAT_SDC=$(ROOT)/constraints/rtu_region_flow.sdc FLAT_CORNER=$* FLAT_PORTS=$@.tmp \
+	  $(CHECK_STA) $(CHECK_SCRIPTS)/flat_view.tcl > $(@D)/flat_$*.log 2>&1 || { tail -5 $(@D)/flat_$*.log; exit 1; }
+	mv $@.tmp $@
+
+# The check must fail on a slow view with the late clock-to-output of
+# hit_valid 60 ps later. The slow figures of an earlier check-views serve
+# where they exist.
+CHECK_VIEW_CASE := $(ROOT)/tests/cases/views/shift_arc.py
+CHECK_VIEW_CASE_PORTS := $(CHECK_DIR)/views/flat_slow.ports
+.PHONY: check-views-case
+check-views-case: | check-handoff
+	@[ -f $(CHECK_VIEW_CASE_PORTS) ] || $(MAKE) --no-print-directory -f $(CHECKS_MK) ROOT=$(ROOT) $(CHECK_VIEW_CASE_PORTS)
+	$(PYTHON) $(CHECK_VIEW_CASE) $(CHECK_HANDOFF)/rtu_region_slow.lib --pin hit_valid --related clk \
+	  --timing-type rising_edge --table cell_rise --shift-ps 60 > $(CHECK_DIR)/views/case_slow.lib
+	! $(PYTHON) $(CHECK_SCRIPTS)/compare_views.py --limit-ps $(CHECK_VIEW_LIMIT_PS) \
+	  --figures $(CHECK_VIEW_CASE_PORTS) $(CHECK_DIR)/views/case_slow.lib > $(CHECK_DIR)/views/case.txt
+	cat $(CHECK_DIR)/views/case.txt
+	grep -qE "^ +\+6[0-9]\.[0-9] ps  hit_valid rising_edge \(late\) cell_rise from clk" $(CHECK_DIR)/views/case.txt
 
 # TWO ABUTTED COPIES
-# The hand-off views of the slow and fast corners
+# The hand-off views of the slow and fast corners, with the technology LEF
+# and the hand-off LEF, which OpenROAD needs to link the two copies
 abutment_corners := slow fast
 check-abutment: | check-handoff
 	@mkdir -p $(CHECK_DIR)/abutment
@@ -126,9 +158,10 @@ check-abutment: | check-handoff
 	  view=$(CHECK_HANDOFF)/rtu_region_$$corner.lib; netlist=$(CHECK_DIR)/abutment/two_copies_$$corner.v; \
 	  log=$(CHECK_DIR)/abutment/$$corner.log; \
 	  $(PYTHON) $(CHECK_SCRIPTS)/abut_netlist.py $$view > $$netlist || { status=1; continue; }; \
+	  ABUT_LEFS="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(CHECK_HANDOFF)/rtu_region.lef" \
 	  ABUT_CORNER=$$corner ABUT_VIEW=$$view ABUT_NETLIST=$$netlist ABUT_PERIOD=$(CHECK_PERIOD) \
 	    ABUT_SETUP_UNCERTAINTY=$(CHECK_SETUP_UNCERTAINTY) ABUT_HOLD_UNCERTAINTY=$(CHECK_HOLD_UNCERTAINTY) \
-	    $(PNR_BATCH) $(CHECK_SCRIPTS)/abut_timing.tcl > $$log 2>&1 || status=1; \
+	    $(CHECK_STA) $(CHECK_SCRIPTS)/abut_timing.tcl > $$log 2>&1 || status=1; \
 	  grep -E "^(bus_pins|unchecked_pins|setup_wns_ns|hold_wns_ns|abutment) " $$log || { tail -5 $$log; status=1; }; \
 	done; exit $$status
 

@@ -1,3 +1,9 @@
+# OpenROAD links the two copies only against LEF masters.
+if {[info exists ::env(ABUT_LEFS)]} {
+  foreach lef $::env(ABUT_LEFS) {
+    read_lef $lef
+  }
+}
 read_liberty $::env(ABUT_VIEW)
 read_verilog $::env(ABUT_NETLIST)
 link_design rtu_two_copies

@@ -146,7 +146,8 @@ def arcs(path):
 
 
 # The flat design's figure of each kind, and the view's table that holds it
-FIGURES = {"setup": ("setup_rising", "constraint"), "output": ("rising_edge", "cell")}
+FIGURES = {"setup": ("setup_rising", "constraint", "late"), "hold": ("hold_rising", "constraint", "late"),
+           "output": ("rising_edge", "cell", "late"), "output_min": ("rising_edge", "cell", "early")}
 
 
 def port_figures(path):
@@ -161,23 +162,27 @@ def port_figures(path):
             if len(words) not in (5, 6) or words[0] not in FIGURES:
                 raise ValueError(f"{path}:{number}: cannot read '{line.strip()}'")
             kind, port, clock, edge = words[:4]
-            timing_type, table = FIGURES[kind]
-            key = (port, clock, timing_type, "late", f"{table}_{edge}" if table == "cell" else f"{edge}_{table}")
+            timing_type, table, group = FIGURES[kind]
+            key = (port, clock, timing_type, group, f"{table}_{edge}" if table == "cell" else f"{edge}_{table}")
             figures[key] = (float(words[4]), float(words[5]) if len(words) == 6 else 0.0)
     return figures, bound
 
 
-# The view's setup and clock-to-output at zero input slew against the flat
-# design's paths, each output at its own pin capacitance plus the load that
-# the constraints give it. Setup tables of ports whose paths are all bound
-# by set_max_delay are listed and left out.
+# The view's setup, hold and clock-to-output at zero input slew against the
+# flat design's paths, each output at its own pin capacitance plus the load
+# that the constraints give it. Setup tables of ports whose paths are all
+# bound by set_max_delay are listed and left out, and so are hold tables of
+# ports that no hold check ends behind.
 def compare_figures(view, capacitances, figures, bound, limit_ps, worst_count):
     failed = False
-    timing_types = {timing_type for timing_type, _ in FIGURES.values()}
-    tables = {key for key in view if key[2] in timing_types and key[3] == "late"}
+    kinds = {(timing_type, group) for timing_type, _, group in FIGURES.values()}
+    tables = {key for key in view if (key[2], key[3]) in kinds}
+    timed = {(key[0], key[4].split("_")[0]) for key in figures if key[2] == "hold_rising"}
     exempt = sorted(key for key in tables if key[2] == "setup_rising" and (key[0], key[4].split("_")[0]) in bound)
+    exempt += sorted(key for key in tables if key[2] == "hold_rising" and (key[0], key[4].split("_")[0]) in bound
+                     and (key[0], key[4].split("_")[0]) not in timed)
     if exempt:
-        print(f"{len(exempt)} setup tables not compared, of ports bound by set_max_delay: "
+        print(f"{len(exempt)} setup and hold tables not compared, of ports bound by set_max_delay: "
               f"{', '.join(sorted({key[0] for key in exempt}))}")
     tables -= set(exempt)
     missing = sorted(tables - set(figures))
@@ -203,41 +208,34 @@ def compare_figures(view, capacitances, figures, bound, limit_ps, worst_count):
         print("no port figures compared")
         return True
     differences.sort(key=lambda entry: -abs(entry[0]))
-    kinds = {kind: sum(1 for _, key in differences if key[2] == timing_type)
-             for kind, (timing_type, _) in FIGURES.items()}
+    counts = {kind: [entry for entry in differences if (entry[1][2], entry[1][3]) == (timing_type, group)]
+              for kind, (timing_type, _, group) in FIGURES.items()}
     over = [entry for entry in differences if abs(entry[0]) > limit_ps]
-    print(f"{len(differences)} port figures compared with the flat design's paths ({kinds['setup']} setup, "
-          f"{kinds['output']} clock to output), worst {abs(differences[0][0]):.1f} ps, {len(over)} over the limit")
+    print(f"{len(differences)} port figures compared with the flat design's paths, "
+          f"worst {abs(differences[0][0]):.1f} ps, {len(over)} over the limit")
+    for kind, entries in counts.items():
+        print(f"  {kind:12s} {len(entries):5d} figures, worst {max((abs(entry[0]) for entry in entries), default=0.0):6.1f} ps")
     for delta, key in differences[:worst_count]:
-        print(f"  {delta:+7.1f} ps  {key[0]} {key[2]} {key[4]} from {key[1]}")
+        print(f"  {delta:+7.1f} ps  {key[0]} {key[2]} ({key[3]}) {key[4]} from {key[1]}")
     return failed or bool(over)
 
 
-def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument("view", help="timing view of the macro")
-    parser.add_argument("reference", help="model written from the flat, extracted layout")
-    parser.add_argument("--limit-ps", type=float, required=True)
-    parser.add_argument("--figures", help="port figures timed in the flat design")
-    parser.add_argument("--worst", type=int, default=10, help="differences to list")
-    options = parser.parse_args()
-
-    view_cell, view, capacitances = arcs(options.view)
-    reference_cell, reference, _ = arcs(options.reference)
+# Each point of the view's table against the reference at the same index
+def compare_models(view_cell, view, path, limit_ps, worst_count):
+    reference_cell, reference, _ = arcs(path)
     failed = False
     if view_cell != reference_cell:
         print(f"cell {view_cell} against {reference_cell}")
         failed = True
 
     missing = sorted(set(view) ^ set(reference))
-    for key in missing[:options.worst]:
+    for key in missing[:worst_count]:
         where = "view" if key in view else "reference"
         print(f"only in the {where}: {' '.join(key)}")
     if missing:
         print(f"{len(missing)} tables in one model only")
         failed = True
 
-    # Each point of the view's table against the reference at the same index
     differences = []
     for key in sorted(set(view) & set(reference)):
         if view[key].variables != reference[key].variables:
@@ -251,26 +249,43 @@ def main():
         differences.append((max(abs(worst[0]), abs(least[0])), key, worst if abs(worst[0]) >= abs(least[0]) else least))
     if not differences:
         print("no arcs compared")
-        return 1
+        return True
 
     differences.sort(key=lambda entry: -entry[0])
     by_type = {}
     for size, key, _ in differences:
         kind = key[2]
         by_type[kind] = max(by_type.get(kind, 0.0), size)
-    print(f"{len(differences)} tables compared, limit {options.limit_ps:.0f} ps")
+    print(f"{len(differences)} tables compared, limit {limit_ps:.0f} ps")
     for kind in sorted(by_type):
         print(f"  {kind:22s} worst {by_type[kind]:7.1f} ps")
-    for size, key, (delta, row, column) in differences[:options.worst]:
+    for size, key, (delta, row, column) in differences[:worst_count]:
         print(f"  {delta:+7.1f} ps  {key[0]} {key[2]} ({key[3]}) {key[4]} at {row:g}, {column:g}")
     # The target is the port timing. The clock's minimum period and pulse
     # width come from paths inside the macro and are listed only.
-    over = [entry for entry in differences if entry[0] > options.limit_ps and entry[1][2] not in CLOCK_ONLY]
+    over = [entry for entry in differences if entry[0] > limit_ps and entry[1][2] not in CLOCK_ONLY]
     for size, key, _ in differences:
-        if key[2] in CLOCK_ONLY and size > options.limit_ps:
+        if key[2] in CLOCK_ONLY and size > limit_ps:
             print(f"  not judged: {key[0]} {key[2]} ({key[3]}) differs by {size:.1f} ps")
     print(f"worst port difference {max((entry[0] for entry in differences if entry[1][2] not in CLOCK_ONLY), default=0.0):.1f} ps, {len(over)} tables over the limit")
-    failed = failed or bool(over)
+    return failed or bool(over)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("view", help="timing view of the macro")
+    parser.add_argument("--reference", help="model written from the flat, extracted layout")
+    parser.add_argument("--figures", help="port figures timed in the flat design")
+    parser.add_argument("--limit-ps", type=float, required=True)
+    parser.add_argument("--worst", type=int, default=10, help="differences to list")
+    options = parser.parse_args()
+    if not options.reference and not options.figures:
+        parser.error("nothing to compare the view with")
+
+    view_cell, view, capacitances = arcs(options.view)
+    failed = False
+    if options.reference:
+        failed = compare_models(view_cell, view, options.reference, options.limit_ps, options.worst)
     if options.figures:
         figures, bound = port_figures(options.figures)
         failed = compare_figures(view, capacitances, figures, bound, options.limit_ps, options.worst) or failed

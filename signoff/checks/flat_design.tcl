@@ -1,4 +1,11 @@
 # DESIGN
+# OpenROAD links a netlist only against LEF masters, so the technology and
+# cell LEFs are read first where they are given.
+if {[info exists ::env(FLAT_LEFS)]} {
+  foreach lef $::env(FLAT_LEFS) {
+    read_lef $lef
+  }
+}
 foreach lib $::env(FLAT_LIBS) {
   read_liberty $lib
 }
@@ -8,12 +15,29 @@ link_design rtu_region
 
 # PARASITICS
 # The region's SPEF ends at the tiles' pins, and each tile instance reads
-# the tile's own SPEF below it.
-set tiles [get_cells -filter "ref_name == rtu_tile" *]
-foreach tile $tiles {
-  read_spef -path [get_name $tile] $::env(TILE_SPEF)
+# the tile's own SPEF below it. A timer that looks up a net's parasitics by
+# its top net drops the tile's part of every net that crosses a tile pin, so
+# such a timer reads both levels merged into one SPEF (flat_spef.py). Its
+# tiles are then flat and are found by their cells' names.
+set tiles [get_cells -quiet -filter "ref_name == rtu_tile" *]
+if {[info exists ::env(FLAT_SPEF)] && $::env(FLAT_SPEF) ne ""} {
+  read_spef $::env(FLAT_SPEF)
+  if {![llength $tiles]} {
+    set prefixes {}
+    foreach cell [get_cells *] {
+      set name [get_full_name $cell]
+      if {[string first / $name] > 0} {
+        dict set prefixes [lindex [split $name /] 0] 1
+      }
+    }
+    set tiles [dict keys $prefixes]
+  }
+} else {
+  foreach tile $tiles {
+    read_spef -path [get_name $tile] $::env(TILE_SPEF)
+  }
+  read_spef $::env(REGION_SPEF)
 }
-read_spef $::env(REGION_SPEF)
 
 # A driver whose net has no load, such as the unread penable, has no
 # parasitics to annotate and is counted apart.
@@ -36,7 +60,11 @@ foreach line [split $names "\n"] {
   if {$pin eq ""} {
     error "flat design: cannot find unannotated driver $name"
   }
-  set net [get_nets -quiet -of_objects $pin]
+  if {[get_ports -quiet $name] ne ""} {
+    set net [get_nets -quiet $name]
+  } else {
+    set net [get_nets -quiet -of_objects $pin]
+  }
   set loads {}
   if {$net ne ""} {
     set loads [get_pins -quiet -of_objects $net -filter "direction == input"]

@@ -31,7 +31,7 @@ foreach pin [all_registers -rise_clock [get_clocks clk] -edge_triggered -clock_p
   if {[string match *lgcp* $cell]} {
     continue
   }
-  with_output_to_variable text {report_arrival -digits 4 $pin}
+  with_output_to_variable text [list report_arrival -digits 4 $pin]
   if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
     error "flat timing: no propagated clock at [get_full_name $pin]"
   }
