@@ -125,3 +125,47 @@ The flat design in the place and route tool gives +0.178 ns (the core
 reset into tile 3's window gates, which the ECO does not touch) and hold
 +0.077 ns. The setup estimate was about +0.15 ns and the hold estimate
 +0.08 ns.
+
+The project's checks on the ECO layout (``make timing-eco-checks``, run
+with the ECO's extraction and hand-off of run 1) passed: flat timing, the
+views in OpenROAD (worst 13.4, 7.9 and 5.0 ps at slow, typical and fast),
+two abutted copies (+2.517 / +1.562 ns at slow, +4.976 / +0.526 ns at
+fast), TopMetal2 spacing and the four-state simulation. The hand-off
+abstract equals release 1.1's byte for byte (``cmp``), and ``eqcheck``
+proved the ECO's netlist equal to release 1.1's patched RTL::
+
+  [eqcheck] Verdict: EQUIVALENT (exit 0)
+
+Before and after
+----------------
+
+Sign-off figures are from the sign-off command (release 1.1 from its
+release run on ``af2995a``, release 1.2 from run 1), flat figures from
+the project's flat check in the place and route tool.
+
+======================================  ===================  ===================
+figure                                  release 1.1          release 1.2
+======================================  ===================  ===================
+setup, sign-off, slow, func             +0.021               +0.180
+setup, sign-off, slow, shift            +0.021               +0.267
+setup, sign-off, typical, func / shift  +1.242 / +2.707      +1.513 / +2.801
+setup, sign-off, fast, func / shift     +1.848 / +4.088      +1.990 / +4.088
+hold, sign-off, fast, func / shift      +0.033 / +0.033      +0.077 / +0.077
+hold, sign-off, typical, func / shift   +0.093 / +0.093      +0.122 / +0.122
+hold, sign-off, slow, func / shift      +0.148 / +0.148      +0.199 / +0.199
+setup, flat, slow, func / shift         +0.0015 / +0.019     +0.178 / +0.266
+setup, flat, fast, func / shift         +1.765 / +4.088      +1.925 / +4.088
+hold, flat, fast, func / shift          +0.033 / +0.033      +0.077 / +0.077
+hold, flat, slow, func / shift          +0.148 / +0.148      +0.199 / +0.199
+clock latency, skew (sign-off)          2.635, 0.313         2.635, 0.313
+insertion, skew (flat, slow)            2.46 to 2.87, 0.402  2.46 to 2.87, 0.402
+clock slew at typical (ps)              105.7                105.7
+power (mW)                              279.20               279.22
+static IR drop                          0.327%               0.327%
+cells placed in the top                 17,871               17,946
+cells added, removed, moved, resized    1,511, 45, 0, 0      75, 0, 0, 0
+nets routed again                       2,802                199
+======================================  ===================  ===================
+
+All slacks are in ns. The estimate was 75 cells, setup near +0.15 ns and
+hold near +0.08 ns.
