@@ -343,6 +343,29 @@ domain leaves reset with its reset pin. A transfer in flight
 when ``rst_n`` asserts ends with ``pslverr`` within 3 ``pclk`` cycles, and the
 core may or may not have performed it.
 
+The core leaves its reset at the second ``clk`` edge after ``rst_n`` rises, or
+with the pin in test mode. Up to that edge it ignores ``smp_*``, ``l1a`` and
+``nbr_e_*``, so a framing mismatch on ``nbr_e_*`` sets no error.
+
+Each reset clears its outputs as soon as it asserts. They read as follows
+during the reset and after it:
+
+=======================================  =======  ==================================================
+output                                   reset    value
+=======================================  =======  ==================================================
+``nbr_w_valid``, ``nbr_w_data``          rst_n    low and zero until the first beat of the first lock
+``hit_valid``                            rst_n    low until the first beat of the first lock
+``hit_data``                             rst_n    zero in every cycle in which ``hit_valid`` is low
+``nbr_w_first``, ``hit_first``           rst_n    low during the reset, afterwards meaningful only
+                                                  while the matching valid is high (they may pulse
+                                                  every fourth cycle before the first lock)
+``ro_valid``, ``ro_data``                rst_n    low and zero until the first readout beat
+``ro_first``                             rst_n    low, and high only in beat 0 of a readout
+``pready``, ``pslverr``, ``prdata``      presetn  low and zero, and afterwards nonzero only in
+                                                  the access cycle that ends a transfer
+``scan_out``                             neither  the last flop of each chain
+=======================================  =======  ==================================================
+
 Ports of rtu_tile
 -----------------
 

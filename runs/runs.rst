@@ -168,3 +168,23 @@ this file.
      - 
      - worst view difference 13.3 ps (limit 50)
      - views_timers.rst
+   * - timing ECO, run 1
+     - rtu_region
+     - buffers and delay cells on release 1.1, routed, sign-off
+     - +0.180
+     - 0
+     - +0.077 fast
+     - none
+     - 0
+     - 75 cells added, 0 removed, moved or resized
+     - timing_eco.rst
+   * - mutant draws, seeds 7, 11 and 13
+     - both
+     - bench cases for the survivors
+     - 
+     - 
+     - 
+     - 
+     - 
+     - survivors 30 before, 23 after
+     - mutant_draws.rst

@@ -171,6 +171,8 @@ module rtu_region_check
   int          compared_ro;
   int          hit_bits;
 
+  bit          quiet_nbr;                // no nbr_w beat since the last core reset
+  bit          quiet_ro;
   bit          locked_now;               // for the stimulus, after each edge
   logic [15:0] first_history;            // valid beats 0 on the sample pins while locked
 
@@ -351,6 +353,8 @@ module rtu_region_check
     run_state = RUN_OFF;
     run_off_cycle = cycle;
     lock_change = cycle;
+    quiet_nbr = 1'b1;
+    quiet_ro = 1'b1;
     for (int b = 1; b < 4; b++) begin
       status_event[b] = -1;
       status_clear_from[b] = -1;
@@ -670,6 +674,7 @@ module rtu_region_check
     if (state != LOCKED && hit_valid !== 1'b0) fail("hit_valid high where no beat is due");
 
     // readout
+    if (ro_first === 1'b1 && ro_valid !== 1'b1) fail("ro_first high without ro_valid");
     if (cycle <= ro_blind_until) begin
       sch_ro_at[index] = -1;
     end else if (sch_ro_at[index] == cycle) begin
@@ -683,14 +688,37 @@ module rtu_region_check
     end
   endtask
 
+  // OUTPUTS AROUND A CORE RESET
+  task automatic check_reset_outputs();
+    if (nbr_w_valid !== 1'b0 || nbr_w_first !== 1'b0 || nbr_w_data !== '0)
+      fail($sformatf("nbr_w outputs not clear during the core reset: valid %b first %b data %h", nbr_w_valid, nbr_w_first, nbr_w_data));
+    if (hit_valid !== 1'b0 || hit_first !== 1'b0 || hit_data !== '0)
+      fail($sformatf("hit outputs not clear during the core reset: valid %b first %b data %h", hit_valid, hit_first, hit_data));
+    if (ro_valid !== 1'b0 || ro_first !== 1'b0 || ro_data !== '0)
+      fail($sformatf("ro outputs not clear during the core reset: valid %b first %b data %h", ro_valid, ro_first, ro_data));
+  endtask
+
+  // nbr_w_data and ro_data stay zero after the reset until the first beat of their bus,
+  // and hit_data is zero in every cycle without a hit beat. nbr_w_first and hit_first may
+  // pulse before the first lock and are not judged.
+  task automatic check_quiet_outputs();
+    if (nbr_w_valid === 1'b1) quiet_nbr = 1'b0;
+    if (ro_valid === 1'b1) quiet_ro = 1'b0;
+    if (quiet_nbr && nbr_w_data !== '0) fail($sformatf("nbr_w_data is %h before the first beat after the core reset", nbr_w_data));
+    if (hit_valid !== 1'b1 && hit_data !== '0) fail($sformatf("hit_data is %h with hit_valid low", hit_data));
+    if (quiet_ro && ro_data !== '0) fail($sformatf("ro_data is %h before the first readout after the core reset", ro_data));
+  endtask
+
   // CLK DOMAIN
   always @(posedge clk) begin
     int index;
     int s;
     int pos;
+    // Outputs are judged from the second edge of the first reset on. A run that starts
+    // with the released reset already low sees no falling edge, so the registers only
+    // clear at the first clk edge.
     if (!rst_n || reset_seen) begin
-      if (check_on && !scan_blind && (nbr_w_valid !== 1'b0 || hit_valid !== 1'b0 || ro_valid !== 1'b0))
-        fail("an output is valid during the core reset");
+      if (check_on && !scan_blind) check_reset_outputs();
       check_on = 1'b1;
       reset_seen = !rst_n;
       scan_blind = 1'b0;
@@ -752,6 +780,7 @@ module rtu_region_check
 
       if (scan_en !== 1'b1) begin
         check_outputs();
+        check_quiet_outputs();
 
         // nbr_w_first keeps its place against smp_first, apart from the schedule above
         if (first_history[11] && nbr_w_first !== 1'b1) fail("no nbr_w_first 12 cycles after a valid beat 0");
@@ -826,6 +855,7 @@ module rtu_region_check
   longint transfer_from_cycle;
   longint transfer_from_p;
   bit     transfer_reset;
+  bit     apb_check_on;                   // a pclk edge has passed in the first APB reset
 
   initial begin
     pcycle = 0;
@@ -837,6 +867,7 @@ module rtu_region_check
     apb_release_p = -1000;
     apb_release_test = 1'b0;
     transfer_on = 1'b0;
+    apb_check_on = 1'b0;
   end
 
   always @(negedge rst_n) reset_fall_p = pcycle;
@@ -1031,7 +1062,13 @@ module rtu_region_check
   endtask
 
   always @(posedge pclk) begin
+    if (apb_check_on && !scan_blind && scan_en !== 1'b1) begin
+      if ((!presetn || pready !== 1'b1) && (pready !== 1'b0 || pslverr !== 1'b0 || prdata !== 32'd0))
+        fail($sformatf("pready %b, pslverr %b, prdata %h outside the end of a transfer", pready, pslverr, prdata));
+      if (pready === 1'b1 && psel !== 1'b1) fail("pready high without psel");
+    end
     if (!presetn) begin
+      apb_check_on = check_on;
       if (transfer_on && transfer_write) write_maybe(decode(transfer_addr), transfer_data);
       if (transfer_on) begin
         core_word_known = 1'b0;

@@ -20,6 +20,7 @@ module rtu_region_tb;
   localparam logic [15:0] ADDR_XING = 16'h0018;
   localparam logic [15:0] ADDR_WIN = 16'h1000;
   localparam logic [15:0] ADDR_PED = 16'h8000;
+  localparam logic [15:0] ADDR_UNALIGNED [7] = '{ADDR_CTRL, ADDR_LATENCY, ADDR_COEF, ADDR_ID, 16'h1014, 16'h9038, 16'h8848};
 
   // CLOCKS
   real period_ns;
@@ -310,6 +311,7 @@ module rtu_region_tb;
   longint nbr_stop_at;
   int     nbr_error_beat;               // beat that carries nbr_e_first wrongly once, -1 for none
   bit     nbr_drop_first_once;
+  bit     nbr_first_always;             // nbr_e_valid and nbr_e_first high in every cycle
 
   always @(negedge clk) begin
     longint at;
@@ -326,6 +328,10 @@ module rtu_region_tb;
       nbr_e_first = 1'b0;
     end
     if (vector_drive) begin
+    end else if (nbr_first_always) begin
+      nbr_e_valid = 1'b1;
+      nbr_e_first = 1'b1;
+      nbr_e_data = NBR_DATA_W'({random32(), random32(), random32()});
     end else if (queued >= 0) begin
       beat = int'(at - east_queue_base[queued] - 12);
       nbr_e_valid = 1'b1;
@@ -611,6 +617,7 @@ module rtu_region_tb;
     nbr_stop_at = 64'h7FFFFFFFFFFFFFFF;
     nbr_error_beat = -1;
     nbr_drop_first_once = 1'b0;
+    nbr_first_always = 1'b0;
     l1a_mode = 0;
     l1a_min = 16;
     l1a_max = 80;
@@ -622,6 +629,7 @@ module rtu_region_tb;
     east_queue_base[1] = -1;
     east_queue_next = 0;
     margins_sent = 0;
+    row_margins_sent = 0;
     thresholds_sent = 0;
     smp_valid = 1'b0;
     smp_first = 1'b0;
@@ -857,6 +865,8 @@ module rtu_region_tb;
 
     directed_margins(0);
     directed_margins(1);
+    -> row_margins_start;
+    wait (row_margins_done);
     crossings(10);
     stop_run();
     directed_thresholds();
@@ -932,16 +942,131 @@ module rtu_region_tb;
     margins_sent++;
   endfunction
 
+  // MARGINS WITHIN A COLUMN
+  // Window (e, p) meets window (e, p + d) of its own column. Every row of both is spread
+  // evenly over their four columns, so that the windows of other columns reach three
+  // quarters of them at most. The shared rows are filled evenly and the rest of each
+  // window from the outside in. The window that comes later in phi is the second operand
+  // of the row comparison, so it takes the pattern value, and the other one sits on the
+  // boundary beside it.
+  int   row_pattern [COLS][R][7];
+  int   row_margins_sent;
+  event row_margins_start;
+  bit   row_margins_done;
+
+  // A process of its own keeps the main sequence short for the simulator's compiler.
+  initial begin
+    row_margins_done = 1'b0;
+    @(row_margins_start);
+    directed_row_margins();
+    row_margins_done = 1'b1;
+  end
+
+  // One loop over both rounds and every window, offset and outcome, so that the
+  // simulator's compiler neither unrolls nor copies it.
+  task automatic directed_row_margins();
+    for (int k = 0; k < 2 * COLS * R * 12; k++) begin
+      int round;
+      int e;
+      int p;
+      int d;
+      bit top;
+      int other_row;
+      bit higher;
+      int margin;
+      int sum;
+      int other;
+      round = k / (COLS * R * 12);
+      e = (k / (R * 12)) % COLS;
+      p = (k / 12) % R;
+      d = (k / 2) % 6 - 3;
+      if (d >= 0) d++;
+      top = k % 2 == 0;
+      if (top && round == 0) row_pattern[e][p][d + 3] = random_range(64, 2047);
+      else if (top) row_pattern[e][p][d + 3] ^= 12'hFFF;
+      other_row = (p + d + R) % R;
+      higher = other_row > p;
+      // sum - other: a window of higher index must be beaten, one of lower index only equalled
+      margin = top ? (higher ? 1 : 0) : (higher ? 0 : -1);
+      if (d > 0) begin
+        other = row_pattern[e][p][d + 3];
+        sum = other + margin;
+      end else begin
+        sum = row_pattern[e][p][d + 3];
+        other = sum - margin;
+      end
+      place_row_margin(e, p, d, sum, other);
+      table_windows();
+      if (table_sum[e][p] != sum || table_sum[e][other_row] != other || table_peak[e][p] != top || !wins_except(e, p, other_row))
+        bench_fail($sformatf("row margin crossing for window (%0d, %0d) against row %0d: sums %0d and %0d, peak %b",
+                             e, p, other_row, table_sum[e][p], table_sum[e][other_row], table_peak[e][p]));
+      row_margins_sent++;
+      send_packed();
+    end
+  endtask
+
+  // total spread over the four towers of a window row
+  function automatic void fill_row(input int e, input int row, input int total);
+    for (int c = 0; c < 4; c++) add_tower(e + c, (row + R) % R, total / 4 + ((c < total % 4) ? 1 : 0));
+  endfunction
+
+  // total over count rows from row on in steps of step, each filled up to 1020 before the next
+  function automatic void fill_rows_in_order(input int e, input int row, input int step, input int count, input int total);
+    for (int k = 0; k < count && total > 0; k++) begin
+      int part;
+      part = (total > 1020) ? 1020 : total;
+      fill_row(e, row + k * step, part);
+      total -= part;
+    end
+  endfunction
+
+  function automatic void place_row_margin(input int e, input int p, input int d, input int sum, input int other);
+    int width;
+    int shared;
+    int own;
+    int theirs;
+    width = (d > 0) ? d : -d;
+    shared = sum > other ? sum : other;
+    shared = shared - (1020 * width - 16);
+    if (shared < 48) shared = 48;
+    own = sum - shared;
+    theirs = other - shared;
+    for (int k = 0; k < 4 - width; k++) fill_row(e, p + ((d > 0) ? d : 0) + k, shared / (4 - width) + ((k < shared % (4 - width)) ? 1 : 0));
+    if (d > 0) begin
+      fill_rows_in_order(e, p, 1, width, own);
+      fill_rows_in_order(e, p + d + 3, -1, width, theirs);
+    end else begin
+      fill_rows_in_order(e, p + 3, -1, width, own);
+      fill_rows_in_order(e, p + d, 1, width, theirs);
+    end
+  endfunction
+
+  // the local-maximum test of window (e, p), with one row of its own column left out
+  function automatic bit wins_except(input int e, input int p, input int skip_row);
+    for (int e2 = e - 3; e2 <= e + 3; e2++) begin
+      if (e2 < 0 || e2 >= COLS) continue;
+      for (int d = -3; d <= 3; d++) begin
+        int p2;
+        p2 = (p + d + R) % R;
+        if (e2 == e && p2 == skip_row) continue;
+        if (e2 * R + p2 > e * R + p && !(table_sum[e][p] > table_sum[e2][p2])) return 1'b0;
+        if (e2 * R + p2 < e * R + p && !(table_sum[e][p] >= table_sum[e2][p2])) return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
   // THRESHOLDS
   // Every window is placed alone in its band of rows with the sums thr, thr + 1 and
   // thr + 2 around its thresholds, which differ by one. The second round writes the
-  // complement of the first, so that each threshold bit is tested both ways.
+  // complement of the first, so that each threshold bit is tested both ways. The last
+  // two rounds repeat the second with mask0 and then mask1 set.
   task automatic directed_thresholds();
     int low [W];
     int bands;
     bands = (R >= 16) ? 2 : 1;
     for (int w = 0; w < W; w++) low[w] = random_range(16, 2046);
-    for (int round = 0; round < 2; round++) begin
+    for (int round = 0; round < 4; round++) begin
       for (int w = 0; w < W; w++) begin
         logic [11:0] thr0;
         logic [11:0] thr1;
@@ -952,7 +1077,11 @@ module rtu_region_tb;
           thr1 = ~thr1;
           low[w] = int'(thr0);
         end
-        apb_write(ADDR_WIN + 16'(4 * w), {4'd0, thr1, 4'd0, thr0});
+        if (round >= 2) begin
+          thr0 = 12'(low[w]);
+          thr1 = 12'(low[w] + 1);
+        end
+        apb_write(ADDR_WIN + 16'(4 * w), {round == 3, 3'd0, thr1, round == 2, 3'd0, thr0});
       end
       start_run();
       crossings(4);
@@ -979,7 +1108,7 @@ module rtu_region_tb;
       crossings(10);
       stop_run();
     end
-    $display("random: %0d margin and %0d threshold windows sent", margins_sent, thresholds_sent);
+    $display("random: %0d margin, %0d row margin and %0d threshold windows sent", margins_sent, row_margins_sent, thresholds_sent);
   endtask
 
   task automatic test_gaps();
@@ -1216,6 +1345,14 @@ module rtu_region_tb;
     apb_expect(16'hFFFC, 1'b1, 32'd0, 1'b1, 1'b1);
     apb_read(ADDR_COEF, value);
 
+    // not word aligned, refused in the first access cycle, then the words they would have hit
+    for (int k = 0; k < 14; k++) begin
+      logic [15:0] address;
+      address = ADDR_UNALIGNED[k % 7];
+      if (k < 7) apb_expect(address + 16'(1 + k % 3), k % 4 != 3, 32'h0123_4561 + 32'(k), 1'b1, 1'b1);
+      else apb_read(address, value);
+    end
+
     // status clear, with errors from running
     configure_pedestals(2);
     configure_filter();
@@ -1450,7 +1587,8 @@ module rtu_region_tb;
         end
       join
       pclk_cycles(1);
-      apb_read(ADDR_LATENCY, value);
+      // the read carries a legal LATENCY as its write data, which the core must not take
+      apb_access(ADDR_LATENCY, 1'b0, (latency == 32'd5) ? 32'd6 : 32'd5, value, error);
     end
     l1a_mode = 1;
     crossings(20);
@@ -1519,6 +1657,57 @@ module rtu_region_tb;
     start_run();
     crossings(30);
     stop_run();
+
+    // a core reset in a cycle that shows beat 0 of a readout, of nbr_w and of the hit map,
+    // and then in a cycle with hit bits set
+    for (int bus = 0; bus < 4; bus++) begin
+      configure_filter();
+      configure_windows(W);
+      apb_write(ADDR_LATENCY, 32'd8);
+      nbr_busy = 1'b1;
+      start_run();
+      crossings(12);
+      if (bus == 0) send_l1a();
+      reset_at_first(bus);
+      traffic_on = 1'b0;
+      nbr_busy = 1'b0;
+      pclk_cycles(8);
+    end
+
+    // nbr_e_* with nbr_e_first in every cycle until the core has left its reset
+    nbr_first_always = 1'b1;
+    @(negedge clk);
+    #(1.7);
+    rst_n = 1'b0;
+    #(rst_min_ns);
+    @(negedge clk);
+    #(1.1);
+    rst_n = 1'b1;
+    repeat (2) @(posedge clk);
+    #(0.1);
+    nbr_first_always = 1'b0;
+    pclk_cycles(10);
+    apb_access(ADDR_STATUS, 1'b0, 32'd0, value, error);
+    if (error || value[2] !== 1'b0) bench_fail($sformatf("STATUS reads %h after nbr_e_* framed wrongly during the core reset", value));
+  endtask
+
+  // assert rst_n in the cycle in which beat 0 of a readout (0), nbr_w (1) or the hit map (2),
+  // or a hit beat with bits set (3), is on the pins
+  task automatic reset_at_first(input int bus);
+    bit seen;
+    seen = 1'b0;
+    for (int k = 0; k < 200 && !seen; k++) begin
+      @(negedge clk);
+      case (bus)
+        0: seen = ro_valid === 1'b1 && ro_first === 1'b1;
+        1: seen = nbr_w_valid === 1'b1 && nbr_w_first === 1'b1;
+        2: seen = hit_valid === 1'b1 && hit_first === 1'b1;
+        default: seen = hit_valid === 1'b1 && hit_data !== '0;
+      endcase
+    end
+    if (!seen) bench_fail($sformatf("no beat 0 on bus %0d to reset against", bus));
+    #(0.3);
+    core_reset_pulse(rst_min_ns);
   endtask
 
   task automatic test_pedestal_reset();

@@ -24,7 +24,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  random             pedestals for all 64 slots with the full 8-bit range, random
                     coefficients, shifts, thresholds and masks, WIN, COEF and
                     SHIFT rewritten while crossings run, saturated deposits and
-@@ -40,17 +45,28 @@
+@@ -42,21 +47,32 @@
                     writes to ID and XING, which must end without ``pslverr``
                     and leave every register as it was,
                     pedestals while running, a STATUS clear against an error,
@@ -37,11 +37,17 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  apb, 3.7 ns pclk   the same with ``pclk`` faster than ``clk``
  resets             each reset alone in mid-traffic, the first access after each,
                     either or both resets swept over every cycle of a transfer,
--                   accesses and accepts deep in a core reset
-+                   accesses and accepts deep in a core reset, ``rst_n`` clearing
-+                   TMASK and ``presetn`` keeping it, a TMASK write as the first
-+                   access served after ``rst_n``, and ``presetn`` in every other
-+                   cycle of a TMASK write with traffic running
+                    accesses and accepts deep in a core reset, a core reset in
+-                   a cycle with beat 0 of a readout, of ``nbr_w_*`` and of
+-                   the hit map on the pins and in one with hit bits set, and
++                   a cycle with beat 0 of a readout, of ``nbr_w_*`` and of the
++                   hit map on the pins and in one with hit bits set, and
+                    ``nbr_e_first`` high in every cycle until the core has left
+-                   its reset
++                   its reset, ``rst_n`` clearing TMASK and ``presetn`` keeping
++                   it, a TMASK write as the first access served after
++                   ``rst_n``, and ``presetn`` in every other cycle of a TMASK
++                   write with traffic running
  pedreset           a core reset in every cycle of a pedestal write, then a
                     read-back of all four memories
  phase              ``smp_first`` misplaced or missing while locked
@@ -55,8 +61,8 @@ diff -ruN a/tb/README.rst b/tb/README.rst
 +                   with the configuration and TMASK read back after each
  =================  ===========================================================
  
- The workload prints ``FIGURE cycles_per_crossing`` (mean cycles between hit
-@@ -111,6 +127,54 @@
+ Outputs are judged in every cycle from the second ``clk`` edge of the first
+@@ -150,6 +166,54 @@
  ``tests/test_model.py`` holds the first two cases and an example of each
  set against the model.
  
@@ -111,7 +117,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  Choices the checker allows
  --------------------------
  
-@@ -129,6 +193,13 @@
+@@ -168,6 +232,13 @@
  - the crossing at which a cleared ``run`` ends the lock is read from
    ``nbr_w_valid``, and the bench sends no valid beat or accept meanwhile,
  - XING may lag the sample input by up to three crossings,
@@ -177,7 +183,7 @@ diff -ruN a/tb/rtu_region_check.sv b/tb/rtu_region_check.sv
    byte    run_state;
    longint run_change_p;                 // pclk count of the last completed CTRL write
    longint run_off_cycle;                // clk cycle at which run was seen cleared
-@@ -210,6 +235,13 @@
+@@ -212,6 +237,13 @@
      set_reg(REG_LATENCY, 32'd64);
      set_reg(REG_COEF, 32'h00001);
      set_reg(REG_SHIFT, 32'd2);
@@ -191,7 +197,7 @@ diff -ruN a/tb/rtu_region_check.sv b/tb/rtu_region_check.sv
      for (int w = 0; w < W; w++) begin
        set_reg(REG_WIN + w, 32'h80008000);
        win_from[w] = -1;
-@@ -241,6 +273,7 @@
+@@ -243,6 +275,7 @@
      if (addr == 16'h0010) return REG_COEF;
      if (addr == 16'h0014) return REG_SHIFT;
      if (addr == 16'h0018) return DEC_XING;
@@ -199,7 +205,7 @@ diff -ruN a/tb/rtu_region_check.sv b/tb/rtu_region_check.sv
      if (addr >= 16'h1000 && addr < 16'h1000 + 4 * W) return REG_WIN + int'((addr - 16'h1000) >> 2);
      if (addr >= 16'h8000 && addr < 16'hA000) return REG_PED + int'((addr - 16'h8000) >> 2);
      return DEC_UNMAPPED;
-@@ -251,6 +284,7 @@
+@@ -253,6 +286,7 @@
      if (index == REG_LATENCY) return 32'h7F;
      if (index == REG_COEF) return 32'hFFFFF;
      if (index == REG_SHIFT) return 32'h7;
@@ -207,7 +213,7 @@ diff -ruN a/tb/rtu_region_check.sv b/tb/rtu_region_check.sv
      if (index >= REG_WIN && index < REG_PED) return 32'h8FFF8FFF;
      return 32'hFFFFFFFF;
    endfunction
-@@ -302,6 +336,68 @@
+@@ -304,6 +338,68 @@
      return int'(half[8 * (lane % 4) +: 8]);
    endfunction
  
@@ -276,7 +282,7 @@ diff -ruN a/tb/rtu_region_check.sv b/tb/rtu_region_check.sv
    // STATUS
    function automatic bit lock_steady(input longint from);
      return lock_change + STATUS_LAG < from;
-@@ -379,6 +475,11 @@
+@@ -383,6 +479,11 @@
      nbr_first_offset = -1;
      locked_now = 1'b0;
      run_change_p = -1000;
@@ -288,7 +294,7 @@ diff -ruN a/tb/rtu_region_check.sv b/tb/rtu_region_check.sv
      scan_blind = 1'b0;
      core_word = '0;
      core_word_known = 1'b0;
-@@ -435,7 +536,7 @@
+@@ -439,7 +540,7 @@
      for (int e = 0; e < COLS; e++)
        for (int p = 0; p < R; p++) begin
          u = 0;
@@ -297,7 +303,7 @@ diff -ruN a/tb/rtu_region_check.sv b/tb/rtu_region_check.sv
            if (!ped_known(e / 2, 4 * int'(slot_reg) + p / Q, ((e % 2) * Q + p % Q) / 4)) known = 1'b0;
            u = int'(cur_x[e][p]) - pedestal(e, p, int'(slot_reg));
            if (u < 0) u = 0;
-@@ -704,6 +805,8 @@
+@@ -732,6 +833,8 @@
          scan_load();
        end
  
@@ -306,7 +312,7 @@ diff -ruN a/tb/rtu_region_check.sv b/tb/rtu_region_check.sv
        // crossing start and lock
        pos = have_phase ? wrap(cycle - phase_base, 4) : 0;
        if ((!have_phase || cr_lock[slot_of(seq)] == UNLOCKED) && smp_valid === 1'b1 && smp_first === 1'b1) begin
-@@ -775,6 +878,7 @@
+@@ -804,6 +907,7 @@
        // sample beat
        if (have_phase) begin
          s = slot_of(seq);
@@ -314,7 +320,7 @@ diff -ruN a/tb/rtu_region_check.sv b/tb/rtu_region_check.sv
          if (cr_lock[s] == LOCKED && smp_valid === 1'b1) begin
            if (pos == 0 && smp_first === 1'b1) first_history[0] = 1'b1;
            cur_valid[pos] = 1'b1;
-@@ -806,6 +910,9 @@
+@@ -835,6 +939,9 @@
        end
      end
      locked_now = check_on && current_locked();
@@ -324,17 +330,17 @@ diff -ruN a/tb/rtu_region_check.sv b/tb/rtu_region_check.sv
      cycle++;
    end
  
-@@ -837,6 +944,9 @@
+@@ -867,6 +974,9 @@
      apb_release_p = -1000;
      apb_release_test = 1'b0;
      transfer_on = 1'b0;
 +    last_pclk_ns = -1000.0;
 +    pclk_period_ns = 1000.0;
 +    last_end_ns = -1000.0;
+     apb_check_on = 1'b0;
    end
  
-   always @(negedge rst_n) reset_fall_p = pcycle;
-@@ -880,6 +990,10 @@
+@@ -911,6 +1021,10 @@
      end
      if (index < 0) return;
      if (index == REG_LATENCY && (data[6:0] < 4 || data[6:0] > 120)) return;
@@ -345,7 +351,7 @@ diff -ruN a/tb/rtu_region_check.sv b/tb/rtu_region_check.sv
      if (index >= REG_WIN && index < REG_PED && win_to[index - REG_WIN] == PENDING) win_to[index - REG_WIN] = cycle;
      if ((index == REG_COEF || index == REG_SHIFT) && filter_to == PENDING) filter_to = cycle;
      reg_alt[index] = 1'b1;
-@@ -896,6 +1010,10 @@
+@@ -927,6 +1041,10 @@
          fail($sformatf("read of %h gives %h, neither old %h nor new %h", transfer_addr, data, reg_value[index], reg_alt_value[index]));
        reg_value[index] = data;
        reg_alt[index] = 1'b0;
@@ -356,7 +362,7 @@ diff -ruN a/tb/rtu_region_check.sv b/tb/rtu_region_check.sv
        if (index == REG_CTRL) begin
          run_state = data[0] ? RUN_ON : RUN_OFF;
          run_change_p = pcycle;
-@@ -971,8 +1089,15 @@
+@@ -1002,8 +1120,15 @@
      end
      if (transfer_write && (index == REG_COEF || index == REG_SHIFT) && filter_to == PENDING) filter_to = cycle;
  
@@ -372,18 +378,24 @@ diff -ruN a/tb/rtu_region_check.sv b/tb/rtu_region_check.sv
        if (transfer_write && index == REG_CTRL) run_state = (reg_value[REG_CTRL][0] && !transfer_reset) ? RUN_ON : RUN_OFF;
        return;
      end
-@@ -1031,7 +1156,10 @@
+@@ -1062,6 +1187,8 @@
    endtask
  
    always @(posedge pclk) begin
 +    pclk_period_ns = $realtime - last_pclk_ns;
 +    last_pclk_ns = $realtime;
+     if (apb_check_on && !scan_blind && scan_en !== 1'b1) begin
+       if ((!presetn || pready !== 1'b1) && (pready !== 1'b0 || pslverr !== 1'b0 || prdata !== 32'd0))
+         fail($sformatf("pready %b, pslverr %b, prdata %h outside the end of a transfer", pready, pslverr, prdata));
+@@ -1069,6 +1196,7 @@
+     end
      if (!presetn) begin
+       apb_check_on = check_on;
 +      last_end_ns = $realtime;
        if (transfer_on && transfer_write) write_maybe(decode(transfer_addr), transfer_data);
        if (transfer_on) begin
          core_word_known = 1'b0;
-@@ -1064,7 +1192,10 @@
+@@ -1101,7 +1229,10 @@
      end else if (transfer_on && psel === 1'b1 && penable === 1'b1) begin
        transfer_access++;
        if (!rst_n || reset_fall_p > transfer_from_p) transfer_reset = 1'b1;
@@ -412,8 +424,8 @@ diff -ruN a/tb/rtu_region_tb.sv b/tb/rtu_region_tb.sv
 +  localparam logic [15:0] ADDR_TMASK = 16'h0020;
    localparam logic [15:0] ADDR_WIN = 16'h1000;
    localparam logic [15:0] ADDR_PED = 16'h8000;
- 
-@@ -224,6 +226,11 @@
+   localparam logic [15:0] ADDR_UNALIGNED [7] = '{ADDR_CTRL, ADDR_LATENCY, ADDR_COEF, ADDR_ID, 16'h1014, 16'h9038, 16'h8848};
+@@ -225,6 +227,11 @@
    int          east_queue_next;
    int          margins_sent;
    int          thresholds_sent;
@@ -425,7 +437,7 @@ diff -ruN a/tb/rtu_region_tb.sv b/tb/rtu_region_tb.sv
  
    function automatic void new_frame();
      int e;
-@@ -258,9 +265,13 @@
+@@ -259,9 +266,13 @@
          lane = (i % 2) * Q + j % Q;
          frame_energy[i][j] = int'(ped_copy[tile][(4 * frame_slot + j / Q) % 256][lane]) + random_range(0, noise_max) + pulse[i][j];
          if (directed_next) frame_energy[i][j] += int'(directed_towers[i][j]);
@@ -439,7 +451,7 @@ diff -ruN a/tb/rtu_region_tb.sv b/tb/rtu_region_tb.sv
        east_queue[east_queue_next] = directed_east;
        east_queue_base[east_queue_next] = now_cycle();
        east_queue_next = 1 - east_queue_next;
-@@ -350,6 +361,53 @@
+@@ -356,6 +367,53 @@
      end
    end
  
@@ -493,7 +505,7 @@ diff -ruN a/tb/rtu_region_tb.sv b/tb/rtu_region_tb.sv
    // L1 ACCEPTS
    int     l1a_mode;                     // 0 none, 1 random spacing
    int     l1a_min;
-@@ -389,9 +447,19 @@
+@@ -395,9 +453,19 @@
    // APB
    int apb_cycles;
  
@@ -513,7 +525,7 @@ diff -ruN a/tb/rtu_region_tb.sv b/tb/rtu_region_tb.sv
      @(negedge pclk);
      psel = 1'b1;
      penable = 1'b0;
-@@ -406,6 +474,7 @@
+@@ -412,6 +480,7 @@
      forever begin
        @(posedge pclk);
        count++;
@@ -521,7 +533,7 @@ diff -ruN a/tb/rtu_region_tb.sv b/tb/rtu_region_tb.sv
        if (!presetn) break;
        if (pready === 1'b1) begin
          read_data = prdata;
-@@ -485,6 +554,7 @@
+@@ -491,6 +560,7 @@
      presetn = 1'b0;
      #(length_ns);
      presetn = 1'b1;
@@ -529,9 +541,9 @@ diff -ruN a/tb/rtu_region_tb.sv b/tb/rtu_region_tb.sv
    endtask
  
    task automatic both_resets(input real length_ns);
-@@ -623,6 +693,13 @@
-     east_queue_next = 0;
+@@ -631,6 +701,13 @@
      margins_sent = 0;
+     row_margins_sent = 0;
      thresholds_sent = 0;
 +    script_from = -1;
 +    apb_end_ns = -1000.0;
@@ -543,7 +555,7 @@ diff -ruN a/tb/rtu_region_tb.sv b/tb/rtu_region_tb.sv
      smp_valid = 1'b0;
      smp_first = 1'b0;
      smp_slot = '0;
-@@ -654,9 +731,15 @@
+@@ -662,9 +739,15 @@
    real workload_from_ns;
    real workload_to_ns;
  
@@ -559,7 +571,7 @@ diff -ruN a/tb/rtu_region_tb.sv b/tb/rtu_region_tb.sv
      nbr_busy = 1'b1;
      l1a_mode = 1;
      start_run();
-@@ -1139,6 +1222,7 @@
+@@ -1268,6 +1351,7 @@
      apb_read(ADDR_COEF, value);
      apb_read(ADDR_SHIFT, value);
      apb_read(ADDR_XING, value);
@@ -567,7 +579,7 @@ diff -ruN a/tb/rtu_region_tb.sv b/tb/rtu_region_tb.sv
      for (int w = 0; w < W; w += 9) apb_read(ADDR_WIN + 16'(4 * w), value);
  
      // every field, with reserved bits set
-@@ -1203,9 +1287,35 @@
+@@ -1332,9 +1416,35 @@
          apb_read(ped_address(tile, word, 1), value);
        end
  
@@ -604,7 +616,7 @@ diff -ruN a/tb/rtu_region_tb.sv b/tb/rtu_region_tb.sv
      apb_expect(16'h0FFC, 1'b0, 32'd0, 1'b1, 1'b1);
      apb_expect(ADDR_WIN + 16'(4 * W), 1'b0, 32'd0, 1'b1, 1'b1);
      apb_expect(ADDR_WIN + 16'(4 * W), 1'b1, 32'd0, 1'b1, 1'b1);
-@@ -1242,6 +1352,12 @@
+@@ -1379,6 +1489,12 @@
      read_status(value);
      status_clear_sweep();
  
@@ -617,7 +629,7 @@ diff -ruN a/tb/rtu_region_tb.sv b/tb/rtu_region_tb.sv
      // pedestals while running are refused at once and leave the memory alone
      apb_expect(ped_address(1, 5, 0), 1'b1, 32'hDEADBEEF, 1'b1, 1'b1);
      apb_expect(ped_address(2, 9, 1), 1'b0, 32'd0, 1'b1, 1'b1);
-@@ -1257,6 +1373,7 @@
+@@ -1394,6 +1510,7 @@
        if (apb_cycles < 2) bench_fail("pedestal access after presetn refused before the handshake");
        crossings(4);
      end
@@ -625,7 +637,7 @@ diff -ruN a/tb/rtu_region_tb.sv b/tb/rtu_region_tb.sv
      stop_run();
  
      // the same with run set and no samples, so that no lock is held
-@@ -1286,6 +1403,7 @@
+@@ -1423,6 +1540,7 @@
      apb_read(ADDR_COEF, value);
      apb_read(ADDR_SHIFT, value);
      apb_read(ADDR_XING, value);
@@ -633,7 +645,7 @@ diff -ruN a/tb/rtu_region_tb.sv b/tb/rtu_region_tb.sv
    endtask
  
    // STATUS CLEAR AGAINST AN ERROR
-@@ -1403,6 +1521,9 @@
+@@ -1540,6 +1658,9 @@
      start_run();
      crossings(30);
  
@@ -643,7 +655,7 @@ diff -ruN a/tb/rtu_region_tb.sv b/tb/rtu_region_tb.sv
      // core reset alone in mid-traffic, then an access in the first pclk cycle after it
      @(negedge clk);
      #(1.37);
-@@ -1413,17 +1534,21 @@
+@@ -1550,17 +1671,21 @@
      pclk_cycles(6);
      apb_read(ADDR_CTRL, value);
      apb_read(ADDR_LATENCY, value);
@@ -666,7 +678,7 @@ diff -ruN a/tb/rtu_region_tb.sv b/tb/rtu_region_tb.sv
  
      // no transfer completes while presetn is low
      fork
-@@ -1491,6 +1616,8 @@
+@@ -1629,6 +1754,8 @@
        core_reset_pulse(60.0 * period_ns);
        begin
          pclk_cycles(5);
@@ -675,7 +687,7 @@ diff -ruN a/tb/rtu_region_tb.sv b/tb/rtu_region_tb.sv
          apb_expect(ADDR_COEF, 1'b0, 32'd0, 1'b1, 1'b1);
          apb_expect(ADDR_WIN, 1'b1, 32'd5, 1'b1, 1'b1);
          apb_expect(ped_address(0, 3, 1), 1'b0, 32'd0, 1'b1, 1'b1);
-@@ -1507,6 +1634,49 @@
+@@ -1645,6 +1772,49 @@
      traffic_on = 1'b0;
      pclk_cycles(6);
  
@@ -725,7 +737,7 @@ diff -ruN a/tb/rtu_region_tb.sv b/tb/rtu_region_tb.sv
      // both resets in mid-traffic, at a random time
      configure_all(2);
      nbr_busy = 1'b1;
-@@ -1561,6 +1731,274 @@
+@@ -1750,6 +1920,274 @@
        end
    endtask
  
@@ -1000,7 +1012,7 @@ diff -ruN a/tb/rtu_region_tb.sv b/tb/rtu_region_tb.sv
    // SCAN AND TEST MODE
    bit scan_chains_seen;
  
-@@ -1594,6 +2032,7 @@
+@@ -1783,6 +2221,7 @@
      apb_read(ADDR_LATENCY, value);
      apb_read(ADDR_COEF, value);
      apb_read(ADDR_SHIFT, value);
@@ -1008,7 +1020,7 @@ diff -ruN a/tb/rtu_region_tb.sv b/tb/rtu_region_tb.sv
    endtask
  
    task automatic test_scan();
-@@ -1610,7 +2049,7 @@
+@@ -1799,7 +2238,7 @@
        @(posedge pclk);
        #(pclk_period_ns * (0.05 + 0.1 * k));
        presetn = 1'b1;
@@ -1017,7 +1029,7 @@ diff -ruN a/tb/rtu_region_tb.sv b/tb/rtu_region_tb.sv
        else apb_expect(ADDR_COEF, 1'b0, 32'd0, 1'b0, 1'b0);
      end
  
-@@ -1642,6 +2081,7 @@
+@@ -1831,6 +2270,7 @@
      // WIN the data of the last window transfer, LATENCY, COEF and SHIFT their fields of
      // the last transfer that reached the core.
      scan_chains_seen = 1'b0;
@@ -1025,7 +1037,7 @@ diff -ruN a/tb/rtu_region_tb.sv b/tb/rtu_region_tb.sv
      for (int w = 0; w < W; w++) apb_write(ADDR_WIN + 16'(4 * w), random_win());
      apb_write(ADDR_LATENCY, 32'd99);
      apb_write(ADDR_COEF, 32'h13579);
-@@ -1775,7 +2215,28 @@
+@@ -1964,7 +2404,28 @@
      if (!$value$plusargs("pclk_ns=%f", pclk_period_ns)) pclk_period_ns = 20.0;
      pclk_offset_ns = 3.0 + (seed % 7) * 1.7;
      start_bench(seed);
@@ -1055,7 +1067,7 @@ diff -ruN a/tb/rtu_region_tb.sv b/tb/rtu_region_tb.sv
        "workload": test_workload();
        "random": test_random();
        "gaps": test_gaps();
-@@ -1787,11 +2248,10 @@
+@@ -1976,11 +2437,10 @@
        "pedreset": test_pedestal_reset();
        "scan": test_scan();
        "vectors": test_vectors();
