@@ -16,6 +16,23 @@ rtu_region,setup_slack_ns,0.211995
 rtu_region,synth_cells,6121
 rtu_region,timed_endpoints,23356
 rtu_region,wire_length_um,2.42556e+06
+rtu_region_timing_eco,bench_cycles_per_crossing,4
+rtu_region_timing_eco,bench_traffic_from_ns,62967.5
+rtu_region_timing_eco,bench_traffic_to_ns,76299.5
+rtu_region_timing_eco,bench_trigger_latency_cycles,27
+rtu_region_timing_eco,cell_area_um2,343725
+rtu_region_timing_eco,core_area_um2,6.18043e+06
+rtu_region_timing_eco,die_area_um2,6.2208e+06
+rtu_region_timing_eco,excepted_endpoints,6998
+rtu_region_timing_eco,exceptions,12
+rtu_region_timing_eco,hold_slack_ns,0.076927
+rtu_region_timing_eco,max_delays_ns,26.666
+rtu_region_timing_eco,period_ns,6.666
+rtu_region_timing_eco,power_mw,279.221
+rtu_region_timing_eco,setup_slack_ns,0.179659
+rtu_region_timing_eco,synth_cells,7259
+rtu_region_timing_eco,timed_endpoints,24315
+rtu_region_timing_eco,wire_length_um,2.68745e+06
 rtu_region_tower_mask,bench_cycles_per_crossing,4
 rtu_region_tower_mask,bench_traffic_from_ns,62967.5
 rtu_region_tower_mask,bench_traffic_to_ns,76299.5

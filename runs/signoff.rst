@@ -1,6 +1,37 @@
 Sign-off
 ========
 
+Release 1.2 was signed off with ``make signoff`` on a clean checkout of
+commit ``62b6e9a`` (``build/`` empty). The run rebuilt the tile, region 1.0
+and the tower mask ECO as before, built the timing ECO on release 1.1's
+final database, and wrote the hand-offs of all three releases before any
+sign-off run, so that each manifest names ``62b6e9a`` with nothing changed
+in the checkout (``make handoff-commit``). It then ran ``signoff run ...
+--record`` on the four configurations and every project check on releases
+1.0, 1.1 and 1.2. Every step passed. The figures of the tile, region 1.0
+and release 1.1 in ``runs/signoff.csv`` are unchanged to the last digit,
+and the timing ECO's DEF is byte for byte the one of its first run.
+
+Timing ECO
+----------
+
+::
+
+  PASS  slack        48 of 48 items passed, 65 s
+  PASS  equiv        6 of 6 items passed, 114 s
+  PASS  frozen       6 of 6 items passed, 142 s
+  PASS  rtl          6 of 6 items passed, 225 s
+  PASS  mutants      2 of 2 items passed, 406 s
+  PASS  lvs          11 of 11 items passed, 600 s
+  PASS  drc          3 of 3 items passed, 785 s
+  PASS  goals        10 of 10 items passed, 0 s
+  SIGNOFF PASS rtu_region_timing_eco: 31 passed; not applicable: rebuilt, faults, record
+  figures: setup_slack_ns=0.17966 hold_slack_ns=0.076927 power_mw=279.22
+  cells_added 75, cells_removed 0, cells_moved 0, cells_resized 0, nets_rerouted 199
+
+Release 1.1
+-----------
+
 Release 1.1 was signed off with ``make signoff`` on a clean checkout of
 commit ``e8211bb`` (``build/`` empty), in 46 minutes on this machine. The
 run rebuilt the tile and region 1.0 as before, built the tower mask ECO on
