@@ -188,3 +188,13 @@ this file.
      - 
      - survivors 30 before, 23 after
      - mutant_draws.rst
+   * - timing ECO, release run
+     - rtu_region
+     - make signoff on a clean checkout of 62b6e9a
+     - +0.180
+     - 0
+     - +0.077 fast
+     - none
+     - 0
+     - 75 cells added; flat +0.178 / +0.077
+     - timing_eco.rst

@@ -169,3 +169,20 @@ nets routed again                       2,802                199
 
 All slacks are in ns. The estimate was 75 cells, setup near +0.15 ns and
 hold near +0.08 ns.
+
+Release run
+-----------
+
+``make signoff`` on a clean checkout of ``62b6e9a`` (71 minutes, with a CI
+run beside it) rebuilt the ECO from release 1.1's rebuilt database. The
+fixes, the DEF and every figure above were the same as in run 1. The
+sign-off command gave SIGNOFF PASS (31 passed, goals included), and the
+project's checks of the release passed: the floorplan and chain check
+(chains of 2,545 to 2,550 on ``clk`` and 92 on ``pclk``), the scan shift
+through all nine chains, ``eqcheck``, the byte for byte abstract, and the
+five sign-off checks with the figures above. Each hand-off manifest names
+``62b6e9a``.
+
+Not run for this release: a delay-annotated gate simulation, the kit's
+whole DRC deck on the ECO's GDS, flat timing at typical, and more than two
+abutted copies.

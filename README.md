@@ -12,6 +12,54 @@ each copy holds four instances of one hardened tile (`rtu_tile`) and twelve
 
 <img src="doc/images/rtu_region.png" alt="rtu_region layout" width="200">
 
+## Release 1.2
+
+Release 1.2 adds timing margin to release 1.1 and changes no function. It
+is a timing ECO on release 1.1's final database that adds 16 buffers
+beside weak drivers of long nets on the TMASK read-back, the scan outputs
+and the memory reads, and 59 delay cells in front of memory inputs. No
+released cell is removed, moved or resized, the netlist is proved equal
+to release 1.1's patched RTL, and the abstract equals release 1.1's byte
+for byte. The views are in `build/handoff_timing_eco` (`make
+timing-eco-handoff`).
+
+`make signoff` on a clean checkout of commit `62b6e9a` rebuilt the tile,
+region 1.0, the tower mask ECO and the timing ECO, and the sign-off
+command gave **SIGNOFF PASS** for all four with `--record`: `rtu_tile`
+(28 passed), `rtu_region` (30), `rtu_region_tower_mask` (31) and
+`rtu_region_timing_eco` (31, its `[frozen]` table and goals included).
+The project's checks of all three releases passed in the same run, and
+every hand-off manifest names `62b6e9a`.
+
+<img src="doc/images/rtu_region_timing_eco.png" alt="cells of the timing ECO" width="160">
+
+The picture shows the ECO's 75 cells in red: delay cells at the memories'
+inputs in the north and south bands, and buffers beside the read
+multiplexers and scan flops (`make timing-eco-picture`).
+
+| figure | release 1.1 | release 1.2 | goal |
+|---|---|---|---|
+| setup, sign-off, slow (func / shift) | +0.021 / +0.021 ns | +0.180 / +0.267 ns | at least +0.100 ns |
+| hold, sign-off, fast (func / shift) | +0.033 / +0.033 ns | +0.077 / +0.077 ns | at least +0.050 ns |
+| setup, flat check, slow (func / shift) | +0.0015 / +0.019 ns | +0.178 / +0.266 ns | at least +0.100 ns |
+| hold, flat check, fast | +0.033 ns | +0.077 ns | at least +0.050 ns |
+| clock latency, skew (sign-off); flat skew at slow | 2.635 ns, 0.313 ns; 0.402 ns | 2.635 ns, 0.313 ns; 0.402 ns | at most 5.1 and 0.7 ns |
+| clock slew at typical | 105.7 ps | 105.7 ps | at most 150 ps |
+| power (typical, bench workload) | 279.2 mW | 279.2 mW | at most 282 mW |
+| static IR drop | 0.327% | 0.327% | at most 1.0% |
+| cells added, removed, moved, resized | 1,511, 45, 0, 0 | 75, 0, 0, 0 | at most 150, 0, 0, 0 |
+| views against the flat design in OpenROAD (slow, typ, fast) | 13.3, 7.8, 5.0 ps | 13.4, 7.9, 5.0 ps | at most 50 ps |
+| two abutted copies, slow and fast (setup / hold) | +2.517 / +1.562, +4.976 / +0.526 ns | +2.517 / +1.562, +4.976 / +0.526 ns | met |
+
+The worst setup path of release 1.2 is a memory read into its holding
+register (+0.180 ns), and in the flat check the core reset into tile 3's
+window gates (+0.178 ns), neither of which the ECO touches. The worst hold
+paths still end on memory inputs, now at +0.077 ns. The diagnosis, the
+estimate against the result and the runs are in the ECO's record in runs/.
+The views check and the abutment check now time in OpenROAD, the timer of
+sign-off, where the place and route tool's timer was seen to be up to
+203 ps off at the ports (the views record in runs/).
+
 ## Release 1.1
 
 Release 1.1 adds a tower mask: one bit per tower in the registers TMASK0 to
@@ -64,7 +112,7 @@ register's enable from two cells, and the repair of the nets between the
 bands took 194 buffers) and what failed on the way. Open for release 1.1:
 setup is thin, +0.021 ns at sign-off and +0.0015 ns in the project's flat
 check, and the setup stage on sign-off's parasitics made no change, so the
-figure rests on the routed layout.
+figure rests on the routed layout. Release 1.2 restores the margin (above).
 
 ## Release 1.0
 
@@ -97,46 +145,53 @@ Open, and listed in `signoff/pending` where a check stands behind it:
 
 ## Targets
 
-Figures come from the release run: the sign-off command's reports of both
-levels (recorded in `runs/signoff.csv`, excerpts in the sign-off run record) and
-the project's own checks on the same layouts.
+The tile is that of every release, and the region column gives release
+1.2. Each figure names its run: S is the sign-off command in the release
+run (`make signoff` on a clean checkout of `62b6e9a`, recorded in
+`runs/signoff.csv`, excerpts in the sign-off run record), F the project's
+flat check, V its views check, A its abutment check, P the floorplan and
+chain check, and B the bench that the sign-off command runs, all in the
+same run.
 
-| target | specification | tile | region |
+| target | specification | tile | region, release 1.2 |
 |---|---|---|---|
-| setup, slow corner, `func` and `shift` | 6.666 ns, 200 ps uncertainty, 5% OCV | +0.154 ns | +0.212 ns |
-| hold, fast corner | 50 ps uncertainty | +0.054 ns | +0.033 ns (after the hold ECO) |
-| flat timing, both levels together, sign-off RC | setup and hold met | (in the region's check) | setup +0.212 ns slow, hold +0.032 ns fast |
-| insertion delay, skew | at most 5.1 ns and 0.7 ns, over every flop and memory | 1.21 ns, 0.137 ns (own tree) | 2.43 to 2.71 ns, 0.280 ns flat at slow |
-| clock slew at typical | at most 150 ps | 97 ps | 93 ps |
-| port budgets | as the locked limits | derived budgets met | met (slack above) |
-| tile utilization | 62% | 61.7% at the floorplan, 66.7% placed, 68.7% routed (standard cells over the core, as defined in the plan, RTL freeze) | |
-| channels between tiles | at most 40 um | | 40 um |
-| outline | under 7 mm2, 3:1 | 320 x 2,268 um (725,760 um2) | 1,440 x 4,320 um, 6.22 mm2 |
-| static IR drop | at most 2% (1.0% a level) | 0.074% | 0.327% |
-| trigger latency | at most 32 cycles | 27 cycles (bench) | 27 cycles (bench) |
-| throughput | 4 cycles a crossing | 4 cycles (bench) | 4 cycles (bench) |
-| timing views | within 50 ps of the routed macro, slow, typical, fast | | 7.9 ps worst of 1,522 port figures (hand-off views) |
-| two abutted copies | setup and hold on the neighbor bus, slow and fast | | +2.52 / +1.57 ns slow, +4.98 / +0.53 ns fast |
-| scan | full scan, chains balanced, none mixing clocks | 8 chains of 541 to 542 | 8 chains of 2,525 to 2,530 on `clk`, 1 of 92 on `pclk` |
-| DRC, LVS, router | clean | 0, pass, 0 | 0, pass, 0 (kit's extra rules: open, above) |
-| coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 100%, 100%; 27 of 30, 20 of 20 | 100%, 100%; 30 of 30, 20 of 20 |
-| cells | about 128,000 placed | 26,637 | 16,403 own; 122,951 with four tiles (the plan, Size) |
+| setup, slow corner, `func` and `shift` | 6.666 ns, 200 ps uncertainty, 5% OCV | +0.154 ns (S) | +0.180 ns (S) |
+| hold, fast corner | 50 ps uncertainty | +0.054 ns (S) | +0.077 ns (S) |
+| flat timing, both levels together, sign-off RC | setup and hold met | (in the region's check) | setup +0.178 ns slow, hold +0.077 ns fast (F) |
+| insertion delay, skew | at most 5.1 ns and 0.7 ns, over every flop and memory | 1.21 ns, 0.137 ns, own tree (S) | 2.46 to 2.87 ns, 0.402 ns at slow (F) |
+| clock slew at typical | at most 150 ps | 97 ps (S) | 106 ps (S) |
+| port budgets | as the locked limits | derived budgets met (S) | met (S) |
+| tile utilization | 62% | 61.7% at the floorplan, 66.7% placed, 68.7% routed (P; standard cells over the core, as defined in the plan, RTL freeze) | |
+| channels between tiles | at most 40 um | | 40 um (P) |
+| outline | under 7 mm2, 3:1 | 320 x 2,268 um, 725,760 um2 (S) | 1,440 x 4,320 um, 6.22 mm2 (S) |
+| static IR drop | at most 2% (1.0% a level) | 0.074% (S) | 0.327% (S) |
+| trigger latency | at most 32 cycles | 27 cycles (B) | 27 cycles (B) |
+| throughput | 4 cycles a crossing | 4 cycles (B) | 4 cycles (B) |
+| timing views | within 50 ps of the routed macro, slow, typical, fast | | 13.4, 7.9, 5.0 ps worst of 3,044 port figures, timed in OpenROAD (V) |
+| two abutted copies | setup and hold on the neighbor bus, slow and fast | | +2.52 / +1.56 ns slow, +4.98 / +0.53 ns fast (A) |
+| scan | full scan, chains balanced, none mixing clocks | 8 chains of 541 to 542 (P) | 8 chains of 2,545 to 2,550 on `clk`, 1 of 92 on `pclk` (P) |
+| DRC, LVS, router | clean | 0, pass, 0 (S) | 0, pass, 0 (S; kit's extra rules: open, see release 1.0) |
+| coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 100%, 100%; 27 of 30, 20 of 20 (S) | 100%, 100%; 30 of 30, 20 of 20 (S, patched RTL and bench) |
+| cells | about 128,000 placed | 26,637 (S) | 17,946 own; 124,494 with four tiles (S) |
 
 Power at the bench's workload (typical corner): tile 48.1 mW, region
-278.5 mW with its four tiles (245.8 mW).
+279.2 mW with its four tiles (S). Release 1.0's own figures are in its
+section above and in the sign-off run record.
 
 ## Hand-off
 
-`make handoff` writes the hand-off files of the region to `build/handoff`
+`make handoff` writes the hand-off files of release 1.0 to `build/handoff`
 from its final database, with a `MANIFEST` of sizes, SHA-256 sums and the
-commit. The integration notes in doc/ tell a chip team how to place and
+commit; `make tower-mask-handoff` and `make timing-eco-handoff` write
+those of releases 1.1 and 1.2 the same way. The table below holds for each
+release. The integration notes in doc/ tell a chip team how to place and
 connect the four copies.
 
 | file | content | checked by |
 |---|---|---|
 | `rtu_region.gds` | layout with the tile and the memories merged | sign-off DRC and LVS (pass); kit's extra rules (open, above) |
 | `rtu_region.lef` | pins, obstructions, supply pins on TopMetal1 | floorplan check of pin sides, facing neighbor pins and layers |
-| `rtu_region_{slow,typ,fast}.lib` | timing views, one corner a session, sign-off RC | within 50 ps of the flat design (worst 7.9 ps) |
+| `rtu_region_{slow,typ,fast}.lib` | timing views, one corner a session, sign-off RC | within 50 ps of the flat design's port timing in OpenROAD (worst 10.2 ps; release 1.2: 13.4 ps) |
 | `rtu_region_{slow,fast}.lib` | | two abutted copies, setup and hold met |
 | `rtu_region.v`, `rtu_tile.v` | netlists with every cell on a signal net | flat timing |
 | `*_{slow,fast}.spef` | parasitics of both levels, sign-off extraction | flat timing |
@@ -162,14 +217,18 @@ checks. For release 1.1 it runs the same function checks on the patched
 RTL and bench, builds the tower mask ECO through routing and hold repair,
 checks its removed cells against the sign-off exceptions, its floorplan and
 chains, its slack, routing, frozen and structure checks, and proves the
-ECO's final netlist equal to the patched RTL. It ends with a line
-`N passed, N failed`.
+ECO's final netlist equal to the patched RTL. For release 1.2 it builds
+the timing ECO through routing, checks its slack, routing, frozen and
+structure checks, and proves its netlist equal to release 1.1's patched
+RTL. It ends with a line `N passed, N failed`.
 
 `make signoff` rebuilds every result from the committed files, release
-1.1's tower mask ECO included, signs off the tile, the region and the ECO
-with `--record`, and runs the project's checks on release 1.0 and on the
-ECO. `make release` then runs the three configurations with `--release`
-against that record. `make all` builds without the sign-off runs. A stage reruns only when the content of its inputs
+1.1's tower mask ECO and release 1.2's timing ECO included, writes the
+hand-off of each release and checks that every manifest names the clean
+commit checked out, signs off the tile, the region and both ECOs with
+`--record`, and runs the project's checks on releases 1.0, 1.1 and 1.2.
+`make release` then runs the four configurations with `--release` against
+that record. `make all` builds without the sign-off runs. A stage reruns only when the content of its inputs
 changes. Other targets, each with `LEVEL=rtu_tile` or `LEVEL=rtu_region`:
 `synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `finish`, `eco`
 (region), `extract`, `abstract` and `signoff-views` (tile), `timing`,
@@ -177,9 +236,13 @@ changes. Other targets, each with `LEVEL=rtu_tile` or `LEVEL=rtu_region`:
 (region). Without a level: `handoff`, `drc-extra` (about three hours),
 `pin-table`, `readme-picture`, and for release 1.1 `tower-mask-source`,
 `tower-mask` (the ECO to GDS), `tower-mask-handoff`,
-`tower-mask-equivalence` and `tower-mask-checks`; with `LEVEL=rtu_region`
-also `tower-mask-floorplan`, `tower-mask-scan-check`, `tower-mask-frozen`
-and `tower-mask-frozen-check`. The project's own sign-off checks run with
+`tower-mask-equivalence` and `tower-mask-checks`, and for release 1.2
+`timing-eco` (the ECO to GDS), `timing-eco-handoff`,
+`timing-eco-equivalence`, `timing-eco-checks` and `timing-eco-picture`;
+with `LEVEL=rtu_region` also `tower-mask-floorplan`,
+`tower-mask-scan-check`, `tower-mask-frozen`, `tower-mask-frozen-check`,
+`timing-eco-floorplan`, `timing-eco-scan-check` and
+`timing-eco-diagnosis`. The project's own sign-off checks run with
 `make -f signoff/checks.mk check-signoff-scripts`.
 
 The project needs the sign-off command `signoff`, OpenROAD-flow-scripts
@@ -198,7 +261,7 @@ gives their versions and the step that each runs.
 | model/ | the bit-exact reference model |
 | tests/ | lint, the two-copy, scan shift and four-state simulations, model tests, the floorplan check's failing cases, the landing checks |
 | constraints/ | SDC for each level and mode, and the flow's own |
-| flow/ | floorplan, pins, power grid, scan, clock tree, antenna, ECO, hand-off and checks of each level, the tower mask ECO |
+| flow/ | floorplan, pins, power grid, scan, clock tree, antenna, ECO, hand-off and checks of each level, the tower mask and timing ECOs |
 | eco/ | the patches of release 1.1 to the RTL, model and bench |
 | signoff/ | sign-off configurations, locked limits, open items, the project's own checks |
 | runs/ | the run table, the recorded sign-off figures and a record of each run that decided something |
