@@ -119,11 +119,14 @@ and goal but ``record``, which needs the release run's ``--record``::
   figures: cells_added=75 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=199
   setup_slack_ns=0.17966 hold_slack_ns=0.076927 power_mw=279.22
 
-The worst setup path is now the memory 4 read into ``held[46]`` at the
-slow corner (+0.180 ns), and the read-back paths have +0.73 ns and more.
-The flat design in the place and route tool gives +0.178 ns (the core
-reset into tile 3's window gates, which the ECO does not touch) and hold
-+0.077 ns. The setup estimate was about +0.15 ns and the hold estimate
+The worst setup path is now the core reset into tile 3 at the slow corner
+(+0.180 ns), which the ECO does not touch. The memory 4 read into
+``held[46]``, whose ``buf_2`` got a buffer, went from +0.157 to +0.199 ns
+in the flat check. Of the crossings from the APB hold registers, the
+TMASK select into the mask registers is now the worst (+0.267 ns), and the
+read-back into the read data flops has +0.337 ns and more. The flat
+design in the place and route tool gives +0.178 ns (the same reset, into
+tile 3's window gates) and hold +0.077 ns. The setup estimate was about +0.15 ns and the hold estimate
 +0.08 ns.
 
 The project's checks on the ECO layout (``make timing-eco-checks``, run

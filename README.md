@@ -51,9 +51,9 @@ multiplexers and scan flops (`make timing-eco-picture`).
 | views against the flat design in OpenROAD (slow, typ, fast) | 13.3, 7.8, 5.0 ps | 13.4, 7.9, 5.0 ps | at most 50 ps |
 | two abutted copies, slow and fast (setup / hold) | +2.517 / +1.562, +4.976 / +0.526 ns | +2.517 / +1.562, +4.976 / +0.526 ns | met |
 
-The worst setup path of release 1.2 is a memory read into its holding
-register (+0.180 ns), and in the flat check the core reset into tile 3's
-window gates (+0.178 ns), neither of which the ECO touches. The worst hold
+The worst setup path of release 1.2 is the core reset into tile 3
+(+0.180 ns at sign-off, and +0.178 ns into its window gates in the flat
+check), which the ECO does not touch. The worst hold
 paths still end on memory inputs, now at +0.077 ns. The diagnosis, the
 estimate against the result and the runs are in the ECO's record in runs/.
 The views check and the abutment check now time in OpenROAD, the timer of
