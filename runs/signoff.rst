@@ -12,6 +12,13 @@ in the checkout (``make handoff-commit``). It then ran ``signoff run ...
 and release 1.1 in ``runs/signoff.csv`` are unchanged to the last digit,
 and the timing ECO's DEF is byte for byte the one of its first run.
 
+The record was committed in ``fabb5af``, and ``make release`` on that
+commit, in the same checkout, ran the four configurations with
+``--release`` against it: SIGNOFF PASS for ``rtu_tile`` (29 passed),
+``rtu_region`` (31), ``rtu_region_tower_mask`` (32) and
+``rtu_region_timing_eco`` (32), the record check included, in 47 minutes
+with a CI run beside it.
+
 Timing ECO
 ----------
 

@@ -29,7 +29,9 @@ command gave **SIGNOFF PASS** for all four with `--record`: `rtu_tile`
 (28 passed), `rtu_region` (30), `rtu_region_tower_mask` (31) and
 `rtu_region_timing_eco` (31, its `[frozen]` table and goals included).
 The project's checks of all three releases passed in the same run, and
-every hand-off manifest names `62b6e9a`.
+every hand-off manifest names `62b6e9a`. The record is committed in
+`fabb5af`, and `make release` on that commit ran the four configurations
+with `--release` against it: SIGNOFF PASS for all four, with nothing open.
 
 <img src="doc/images/rtu_region_timing_eco.png" alt="cells of the timing ECO" width="160">
 
