@@ -363,12 +363,24 @@ release:
 # This runs the kit's whole deck on the hand-off GDS, outside CI, where the
 # extra rules take close to three hours on one core. The deck exits nonzero
 # on any marker, so its merged report is what decides.
+# drc-extra-timing-eco does the same on release 1.2's hand-off GDS, and
+# drc-extra-run on any GDS given as DRC_GDS, into DRC_EXTRA.
 PDK_ROOT ?= /opt/pdk
-DRC_EXTRA := $(ROOT)/build/drc_extra
-.PHONY: drc-extra
+DRC_EXTRA ?= $(ROOT)/build/drc_extra
+DRC_GDS ?= $(ROOT)/build/handoff/rtu_region.gds
+.PHONY: drc-extra drc-extra-timing-eco drc-extra-run
 drc-extra: handoff
+	$(MAKE) drc-extra-run DRC_GDS=$(ROOT)/build/handoff/rtu_region.gds DRC_EXTRA=$(ROOT)/build/drc_extra
+
+drc-extra-timing-eco: timing-eco-handoff
+	$(MAKE) drc-extra-run DRC_GDS=$(ROOT)/build/handoff_timing_eco/rtu_region.gds \
+	  DRC_EXTRA=$(ROOT)/build/drc_extra_timing_eco
+
+drc-extra-run:
+	test -s $(DRC_GDS)
 	rm -rf $(DRC_EXTRA) && mkdir -p $(DRC_EXTRA)
-	-$(PYTHON) $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py --path=$(ROOT)/build/handoff/rtu_region.gds \
+	sha256sum $(DRC_GDS) > $(DRC_EXTRA)/gds.sha256
+	-$(PYTHON) $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py --path=$(DRC_GDS) \
 	  --topcell=rtu_region --run_dir=$(DRC_EXTRA)/run --mp=4 > $(DRC_EXTRA)/drc.log 2>&1
 	grep -q "Total DRC Run time" $(DRC_EXTRA)/drc.log || { tail $(DRC_EXTRA)/drc.log; exit 1; }
 	$(PYTHON) flow/common/drc_summary.py $(DRC_EXTRA)/run/rtu_region_rtu_region_full.lyrdb > $(DRC_EXTRA)/summary.txt; \

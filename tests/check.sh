@@ -1,12 +1,14 @@
 #!/bin/bash
 # Every check of a landing, at full size, from a clean checkout.
+# The benches run beside the layout steps, in a group of their own whose
+# output is printed when both are done. Each step's verdict is written to
+# build/check/results, which decides the exit status.
 set -u
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 mkdir -p build/check
-passed=0
-failed=0
-failures=()
+results=build/check/results
+: > "$results"
 
 step() {
   local name=$1
@@ -15,11 +17,10 @@ step() {
   local start=$SECONDS
   echo "=== $name: $*"
   if "$@" > "$log" 2>&1; then
-    passed=$((passed + 1))
+    echo "PASS $name" >> "$results"
     echo "PASS $name ($((SECONDS - start)) s)"
   else
-    failed=$((failed + 1))
-    failures+=("$name")
+    echo "FAIL $name" >> "$results"
     echo "FAIL $name ($((SECONDS - start)) s), last lines of $log:"
     tail -25 "$log"
   fi
@@ -40,10 +41,21 @@ memory_libs="--lib $PLATFORM_LIBS/sg13g2_stdcell_slow_1p08V_125C.lib --lib $PLAT
 
 # RTL AND BENCH
 step lint tests/lint.sh
-step bench-region signoff_step build/check/bench_region.txt run signoff/rtu_region.toml -j 6 --only lock,design,bench,coverage,mutants --out build/check/bench_region
-step bench-tile signoff_step build/check/bench_tile.txt run signoff/rtu_tile.toml -j 6 --only lock,design,bench,coverage,mutants --out build/check/bench_tile
 step model python3 tests/test_model.py
 step two-copies tests/run_two_copies.sh
+# Release 1.1's patched RTL, which its bench and its layout both read
+step tower-mask-source make tower-mask-source
+
+# The benches of both levels and of release 1.1, beside the layout steps.
+# Release 1.2 changes no logic: its bench is release 1.1's.
+benches() {
+  step bench-region signoff_step build/check/bench_region.txt run signoff/rtu_region.toml -j 6 --only lock,design,bench,coverage,mutants --out build/check/bench_region
+  step bench-tile signoff_step build/check/bench_tile.txt run signoff/rtu_tile.toml -j 6 --only lock,design,bench,coverage,mutants --out build/check/bench_tile
+  step tower-mask-bench signoff_step build/check/tower_mask_bench.txt run signoff/rtu_region_tower_mask.toml -j 6 --only lock,design,bench,coverage,mutants --out build/check/tower_mask_bench
+  step tower-mask-model python3 build/rtu_region_tower_mask/src/tests/test_model.py
+}
+benches > build/check/benches.out 2>&1 &
+benches_pid=$!
 
 # LAYOUT AT FULL SIZE
 # Both levels to GDS, the tile first, since the region reads its views.
@@ -62,13 +74,10 @@ step routed-region signoff_step build/check/routed_region.txt run signoff/rtu_re
 step project-checks make -f signoff/checks.mk check-signoff-scripts
 
 # RELEASE 1.1
-# The tower mask ECO on release 1.0's final database: its bench on the
-# patched RTL, the layout through routing and hold repair, the removed
+# The tower mask ECO on release 1.0's final database (its bench is above):
+# the layout through routing and hold repair, the removed
 # cells against the sign-off exceptions, the routed layout's slack and
 # rules, and the ECO netlist proved equal to the patched RTL.
-step tower-mask-source make tower-mask-source
-step tower-mask-bench signoff_step build/check/tower_mask_bench.txt run signoff/rtu_region_tower_mask.toml -j 6 --only lock,design,bench,coverage,mutants --out build/check/tower_mask_bench
-step tower-mask-model python3 build/rtu_region_tower_mask/src/tests/test_model.py
 step flow-tower-mask make tower-mask
 step tower-mask-frozen make LEVEL=rtu_region tower-mask-frozen-check
 step tower-mask-floorplan make LEVEL=rtu_region tower-mask-floorplan
@@ -84,6 +93,17 @@ step flow-timing-eco make timing-eco
 step timing-eco-routed signoff_step build/check/timing_eco_routed.txt run signoff/rtu_region_timing_eco.toml --only slack,routing,frozen,structure --out build/check/timing_eco_routed
 step timing-eco-equivalence make timing-eco-equivalence
 
-echo "failed: ${failures[*]:-none}"
-echo "$passed passed, $failed failed"
-[ $failed -eq 0 ]
+# THE BENCHES' OUTPUT
+wait $benches_pid
+echo "=== benches, run beside the layout steps:"
+cat build/check/benches.out
+
+echo "build/ now holds $(du -sh build/ | cut -f1)"
+
+# A step that left no verdict counts as failed.
+expected=25
+passed=$(grep -c '^PASS ' "$results")
+failed=$(grep -c '^FAIL ' "$results")
+echo "failed: $(grep '^FAIL ' "$results" | cut -d' ' -f2 | tr '\n' ' ')"
+echo "$passed passed, $failed failed, of $expected steps"
+[ "$failed" -eq 0 ] && [ "$passed" -eq "$expected" ]
