@@ -103,16 +103,25 @@ CHECK_HANDOFF ?= $(ROOT)/build/handoff
 CHECK_HANDOFF_GOAL ?= handoff
 CHECK_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(PLATFORM_DIR)/lef/$(CHECK_SRAM).lef
 view_corners := slow typ fast
+# The hand-off goal rebuilds what the extraction goals rebuild, so under -j
+# it waits for them rather than running the same stages beside them.
 .PHONY: check-handoff
-check-handoff:
+check-handoff: check-extraction
 	$(MAKE) --no-print-directory -j1 -C $(ROOT) $(CHECK_HANDOFF_GOAL)
 
-check-views: $(foreach corner,$(view_corners),$(CHECK_DIR)/views/flat_$(corner).ports) | check-handoff
-	@status=0; for corner in $(view_corners); do \
-	  echo "corner $$corner"; \
+# The figures are timed twice: at the constraints' point (every input at
+# a zero transition, 20 fF on each output) and loaded, with a transition of
+# 150 ps on every input, the clock slew limit, and 60 fF on each output.
+CHECK_LOADED_TRANSITION := 0.150
+CHECK_LOADED_LOAD := 0.060
+view_points := flat loaded
+check-views: $(foreach point,$(view_points),$(foreach corner,$(view_corners),$(CHECK_DIR)/views/$(point)_$(corner).ports)) \
+  | check-handoff
+	@status=0; for point in $(view_points); do for corner in $(view_corners); do \
+	  echo "corner $$corner, $$point"; \
 	  $(PYTHON) $(CHECK_SCRIPTS)/compare_views.py --limit-ps $(CHECK_VIEW_LIMIT_PS) \
-	    --figures $(CHECK_DIR)/views/flat_$$corner.ports $(CHECK_HANDOFF)/rtu_region_$$corner.lib || status=1; \
-	done; exit $$status
+	    --figures $(CHECK_DIR)/views/$${point}_$$corner.ports $(CHECK_HANDOFF)/rtu_region_$$corner.lib || status=1; \
+	done; done; exit $$status
 
 # Both levels' SPEF merged into one, for a timer that keeps the parasitics
 # of a net on its top net. It is made again only when an input is newer.
@@ -133,20 +142,43 @@ $(CHECK_DIR)/views/flat_%.ports: $(CHECK_SPEF_DIR)/flat_%.spef check-force | che
 	  $(CHECK_STA) $(CHECK_SCRIPTS)/flat_view.tcl > $(@D)/flat_$*.log 2>&1 || { tail -5 $(@D)/flat_$*.log; exit 1; }
 	mv $@.tmp $@
 
+$(CHECK_DIR)/views/loaded_%.ports: $(CHECK_SPEF_DIR)/flat_%.spef check-force | check-extraction
+	@mkdir -p $(@D)
+	rm -f $@
+	FLAT_LEFS="$(CHECK_LEFS)" FLAT_LIBS="$(check_libs_$*)" $(call flat_inputs,$*) FLAT_SPEF=$< \
+	  FLAT_SDC=$(ROOT)/constraints/rtu_region_flow.sdc FLAT_CORNER=$* FLAT_PORTS=$@.tmp \
+	  FLAT_INPUT_TRANSITION=$(CHECK_LOADED_TRANSITION) FLAT_OUTPUT_LOAD=$(CHECK_LOADED_LOAD) \
+	  $(CHECK_STA) $(CHECK_SCRIPTS)/flat_view.tcl > $(@D)/loaded_$*.log 2>&1 || { tail -5 $(@D)/loaded_$*.log; exit 1; }
+	mv $@.tmp $@
+
 # The check must fail on a slow view with the late clock-to-output of
-# hit_valid 60 ps later. The slow figures of an earlier check-views serve
-# where they exist.
+# hit_valid 60 ps later. A view whose table of that arc is 80 ps late only
+# from its second clock transition on must pass at the constraints' point
+# and fail loaded. The slow figures of an earlier check-views serve where
+# they exist.
 CHECK_VIEW_CASE := $(ROOT)/tests/cases/views/shift_arc.py
 CHECK_VIEW_CASE_PORTS := $(CHECK_DIR)/views/flat_slow.ports
+CHECK_VIEW_CASE_LOADED := $(CHECK_DIR)/views/loaded_slow.ports
+CHECK_VIEW_CASE_LINE := "^ +\+[678][0-9]\.[0-9] ps  hit_valid rising_edge \(late\) cell_rise from clk"
 .PHONY: check-views-case
 check-views-case: | check-handoff
-	@[ -f $(CHECK_VIEW_CASE_PORTS) ] || $(MAKE) --no-print-directory -f $(CHECKS_MK) ROOT=$(ROOT) $(CHECK_VIEW_CASE_PORTS)
+	@for ports in $(CHECK_VIEW_CASE_PORTS) $(CHECK_VIEW_CASE_LOADED); do \
+	  [ -f $$ports ] || $(MAKE) --no-print-directory -f $(CHECKS_MK) ROOT=$(ROOT) $$ports || exit 1; \
+	done
 	$(PYTHON) $(CHECK_VIEW_CASE) $(CHECK_HANDOFF)/rtu_region_slow.lib --pin hit_valid --related clk \
 	  --timing-type rising_edge --table cell_rise --shift-ps 60 > $(CHECK_DIR)/views/case_slow.lib
 	! $(PYTHON) $(CHECK_SCRIPTS)/compare_views.py --limit-ps $(CHECK_VIEW_LIMIT_PS) \
 	  --figures $(CHECK_VIEW_CASE_PORTS) $(CHECK_DIR)/views/case_slow.lib > $(CHECK_DIR)/views/case.txt
 	cat $(CHECK_DIR)/views/case.txt
-	grep -qE "^ +\+6[0-9]\.[0-9] ps  hit_valid rising_edge \(late\) cell_rise from clk" $(CHECK_DIR)/views/case.txt
+	grep -qE $(CHECK_VIEW_CASE_LINE) $(CHECK_DIR)/views/case.txt
+	$(PYTHON) $(CHECK_VIEW_CASE) $(CHECK_HANDOFF)/rtu_region_slow.lib --pin hit_valid --related clk \
+	  --timing-type rising_edge --table cell_rise --shift-ps 80 --from-row 1 > $(CHECK_DIR)/views/case_slew.lib
+	$(PYTHON) $(CHECK_SCRIPTS)/compare_views.py --limit-ps $(CHECK_VIEW_LIMIT_PS) \
+	  --figures $(CHECK_VIEW_CASE_PORTS) $(CHECK_DIR)/views/case_slew.lib > $(CHECK_DIR)/views/case_slew_flat.txt
+	! $(PYTHON) $(CHECK_SCRIPTS)/compare_views.py --limit-ps $(CHECK_VIEW_LIMIT_PS) \
+	  --figures $(CHECK_VIEW_CASE_LOADED) $(CHECK_DIR)/views/case_slew.lib > $(CHECK_DIR)/views/case_slew_loaded.txt
+	cat $(CHECK_DIR)/views/case_slew_loaded.txt
+	grep -qE $(CHECK_VIEW_CASE_LINE) $(CHECK_DIR)/views/case_slew_loaded.txt
 
 # TWO ABUTTED COPIES
 # The hand-off views of the slow and fast corners, with the technology LEF

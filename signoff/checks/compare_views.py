@@ -153,9 +153,13 @@ FIGURES = {"setup": ("setup_rising", "constraint", "late"), "hold": ("hold_risin
 def port_figures(path):
     figures = {}
     bound = set()
+    slew = None
     with open(path) as handle:
         for number, line in enumerate(handle, 1):
             words = line.split()
+            if len(words) == 2 and words[0] == "input_transition" and slew is None:
+                slew = float(words[1])
+                continue
             if len(words) == 4 and words[0] == "bound":
                 bound.add((words[1], words[3]))
                 continue
@@ -165,15 +169,17 @@ def port_figures(path):
             timing_type, table, group = FIGURES[kind]
             key = (port, clock, timing_type, group, f"{table}_{edge}" if table == "cell" else f"{edge}_{table}")
             figures[key] = (float(words[4]), float(words[5]) if len(words) == 6 else 0.0)
-    return figures, bound
+    if slew is None:
+        raise ValueError(f"{path}: no input_transition line")
+    return figures, bound, slew
 
 
-# The view's setup, hold and clock-to-output at zero input slew against the
-# flat design's paths, each output at its own pin capacitance plus the load
-# that the constraints give it. Setup tables of ports whose paths are all
+# The view's setup, hold and clock-to-output at the input transition that
+# the flat design was timed with, against the flat design's paths, each
+# output at its own pin capacitance plus the load that it was timed with. Setup tables of ports whose paths are all
 # bound by set_max_delay are listed and left out, and so are hold tables of
 # ports that no hold check ends behind.
-def compare_figures(view, capacitances, figures, bound, limit_ps, worst_count):
+def compare_figures(view, capacitances, figures, bound, slew, limit_ps, worst_count):
     failed = False
     kinds = {(timing_type, group) for timing_type, _, group in FIGURES.values()}
     tables = {key for key in view if (key[2], key[3]) in kinds}
@@ -196,7 +202,7 @@ def compare_figures(view, capacitances, figures, bound, limit_ps, worst_count):
     for key in sorted(tables & set(figures)):
         flat, load = figures[key]
         table = view[key]
-        at = {"related_pin_transition": 0.0, "constrained_pin_transition": 0.0, "input_net_transition": 0.0,
+        at = {"related_pin_transition": slew, "constrained_pin_transition": slew, "input_net_transition": slew,
               "total_output_net_capacitance": capacitances.get(key[0], 0.0) + load}
         if any(variable not in at for variable in table.variables if variable):
             print(f"  indexed by {table.variables}: {' '.join(key)}")
@@ -211,7 +217,8 @@ def compare_figures(view, capacitances, figures, bound, limit_ps, worst_count):
     counts = {kind: [entry for entry in differences if (entry[1][2], entry[1][3]) == (timing_type, group)]
               for kind, (timing_type, _, group) in FIGURES.items()}
     over = [entry for entry in differences if abs(entry[0]) > limit_ps]
-    print(f"{len(differences)} port figures compared with the flat design's paths, "
+    print(f"{len(differences)} port figures compared with the flat design's paths at an input transition "
+          f"of {slew * 1000.0:.0f} ps, "
           f"worst {abs(differences[0][0]):.1f} ps, {len(over)} over the limit")
     for kind, entries in counts.items():
         print(f"  {kind:12s} {len(entries):5d} figures, worst {max((abs(entry[0]) for entry in entries), default=0.0):6.1f} ps")
@@ -287,8 +294,8 @@ def main():
     if options.reference:
         failed = compare_models(view_cell, view, options.reference, options.limit_ps, options.worst)
     if options.figures:
-        figures, bound = port_figures(options.figures)
-        failed = compare_figures(view, capacitances, figures, bound, options.limit_ps, options.worst) or failed
+        figures, bound, slew = port_figures(options.figures)
+        failed = compare_figures(view, capacitances, figures, bound, slew, options.limit_ps, options.worst) or failed
     print(f"timing view {options.view}: {'FAIL' if failed else 'PASS'}")
     return 1 if failed else 0
 

@@ -11,6 +11,19 @@ set ::clock_tree_built 1
 read_sdc $::env(FLAT_SDC)
 set_clock_latency -source 0 [all_clocks]
 
+# LOADED PORTS
+# The views' tables are also compared away from the constraints' point,
+# with every input at one transition and every output at one load. The
+# timer keeps a net's reduced parasitics when its port load changes, so the
+# SPEF is read again after the load is set.
+set input_transition 0.0
+if {[info exists ::env(FLAT_INPUT_TRANSITION)]} {
+  set input_transition $::env(FLAT_INPUT_TRANSITION)
+  set_input_transition $input_transition [all_inputs]
+  set_load $::env(FLAT_OUTPUT_LOAD) [all_outputs]
+  read_spef $::env(FLAT_SPEF)
+}
+
 # TIMING MODEL
 # A model of the flat design serves as a reference only where the timer
 # writes it as the views are written, with slew tables, early arcs and the
@@ -29,6 +42,7 @@ if {[info exists ::env(FLAT_VIEW)] && $::env(FLAT_VIEW) ne ""} {
 # A port whose paths are all bound by set_max_delay (the resets and
 # test_mode) has no setup figure and is only named.
 set figures [open $::env(FLAT_PORTS) w]
+puts $figures "input_transition $input_transition"
 set clocks [all_clocks]
 # OpenROAD reports no arrival at a port before its first path search, so a
 # search is run first.

@@ -24,6 +24,7 @@ def main():
     parser.add_argument("--timing-type", required=True)
     parser.add_argument("--table", required=True, help="cell_rise, rise_constraint and so on")
     parser.add_argument("--shift-ps", type=float, required=True)
+    parser.add_argument("--from-row", type=int, default=0, help="shift only this row of the table and those after")
     options = parser.parse_args()
 
     with open(options.view) as handle:
@@ -49,7 +50,13 @@ def main():
         sys.exit(f"{options.view}: no {options.table} in that arc")
 
     shift = options.shift_ps / 1000.0
-    values = re.sub(r"-?\d+(\.\d+)?(e-?\d+)?", lambda number: f"{float(number.group(0)) + shift:g}", table.group(1))
+    rows = list(re.finditer(r'"([^"]*)"', table.group(1)))
+    if len(rows) <= options.from_row:
+        sys.exit(f"{options.view}: the table has {len(rows)} rows")
+    values = table.group(1)
+    for row in reversed(rows[options.from_row:]):
+        shifted = re.sub(r"-?\d+(\.\d+)?(e-?\d+)?", lambda number: f"{float(number.group(0)) + shift:g}", row.group(1))
+        values = values[:row.start(1)] + shifted + values[row.end(1):]
     start = timing.start() + table.start(1)
     sys.stdout.write(text[:start] + values + text[timing.start() + table.end(1):])
     return 0
