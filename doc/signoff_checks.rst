@@ -95,17 +95,26 @@ net that crosses a tile pin. Each input's setup and hold (the data path
 from the port against the capture clock's insertion delay and the
 register's constraint) and each output's latest and earliest
 clock-to-output at its load are timed on paths. ``compare_views.py``
-reads the view's tables at zero input slew and fails where one of these
-figures differs by more than 50 ps or where the view lacks a table. The
-check does not compare the tables' slew and load dependence.
+reads the view's tables at the same point and fails where one of these
+figures differs by more than 50 ps or where the view lacks a table.
+
+The figures are timed at two points, each corner in a session of its own.
+The first is the constraints' own, with every input at a zero transition
+and 20 fF on each output. The second loads the ports, with a transition of
+150 ps on every input (the clock slew limit) and 60 fF on each output, so
+that the tables' slew and load dependence is compared too. OpenROAD keeps
+the reduced parasitics of a net when the load on its port changes after a
+timing update, so the loaded session reads the SPEF again after setting
+the loads. Each figures file names its input transition.
+
 The setup tables of ``rst_n``, ``presetn`` and ``test_mode`` are
 not compared with paths, because every path from them is bound by
 ``set_max_delay``.
 
 Limits:
 
-- Hold tables and the early clock-to-output are compared only with the
-  flat model, not with paths.
+- The tables are compared at two points only. Other transitions and
+  loads are not checked.
 - Transition tables and pin capacitances are not compared.
 
 Two abutted copies

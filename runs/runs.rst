@@ -198,3 +198,23 @@ this file.
      - 0
      - 75 cells added; flat +0.178 / +0.077
      - timing_eco.rst
+   * - views, loaded point
+     - both
+     - hand-off views against the flat design at 150 ps and 60 fF, releases 1.0 to 1.2
+     - 
+     - 
+     - 
+     - 
+     - 
+     - worst view difference 13.6 ps (limit 50)
+     - views_loaded.rst
+   * - all releases, loaded views check
+     - both
+     - make signoff on a clean checkout of 10e0316
+     - +0.180
+     - 0
+     - +0.077 fast
+     - none
+     - 0
+     - same figures as the run on 62b6e9a
+     - views_loaded.rst

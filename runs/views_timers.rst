@@ -229,7 +229,8 @@ Not checked
 - The views check no longer compares the views table by table with a
   model of the flat design, so the slew and load dependence of the
   tables is no longer checked. The figures are taken at zero input slew
-  and at the constraints' output load.
+  and at the constraints' output load. The check has since gained a
+  second, loaded point (record "Timing views at a loaded point").
 - Transition tables and pin capacitances are not compared, as before.
 - Sign-off's timer was compared on one mode and corner of release 1.1
   only.

@@ -32,6 +32,10 @@ The project's checks of all three releases passed in the same run, and
 every hand-off manifest names `62b6e9a`. The record is committed in
 `fabb5af`, and `make release` on that commit ran the four configurations
 with `--release` against it: SIGNOFF PASS for all four, with nothing open.
+After the views check gained its loaded point, `make signoff` ran again on
+a clean checkout of `10e0316` (72 minutes): SIGNOFF PASS for all four, the
+same recorded figures, and every project check of the three releases
+passed.
 
 <img src="doc/images/rtu_region_timing_eco.png" alt="cells of the timing ECO" width="160">
 
@@ -50,7 +54,7 @@ multiplexers and scan flops (`make timing-eco-picture`).
 | power (typical, bench workload) | 279.2 mW | 279.2 mW | at most 282 mW |
 | static IR drop | 0.327% | 0.327% | at most 1.0% |
 | cells added, removed, moved, resized | 1,511, 45, 0, 0 | 75, 0, 0, 0 | at most 150, 0, 0, 0 |
-| views against the flat design in OpenROAD (slow, typ, fast) | 13.3, 7.8, 5.0 ps | 13.4, 7.9, 5.0 ps | at most 50 ps |
+| views against the flat design in OpenROAD (slow, typ, fast) | 13.3, 7.8, 5.0 ps; loaded 13.6, 8.1, 4.6 ps | 13.4, 7.9, 5.0 ps; loaded 13.6, 8.2, 4.6 ps | at most 50 ps |
 | two abutted copies, slow and fast (setup / hold) | +2.517 / +1.562, +4.976 / +0.526 ns | +2.517 / +1.562, +4.976 / +0.526 ns | met |
 
 The worst setup path of release 1.2 is the core reset into tile 3
@@ -149,8 +153,9 @@ Open, and listed in `signoff/pending` where a check stands behind it:
 
 The tile is that of every release, and the region column gives release
 1.2. Each figure names its run: S is the sign-off command in the release
-run (`make signoff` on a clean checkout of `62b6e9a`, recorded in
-`runs/signoff.csv`, excerpts in the sign-off run record), F the project's
+run (`make signoff` on a clean checkout of `10e0316`, which gave the same
+figures as the run on `62b6e9a` recorded in `runs/signoff.csv`, excerpts
+in the sign-off run record), F the project's
 flat check, V its views check, A its abutment check, P the floorplan and
 chain check, and B the bench that the sign-off command runs, all in the
 same run.
@@ -169,7 +174,7 @@ same run.
 | static IR drop | at most 2% (1.0% a level) | 0.074% (S) | 0.327% (S) |
 | trigger latency | at most 32 cycles | 27 cycles (B) | 27 cycles (B) |
 | throughput | 4 cycles a crossing | 4 cycles (B) | 4 cycles (B) |
-| timing views | within 50 ps of the routed macro, slow, typical, fast | | 13.4, 7.9, 5.0 ps worst of 3,044 port figures, timed in OpenROAD (V) |
+| timing views | within 50 ps of the routed macro, slow, typical, fast | | 13.4, 7.9, 5.0 ps worst of 3,044 port figures, timed in OpenROAD; 13.6, 8.2, 4.6 ps with 150 ps on the inputs and 60 fF on the outputs (V) |
 | two abutted copies | setup and hold on the neighbor bus, slow and fast | | +2.52 / +1.56 ns slow, +4.98 / +0.53 ns fast (A) |
 | scan | full scan, chains balanced, none mixing clocks | 8 chains of 541 to 542 (P) | 8 chains of 2,545 to 2,550 on `clk`, 1 of 92 on `pclk` (P) |
 | DRC, LVS, router | clean | 0, pass, 0 (S) | 0, pass, 0 (S; kit's extra rules: open, see release 1.0) |
@@ -193,7 +198,7 @@ connect the four copies.
 |---|---|---|
 | `rtu_region.gds` | layout with the tile and the memories merged | sign-off DRC and LVS (pass); kit's extra rules (open, above) |
 | `rtu_region.lef` | pins, obstructions, supply pins on TopMetal1 | floorplan check of pin sides, facing neighbor pins and layers |
-| `rtu_region_{slow,typ,fast}.lib` | timing views, one corner a session, sign-off RC | within 50 ps of the flat design's port timing in OpenROAD (worst 10.2 ps; release 1.2: 13.4 ps) |
+| `rtu_region_{slow,typ,fast}.lib` | timing views, one corner a session, sign-off RC | within 50 ps of the flat design's port timing in OpenROAD, at the constraints' point and loaded (worst 10.4 ps; release 1.2: 13.6 ps) |
 | `rtu_region_{slow,fast}.lib` | | two abutted copies, setup and hold met |
 | `rtu_region.v`, `rtu_tile.v` | netlists with every cell on a signal net | flat timing |
 | `*_{slow,fast}.spef` | parasitics of both levels, sign-off extraction | flat timing |
