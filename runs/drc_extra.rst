@@ -70,3 +70,30 @@ Both stand in ``signoff/pending`` (``drc_extra_offgrid``,
 
 Not run: the kit's antenna deck (``--antenna``), since the sign-off
 command's antenna check covers antennas.
+
+Release 1.2
+-----------
+
+``make drc-extra-run`` ran the same deck, with the same options, on release
+1.2's hand-off GDS from the release run of ``62b6e9a`` (SHA-256
+``affc3f87…``, as its ``MANIFEST`` gives). It took 2 h 32 min (9,095 s) and
+found the same 13 rules::
+
+     12288  metal1_pin_Offgrid
+        30  M5Fil.h
+        27  M2Fil.h
+        27  M3Fil.h
+        10  M4Fil.h
+         4  M1Fil.h
+         1  AFil.g
+         1  M1.j
+         1  M2.j
+         1  M3.j
+         1  M4.j
+         1  M5.j
+         1  TM2.c
+  drc: 12393 markers in 13 rules
+
+Two windows of minimum density fewer than release 1.0 fail (one of
+``M4Fil.h``, one of ``M1Fil.h``), and no other rule appears. The tower
+mask GDS of release 1.1 was not run with this deck.

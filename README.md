@@ -140,7 +140,9 @@ Open, and listed in `signoff/pending` where a check stands behind it:
   grid (12,288 places, drawn so in the kit's memory layout) and the density
   rules of a layout without fill (107 windows). Fill is left to the chip.
   The deck's extra rules added no marker, and the sign-off command's own
-  DRC with the extra rules passed (the DRC run record in runs/).
+  DRC with the extra rules passed (the DRC run record in runs/). On
+  release 1.2's GDS the deck gives the same rules (12,393 markers, 105
+  density windows and totals), and nothing else.
 - The region is built against the tile's views with the flow's nominal RC,
   which are up to 0.22 ns optimistic through the tiles. Its sign-off, the
   flat check and the hand-off views use the sign-off extraction, and pass.
@@ -177,7 +179,7 @@ same run.
 | timing views | within 50 ps of the routed macro, slow, typical, fast | | 13.4, 7.9, 5.0 ps worst of 3,044 port figures, timed in OpenROAD; 13.6, 8.2, 4.6 ps with 150 ps on the inputs and 60 fF on the outputs (V) |
 | two abutted copies | setup and hold on the neighbor bus, slow and fast | | +2.52 / +1.56 ns slow, +4.98 / +0.53 ns fast (A) |
 | scan | full scan, chains balanced, none mixing clocks | 8 chains of 541 to 542 (P) | 8 chains of 2,545 to 2,550 on `clk`, 1 of 92 on `pclk` (P) |
-| DRC, LVS, router | clean | 0, pass, 0 (S) | 0, pass, 0 (S; kit's extra rules: open, see release 1.0) |
+| DRC, LVS, router | clean | 0, pass, 0 (S) | 0, pass, 0 (S; kit's whole deck: open, memory pins and density, see release 1.0) |
 | coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 100%, 100%; 27 of 30, 20 of 20 (S) | 100%, 100%; 30 of 30, 20 of 20 (S, patched RTL and bench) |
 | cells | about 128,000 placed | 26,637 (S) | 17,946 own; 124,494 with four tiles (S) |
 
@@ -227,7 +229,11 @@ chains, its slack, routing, frozen and structure checks, and proves the
 ECO's final netlist equal to the patched RTL. For release 1.2 it builds
 the timing ECO through routing, checks its slack, routing, frozen and
 structure checks, and proves its netlist equal to release 1.1's patched
-RTL. It ends with a line `N passed, N failed`.
+RTL. The benches run beside the layout steps, and their output follows at
+the end. It ends with a line `N passed, N failed, of 25 steps`, and passes
+only with every step passed. On a clean clone of `4ec4b64` it took 26
+minutes and wrote 8.3 GB under `build/`; CI stops at once with less than
+12 GB free there.
 
 `make signoff` rebuilds every result from the committed files, release
 1.1's tower mask ECO and release 1.2's timing ECO included, writes the
@@ -240,7 +246,8 @@ changes. Other targets, each with `LEVEL=rtu_tile` or `LEVEL=rtu_region`:
 `synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `finish`, `eco`
 (region), `extract`, `abstract` and `signoff-views` (tile), `timing`,
 `picture`, `equivalence`, `scan-check`, `early`, and `check-floorplan`
-(region). Without a level: `handoff`, `drc-extra` (about three hours),
+(region). Without a level: `handoff`, `drc-extra` and `drc-extra-timing-eco`
+(the kit's whole deck on release 1.0's or 1.2's GDS, about three hours),
 `pin-table`, `readme-picture`, and for release 1.1 `tower-mask-source`,
 `tower-mask` (the ECO to GDS), `tower-mask-handoff`,
 `tower-mask-equivalence` and `tower-mask-checks`, and for release 1.2
