@@ -51,3 +51,110 @@ that had been caught at the first edge (``ro_first`` and ``hit_data``
 without their reset) were run again on the final bench and are caught by
 the resets run. The tower mask draw also predates that change; the release
 run's sign-off repeats the default draw on every configuration.
+
+Ties within a column
+--------------------
+
+Three survivors were still open: two tie-break mutants of the tile's row
+comparators (tile, seeds 11 and 13) and ring memory 0 clocked on the falling
+edge (region, seed 13). We ran those draws again, traced each tie-break
+mutant to its comparator in the check's mutated netlist, and added the ties
+within a column to the random run (testbench notes, "Directed
+crossings"). A comparator of the
+7-row maximum takes ten rows, the three before the beat (positions 0 to 2),
+the four of the beat (3 to 6) and the three after it (7 to 9).
+
+- Tile seed 11. Bit 7 of ``{1'b0, a} + {1'b0, ~b}`` is inverted in the
+  comparator of positions 2 and 8 of column 0. Its carry input is
+  ``tie_prev_next``, which is high only at the phi wrap, and there the
+  inverted bit changes the result where both sums are equal and where the
+  first is exactly 128 below the second. Equal sums only move the win
+  between two rows of the same sum. The row 128 below, however, then
+  outranks the maximum, so the column passes on a smaller maximum or none.
+  The earlier note had this mutant matter on equal sums alone.
+- Tile seed 13. ``tie_prev_next`` is stuck at 1 in the comparator of
+  positions 2 and 7 of column 0. In beats 1 and 2 the row before the beat
+  then wins a tie against the row after it, and with an equal row of the
+  beat between them the three rank in a circle. No row wins the span, and
+  the column passes on zero.
+
+Both are caught by the random run. The draws named above and both default
+draws were run with ``--only lock,design,bench,coverage,mutants``, and the
+other three draws after them, to see that no earlier catch was lost (the tie
+crossings take numbers from the bench's generator, so the random margins
+after them differ). Every bench run passed, and line and branch coverage
+stayed at 100 % on both levels (276 lines and 88 branches in the tile, 576
+and 216 in the region).
+
+=============  =======  ==================  ==================  ========
+level          seed     before              after               run time
+=============  =======  ==================  ==================  ========
+region         default  30/30, 20/20        30/30, 20/20        345 s
+region         7        30/30, 19/20        30/30, 19/20        336 s
+region         11       28/30, 19/20        28/30, 19/20        338 s
+region         13       27/30, 19/20        26/30, 19/20        378 s
+tile           default  27/30, 20/20        27/30, 20/20        247 s
+tile           7        27/30, 19/20        27/30, 19/20        248 s
+tile           11       29/30, 18/20        30/30, 18/20        253 s
+tile           13       28/30, 17/20        29/30, 17/20        265 s
+=============  =======  ==================  ==================  ========
+
+The before counts of region seed 13 and tile seeds 11 and 13 are our own
+reruns on the earlier bench (388, 245 and 294 s), which matched the section
+above. The others are taken from that section. With the same RTL, the
+second draw of region seed 13 held one mutant other than the first. The
+load enable of ``mask_high`` in the pedestal write path inverted took the
+place of a ``mask0`` bit stuck at 0 in the threshold select, which had been
+caught, and the other 49 mutants kept their verdicts. So the draws are not
+always the same from run to run. The ``mask_high`` mutant cannot change the
+pins, as the testbench notes explain.
+
+Before that, a copy of ``rtu_window_cmp.sv`` in the build folder, with a
+mutant chosen by a plusarg, ran the random run on its own:
+
+=============================================  ================  ============
+mutant in a comparator of the 7-row maximum    where             random run
+=============================================  ================  ============
+tie input stuck at 1, positions 2 and 7        column 0, tiles   fails
+tie input stuck at 1, positions 1 and 7        column 0, tiles   fails
+tie input stuck at 1, positions 2 and 8        column 0, tiles   fails
+tie input stuck at 0, positions 2 and 7        column 0, tiles   fails
+tie input stuck at 0, positions 1 and 7        column 0, tiles   passes
+tie input stuck at 0, positions 2 and 8        column 0, tiles   passes
+bit 7 inverted, positions 2 and 8              column 0, tiles   fails
+bit 7 inverted, positions 1 and 7, 2 and 7     column 0, tiles   fails
+bit 3 inverted, positions 2 and 8              column 0, tiles   passes
+tie stuck at 1 (2, 7), bit 7 inverted (2, 8)   one column of     fails, 16
+                                               one tile          of 16
+=============================================  ================  ============
+
+"Column 0, tiles" means the first column of all four tiles at once, as in
+the tile's draws. The last row puts each of the two survivors into one of
+the eight columns alone, as the region's draws would. The unmutated copy
+passes.
+
+The two stuck-at-0 mutants that pass cannot differ at the pins. For
+positions 1 and 7, or 2 and 8, no row of a span that holds both ranks
+between them when the tie input is high, so with it low the rows keep one
+order and one winner with the same sum. Some things stay untested:
+
+- a carry of another bit of the same adder, which needs a row 2^k below the
+  maximum instead of 128 (bit 3 above),
+- ties between the rows of the beat and the rows before or after it, beyond
+  what the five profiles happen to reach,
+- the same profiles at 12 rows, where the bench was not run.
+
+Ring memory 0 on the falling edge stays a survivor, with no new case. All
+its inputs come from rising-edge registers or are tied, and its output is
+read only by its read flop at a rising edge after a read, so in the bench's
+zero-delay simulation it makes the same accesses half a cycle early and
+nothing at the pins changes. Only a timing simulation or timing analysis
+would see it. The reasoning is in the testbench notes, and it is by hand,
+not by a tool.
+
+After the bench change the tower mask bench patch was merged again onto the
+new files, by a three-way merge of release 1.1's edits without conflicts.
+Only its hunk offsets changed. With ``make tower-mask-source`` the patched
+bench passes ``--only lock,design,bench,coverage`` on release 1.1 (12 runs,
+590 of 590 lines and 222 of 222 branches, 152 s). The model patch still
+applies, with its hunk in ``tests/test_model.py`` 16 lines further down.

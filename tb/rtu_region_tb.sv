@@ -863,6 +863,8 @@ module rtu_region_tb;
       send_directed();
     end
 
+    -> ties_start;
+    wait (ties_done);
     directed_margins(0);
     directed_margins(1);
     -> row_margins_start;
@@ -871,6 +873,94 @@ module rtu_region_tb;
     stop_run();
     directed_thresholds();
   endtask
+
+  // TIES WITHIN A COLUMN
+  // The seven-row maximum of a column ranks equal sums by phi index, and its comparators
+  // take the rows before and after the beat as separate groups, whose order changes at
+  // the phi wrap. Each crossing gives column c one of the profiles below around row m,
+  // and window (v, m) three columns away a sum of 400 that loses to column c alone. If c
+  // then passes on a wrong maximum at row m, because three equal rows rank in a circle
+  // or because a row 128 below the maximum outranks it, window (v, m) fires.
+  localparam int TIE_SHAPES = 5;
+  localparam int TIE_ROWS [TIE_SHAPES][10] = '{       // Et of c's windows, rows m - 3 to m + 6
+    '{250, 200, 0, 150, 100, 100, 250, 0, 100, 250},  // 600 at m - 3, m and m + 3
+    '{0, 200, 0, 200, 200, 100, 100, 0, 250, 250},    // 600 at m - 2, m and m + 3
+    '{200, 250, 50, 100, 200, 100, 100, 0, 250, 250}, // 600 at m - 3, m - 2 and m + 3
+    '{232, 0, 0, 100, 100, 100, 100, 120, 120, 120},  // 332 at m - 3, 460 at m + 3
+    '{0, 132, 0, 100, 100, 100, 100, 120, 120, 120}   // 332 at m - 2, 460 at m + 3
+  };
+  localparam logic [6:0] TIE_TOPS [TIE_SHAPES] = '{  // rows m + 3 down to m - 3 at the maximum
+    7'b1001001, 7'b1001010, 7'b1000011, 7'b1000000, 7'b1000000
+  };
+  localparam int TIE_BELOW [TIE_SHAPES] = '{0, 0, 0, -3, -2};  // row 128 below it
+
+  // A process of its own, as for the row margins.
+  event ties_start;
+  bit   ties_done;
+
+  initial begin
+    ties_done = 1'b0;
+    @(ties_start);
+    directed_ties();
+    ties_done = 1'b1;
+  end
+
+  task automatic directed_ties();
+    int sent;
+    sent = 0;
+    for (int k = 0; k < COLS * TIE_SHAPES * 4 * 2; k++) begin
+      int c;
+      int shape;
+      int m;
+      int q;
+      c = k / (TIE_SHAPES * 8);
+      shape = (k / 8) % TIE_SHAPES;
+      q = Q - 3 + k % 2;
+      // the rows before m in the profile must lie in the beat before row m's
+      if (q > ((TIE_TOPS[shape][1] || TIE_BELOW[shape] == -2) ? 1 : 2)) continue;
+      m = ((k / 2) % 4) * Q + q;
+      place_tie(c, shape, m);
+      table_windows();
+      check_tie(c, shape, m);
+      send_packed();
+      sent++;
+    end
+    $display("random: %0d tie crossings sent", sent);
+  endtask
+
+  // Window (v, m) takes 100 in each of its rows from column v. To the east of c, that
+  // column also lies in c's windows, and c's own Et goes into column c. To the west,
+  // c's Et goes into column c + 3, beyond the reach of v.
+  function automatic int tie_victim(input int c);
+    return (c + 3 < COLS) ? c + 3 : c - 3;
+  endfunction
+
+  function automatic void place_tie(input int c, input int shape, input int m);
+    int victim;
+    victim = tie_victim(c);
+    for (int d = 0; d < 4; d++) add_tower(victim, m + d, 100);
+    for (int d = -3; d <= 6; d++) begin
+      int et;
+      et = TIE_ROWS[shape][d + 3];
+      if (victim > c && d >= 0 && d < 4) et -= 100;
+      add_tower((victim > c) ? c : c + 3, m + d + R, et);
+    end
+  endfunction
+
+  function automatic void check_tie(input int c, input int shape, input int m);
+    int victim;
+    int top;
+    int below;
+    logic [6:0] tops;
+    victim = tie_victim(c);
+    top = column_max(c, m);
+    below = TIE_BELOW[shape];
+    for (int d = -3; d <= 3; d++) tops[d + 3] = table_sum[c][(m + d + R) % R] == top;
+    if (tops != TIE_TOPS[shape] || (below != 0 && table_sum[c][(m + below + R) % R] != top - 128)
+        || (below != 0 && table_sum[victim][m] <= top - 128) || table_peak[victim][m] || !wins_against(victim, m, c))
+      bench_fail($sformatf("tie crossing for column %0d at row %0d, profile %0d: maximum %0d at rows %b, window (%0d, %0d) %0d, peak %b",
+                           c, m, shape, top, tops, victim, m, table_sum[victim][m], table_peak[victim][m]));
+  endfunction
 
   // MARGINS AGAINST OTHER COLUMNS
   // Window (e, p) meets the window of column e + k in the same rows, whose sum is the

@@ -242,6 +242,22 @@ class FunctionCases(unittest.TestCase):
                 outputs, _ = model.Copy(plain_config()).run(stimulus)
                 self.assertEqual((column, row) in hits_of(outputs, 2), fires, (column, offset, margin))
 
+    def test_tie_within_a_column_decides_alone(self):
+        # Column 0 holds 600 at rows 3, 5 and 8, where row 8 wins the tie, and column 6
+        # holds 460 at row 0 with 332 at row 11. Window (3, p) holds 400 and loses to them.
+        column0 = {3: 200, 5: 100, 6: 100, 10: 250, 11: 250}
+        column9 = {11: 132, 13: 100, 14: 100, 15: 100, 0: 100, 1: 120, 2: 120, 3: 120}
+        for rows, east, row, hits in ((column0, False, 5, {(0, 8): 3}), (column9, True, 13, {(7, 0): 3})):
+            for alone in (False, True):
+                stimulus = quiet_stimulus(12)
+                for step in range(4):
+                    put_sample(stimulus, 2, 3, (row + step) % ROWS, 100)
+                for other_row, value in rows.items():
+                    if not alone:
+                        put_tower(stimulus, 2, 9 if east else 0, other_row, value)
+                outputs, _ = model.Copy(plain_config()).run(stimulus)
+                self.assertEqual(hits_of(outputs, 2), {(3, row): 3} if alone else hits, (row, alone))
+
     def test_two_copies_pass_columns_west(self):
         configs = [plain_config(), plain_config()]
         stimuli = [quiet_stimulus(12), quiet_stimulus(12)]

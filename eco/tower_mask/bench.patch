@@ -24,7 +24,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  random             pedestals for all 64 slots with the full 8-bit range, random
                     coefficients, shifts, thresholds and masks, WIN, COEF and
                     SHIFT rewritten while crossings run, saturated deposits and
-@@ -42,21 +47,32 @@
+@@ -43,21 +48,32 @@
                     writes to ID and XING, which must end without ``pslverr``
                     and leave every register as it was,
                     pedestals while running, a STATUS clear against an error,
@@ -62,7 +62,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  =================  ===========================================================
  
  Outputs are judged in every cycle from the second ``clk`` edge of the first
-@@ -150,6 +166,54 @@
+@@ -176,6 +192,54 @@
  ``tests/test_model.py`` holds the first two cases and an example of each
  set against the model.
  
@@ -117,7 +117,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  Choices the checker allows
  --------------------------
  
-@@ -168,6 +232,13 @@
+@@ -194,6 +258,13 @@
  - the crossing at which a cleared ``run`` ends the lock is read from
    ``nbr_w_valid``, and the bench sends no valid beat or accept meanwhile,
  - XING may lag the sample input by up to three crossings,
@@ -571,7 +571,7 @@ diff -ruN a/tb/rtu_region_tb.sv b/tb/rtu_region_tb.sv
      nbr_busy = 1'b1;
      l1a_mode = 1;
      start_run();
-@@ -1268,6 +1351,7 @@
+@@ -1358,6 +1441,7 @@
      apb_read(ADDR_COEF, value);
      apb_read(ADDR_SHIFT, value);
      apb_read(ADDR_XING, value);
@@ -579,7 +579,7 @@ diff -ruN a/tb/rtu_region_tb.sv b/tb/rtu_region_tb.sv
      for (int w = 0; w < W; w += 9) apb_read(ADDR_WIN + 16'(4 * w), value);
  
      // every field, with reserved bits set
-@@ -1332,9 +1416,35 @@
+@@ -1422,9 +1506,35 @@
          apb_read(ped_address(tile, word, 1), value);
        end
  
@@ -616,7 +616,7 @@ diff -ruN a/tb/rtu_region_tb.sv b/tb/rtu_region_tb.sv
      apb_expect(16'h0FFC, 1'b0, 32'd0, 1'b1, 1'b1);
      apb_expect(ADDR_WIN + 16'(4 * W), 1'b0, 32'd0, 1'b1, 1'b1);
      apb_expect(ADDR_WIN + 16'(4 * W), 1'b1, 32'd0, 1'b1, 1'b1);
-@@ -1379,6 +1489,12 @@
+@@ -1469,6 +1579,12 @@
      read_status(value);
      status_clear_sweep();
  
@@ -629,7 +629,7 @@ diff -ruN a/tb/rtu_region_tb.sv b/tb/rtu_region_tb.sv
      // pedestals while running are refused at once and leave the memory alone
      apb_expect(ped_address(1, 5, 0), 1'b1, 32'hDEADBEEF, 1'b1, 1'b1);
      apb_expect(ped_address(2, 9, 1), 1'b0, 32'd0, 1'b1, 1'b1);
-@@ -1394,6 +1510,7 @@
+@@ -1484,6 +1600,7 @@
        if (apb_cycles < 2) bench_fail("pedestal access after presetn refused before the handshake");
        crossings(4);
      end
@@ -637,7 +637,7 @@ diff -ruN a/tb/rtu_region_tb.sv b/tb/rtu_region_tb.sv
      stop_run();
  
      // the same with run set and no samples, so that no lock is held
-@@ -1423,6 +1540,7 @@
+@@ -1513,6 +1630,7 @@
      apb_read(ADDR_COEF, value);
      apb_read(ADDR_SHIFT, value);
      apb_read(ADDR_XING, value);
@@ -645,7 +645,7 @@ diff -ruN a/tb/rtu_region_tb.sv b/tb/rtu_region_tb.sv
    endtask
  
    // STATUS CLEAR AGAINST AN ERROR
-@@ -1540,6 +1658,9 @@
+@@ -1630,6 +1748,9 @@
      start_run();
      crossings(30);
  
@@ -655,7 +655,7 @@ diff -ruN a/tb/rtu_region_tb.sv b/tb/rtu_region_tb.sv
      // core reset alone in mid-traffic, then an access in the first pclk cycle after it
      @(negedge clk);
      #(1.37);
-@@ -1550,17 +1671,21 @@
+@@ -1640,17 +1761,21 @@
      pclk_cycles(6);
      apb_read(ADDR_CTRL, value);
      apb_read(ADDR_LATENCY, value);
@@ -678,7 +678,7 @@ diff -ruN a/tb/rtu_region_tb.sv b/tb/rtu_region_tb.sv
  
      // no transfer completes while presetn is low
      fork
-@@ -1629,6 +1754,8 @@
+@@ -1719,6 +1844,8 @@
        core_reset_pulse(60.0 * period_ns);
        begin
          pclk_cycles(5);
@@ -687,7 +687,7 @@ diff -ruN a/tb/rtu_region_tb.sv b/tb/rtu_region_tb.sv
          apb_expect(ADDR_COEF, 1'b0, 32'd0, 1'b1, 1'b1);
          apb_expect(ADDR_WIN, 1'b1, 32'd5, 1'b1, 1'b1);
          apb_expect(ped_address(0, 3, 1), 1'b0, 32'd0, 1'b1, 1'b1);
-@@ -1645,6 +1772,49 @@
+@@ -1735,6 +1862,49 @@
      traffic_on = 1'b0;
      pclk_cycles(6);
  
@@ -737,7 +737,7 @@ diff -ruN a/tb/rtu_region_tb.sv b/tb/rtu_region_tb.sv
      // both resets in mid-traffic, at a random time
      configure_all(2);
      nbr_busy = 1'b1;
-@@ -1750,6 +1920,274 @@
+@@ -1840,6 +2010,274 @@
        end
    endtask
  
@@ -1012,7 +1012,7 @@ diff -ruN a/tb/rtu_region_tb.sv b/tb/rtu_region_tb.sv
    // SCAN AND TEST MODE
    bit scan_chains_seen;
  
-@@ -1783,6 +2221,7 @@
+@@ -1873,6 +2311,7 @@
      apb_read(ADDR_LATENCY, value);
      apb_read(ADDR_COEF, value);
      apb_read(ADDR_SHIFT, value);
@@ -1020,7 +1020,7 @@ diff -ruN a/tb/rtu_region_tb.sv b/tb/rtu_region_tb.sv
    endtask
  
    task automatic test_scan();
-@@ -1799,7 +2238,7 @@
+@@ -1889,7 +2328,7 @@
        @(posedge pclk);
        #(pclk_period_ns * (0.05 + 0.1 * k));
        presetn = 1'b1;
@@ -1029,7 +1029,7 @@ diff -ruN a/tb/rtu_region_tb.sv b/tb/rtu_region_tb.sv
        else apb_expect(ADDR_COEF, 1'b0, 32'd0, 1'b0, 1'b0);
      end
  
-@@ -1831,6 +2270,7 @@
+@@ -1921,6 +2360,7 @@
      // WIN the data of the last window transfer, LATENCY, COEF and SHIFT their fields of
      // the last transfer that reached the core.
      scan_chains_seen = 1'b0;
@@ -1037,7 +1037,7 @@ diff -ruN a/tb/rtu_region_tb.sv b/tb/rtu_region_tb.sv
      for (int w = 0; w < W; w++) apb_write(ADDR_WIN + 16'(4 * w), random_win());
      apb_write(ADDR_LATENCY, 32'd99);
      apb_write(ADDR_COEF, 32'h13579);
-@@ -1964,7 +2404,28 @@
+@@ -2054,7 +2494,28 @@
      if (!$value$plusargs("pclk_ns=%f", pclk_period_ns)) pclk_period_ns = 20.0;
      pclk_offset_ns = 3.0 + (seed % 7) * 1.7;
      start_bench(seed);
@@ -1067,7 +1067,7 @@ diff -ruN a/tb/rtu_region_tb.sv b/tb/rtu_region_tb.sv
        "workload": test_workload();
        "random": test_random();
        "gaps": test_gaps();
-@@ -1976,11 +2437,10 @@
+@@ -2066,11 +2527,10 @@
        "pedreset": test_pedestal_reset();
        "scan": test_scan();
        "vectors": test_vectors();
