@@ -35,7 +35,10 @@ with `--release` against it: SIGNOFF PASS for all four, with nothing open.
 After the views check gained its loaded point, `make signoff` ran again on
 a clean checkout of `10e0316` (72 minutes): SIGNOFF PASS for all four, the
 same recorded figures, and every project check of the three releases
-passed.
+passed. In that checkout, brought to `749a671` (new bench cases only, and
+the tower mask source made again), `make release` gave SIGNOFF PASS with
+`--release` for all four (29, 31, 32 and 32 passed) in 44 minutes, with
+nothing open.
 
 <img src="doc/images/rtu_region_timing_eco.png" alt="cells of the timing ECO" width="160">
 
