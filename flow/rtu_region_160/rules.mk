@@ -1,0 +1,36 @@
+# The 160 MHz grade of the region (release 2.0) is built with the region's
+# rules, on the grade's tile and with release 1.1's RTL, the tower mask
+# patch applied (make tower-mask-source).
+TILE_RESULTS := $(ROOT)/build/rtu_tile_160/orfs/results/$(PLATFORM)/rtu_tile/base
+TILE_NETLIST := $(TILE_RESULTS)/6_final.v
+include flow/rtu_region/rules.mk
+RTL_LIST := flow/rtu_region/tower_mask_rtl_files.txt
+
+# The tower mask's RTL is a copy made by the release 1.1 rules.
+$(STAMPS)/synth: $(ROOT)/build/rtu_region_tower_mask/src/done
+$(ROOT)/build/rtu_region_tower_mask/src/done:
+	@echo "$@ is missing: the grade's RTL is release 1.1's (make tower-mask-source)"; exit 1
+
+# The tile's sign-off views are timed in the flow, so they must be made first.
+$(STAMPS)/synth $(STAMPS)/floorplan: $(foreach c,slow typ fast,$(TILE_SIGNOFF_VIEWS)/rtu_tile_$(c).lib)
+$(TILE_SIGNOFF_VIEWS)/%.lib:
+	@echo "$@ is missing: make LEVEL=rtu_tile_160 signoff-views"; exit 1
+
+# DIAGNOSIS
+# The worst late paths of a stage at the slow corner, summarized against
+# the placement: make LEVEL=rtu_region_160 diagnosis DIAG_STAGE=3_place
+DIAG_STAGE ?= 3_place
+DIAG_COUNT ?= 20
+DIAG_DIR = $(BUILD)/diagnosis
+.PHONY: diagnosis
+diagnosis: $(RESULTS)/$(DIAG_STAGE).odb $(RESULTS)/$(DIAG_STAGE).def
+	mkdir -p $(DIAG_DIR)
+	DIAG_DB=$< DIAG_LIBS="$(lib_slow)" DIAG_SDC=$(abspath $(FLOW_SDC)) DIAG_COUNT=$(DIAG_COUNT) \
+	  DIAG_TREE=$(if $(filter $(DIAG_STAGE),$(report_tree)),1,0) \
+	  DIAG_PARASITICS=$(if $(filter 5_1_grt,$(DIAG_STAGE)),global_routing,placement) \
+	  DIAG_REPORT=$(DIAG_DIR)/$(DIAG_STAGE).rpt PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(PNR_BATCH) flow/rtu_region_160/diagnosis.tcl > $(DIAG_DIR)/$(DIAG_STAGE).log 2>&1 \
+	  || { tail $(DIAG_DIR)/$(DIAG_STAGE).log; exit 1; }
+	$(PYTHON) flow/common/path_summary.py $(DIAG_DIR)/$(DIAG_STAGE).rpt --def $(RESULTS)/$(DIAG_STAGE).def \
+	  --long-um 250 > $(DIAG_DIR)/$(DIAG_STAGE).txt
+	@cat $(DIAG_DIR)/$(DIAG_STAGE).txt
