@@ -311,6 +311,9 @@ include flow/rtu_region/tower_mask.mk
 # RELEASE 1.2
 include flow/rtu_region/timing_eco.mk
 
+# RELEASE 2.0
+include flow/grade_160.mk
+
 .PHONY: check
 check:
 	env $(foreach v,$(CONFIG_VARS),-u $(v)) bash tests/check.sh
@@ -327,8 +330,9 @@ check:
 # release bars against that record.
 SIGNOFF_FLAGS ?= --record
 SIGNOFF_CONFIGS := signoff/rtu_tile.toml signoff/rtu_region.toml signoff/rtu_region_tower_mask.toml \
-  signoff/rtu_region_timing_eco.toml
-HANDOFF_MANIFESTS := build/handoff/MANIFEST build/handoff_tower_mask/MANIFEST build/handoff_timing_eco/MANIFEST
+  signoff/rtu_region_timing_eco.toml signoff/rtu_tile_160.toml signoff/rtu_region_160.toml
+HANDOFF_MANIFESTS := build/handoff/MANIFEST build/handoff_tower_mask/MANIFEST build/handoff_timing_eco/MANIFEST \
+  build/handoff_160/MANIFEST
 .PHONY: signoff release readme-picture handoff-commit
 signoff: all
 	$(MAKE) --no-print-directory tower-mask
@@ -336,6 +340,7 @@ signoff: all
 	$(MAKE) --no-print-directory handoff
 	$(MAKE) --no-print-directory tower-mask-handoff
 	$(MAKE) --no-print-directory timing-eco-handoff
+	$(MAKE) --no-print-directory grade-handoff
 	$(MAKE) --no-print-directory handoff-commit
 	$(foreach config,$(SIGNOFF_CONFIGS),signoff run $(config) $(SIGNOFF_FLAGS) &&) true
 	$(MAKE) --no-print-directory LEVEL=rtu_region check-floorplan
@@ -350,6 +355,10 @@ signoff: all
 	$(MAKE) --no-print-directory LEVEL=rtu_region timing-eco-scan-check
 	$(MAKE) --no-print-directory timing-eco-equivalence
 	$(MAKE) --no-print-directory timing-eco-checks
+	$(MAKE) --no-print-directory grade-floorplan
+	$(MAKE) --no-print-directory grade-equivalence
+	$(MAKE) --no-print-directory grade-checks
+	$(MAKE) --no-print-directory grade-lef
 
 # Each hand-off must name one commit with nothing changed in the checkout.
 handoff-commit:

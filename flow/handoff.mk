@@ -14,23 +14,24 @@ handoff:
 	$(handoff_make) LEVEL=rtu_region extract
 	$(handoff_make) LEVEL=rtu_region handoff-files
 
-ifeq ($(LEVEL),rtu_region)
+ifneq ($(filter rtu_region rtu_region_160,$(LEVEL)),)
 
 # INPUTS
 handoff_spef_slow := slow_1p08V_125C
 handoff_spef_typ := typ_1p20V_25C
 handoff_spef_fast := fast_1p32V_m40C
-HANDOFF_TILE_EXTRACTION := $(ROOT)/build/rtu_tile/extraction
+HANDOFF_TILE_EXTRACTION ?= $(ROOT)/build/rtu_tile/extraction
 HANDOFF_SUPPLY_LAYER := TopMetal1
 HANDOFF_SDC_LIMIT_PS := 0.1
 handoff_region_db := $(RESULTS)/$(FINAL_LAYOUT).odb
-handoff_mode_sdc = $(ROOT)/constraints/$(DESIGN_NAME)_$(1).sdc
+HANDOFF_SDC_NAME ?= $(DESIGN_NAME)
+handoff_mode_sdc = $(ROOT)/constraints/$(HANDOFF_SDC_NAME)_$(1).sdc
 
 # The tile is timed by its sign-off views, which are written from its final
 # database with sign-off's extraction of each corner. The flow's views of
 # the tile have the flow's nominal RC, which made the bus through the tiles
 # up to 0.22 ns faster than the flat design at the slow corner.
-TILE_SIGNOFF_VIEWS := $(ROOT)/build/rtu_tile/signoff_views
+TILE_SIGNOFF_VIEWS ?= $(ROOT)/build/rtu_tile/signoff_views
 handoff_region_libs = $(patsubst $(TILE_VIEWS)/%,$(TILE_SIGNOFF_VIEWS)/%,$(lib_$(1)))
 
 handoff_files := $(addprefix $(HANDOFF)/,$(DESIGN_NAME).gds $(DESIGN_NAME).lef \

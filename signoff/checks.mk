@@ -18,6 +18,8 @@ CHECK_REGION_RESULTS ?= $(ROOT)/build/rtu_region/orfs/results/ihp-sg13g2/rtu_reg
 CHECK_TILE_VIEWS ?= $(ROOT)/build/rtu_tile/views
 # The region's final layout is the one after its hold ECO.
 CHECK_REGION_FINAL ?= 7_eco
+# The region's constraints, by mode
+CHECK_SDC_NAME ?= rtu_region
 CHECK_TARGETS := check-flat check-views check-abutment check-tm2 check-xprop
 
 .PHONY: check-signoff-scripts $(CHECK_TARGETS) check-force
@@ -36,7 +38,7 @@ check_libs_fast = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(call 
 CHECK_LATENCY_MAX := 5.1
 CHECK_SKEW_MAX := 0.7
 CHECK_VIEW_LIMIT_PS := 50
-CHECK_PERIOD := 6.666
+CHECK_PERIOD ?= 6.666
 CHECK_SETUP_UNCERTAINTY := 0.2
 CHECK_HOLD_UNCERTAINTY := 0.05
 CHECK_TM2_WIDTH_UM := 5
@@ -79,16 +81,17 @@ flat_inputs = TILE_NETLIST=$(CHECK_TILE_EXTRACTION)/layout/final.v REGION_NETLIS
 # Each level's extraction is brought up to date with its final layout first.
 # The release 1.1 checks name the goal that extracts their own layout.
 CHECK_REGION_EXTRACT ?= LEVEL=rtu_region extract
+CHECK_TILE_EXTRACT ?= LEVEL=rtu_tile extract
 .PHONY: check-extraction
 check-extraction:
-	$(MAKE) --no-print-directory -j1 -C $(ROOT) LEVEL=rtu_tile extract
+	$(MAKE) --no-print-directory -j1 -C $(ROOT) $(CHECK_TILE_EXTRACT)
 	$(MAKE) --no-print-directory -j1 -C $(ROOT) $(CHECK_REGION_EXTRACT)
 
 $(CHECK_DIR)/flat/%.txt: check-force | check-extraction
 	@mkdir -p $(@D)
 	rm -f $@
 	FLAT_LIBS="$(check_libs_$(word 2,$(subst _, ,$*)))" $(call flat_inputs,$(word 2,$(subst _, ,$*))) \
-	  FLAT_SDC=$(ROOT)/constraints/rtu_region_$(word 1,$(subst _, ,$*)).sdc FLAT_FIGURES=$@.tmp \
+	  FLAT_SDC=$(ROOT)/constraints/$(CHECK_SDC_NAME)_$(word 1,$(subst _, ,$*)).sdc FLAT_FIGURES=$@.tmp \
 	  $(PNR_BATCH) $(CHECK_SCRIPTS)/flat_timing.tcl > $(@D)/$*.log 2>&1 || { tail -5 $(@D)/$*.log; exit 1; }
 	mv $@.tmp $@
 
@@ -138,7 +141,7 @@ $(CHECK_DIR)/views/flat_%.ports: $(CHECK_SPEF_DIR)/flat_%.spef check-force | che
 	@mkdir -p $(@D)
 	rm -f $@
 	FLAT_LEFS="$(CHECK_LEFS)" FLAT_LIBS="$(check_libs_$*)" $(call flat_inputs,$*) FLAT_SPEF=$< \
-	  FLAT_SDC=$(ROOT)/constraints/rtu_region_flow.sdc FLAT_CORNER=$* FLAT_PORTS=$@.tmp \
+	  FLAT_SDC=$(ROOT)/constraints/$(CHECK_SDC_NAME)_flow.sdc FLAT_CORNER=$* FLAT_PORTS=$@.tmp \
 	  $(CHECK_STA) $(CHECK_SCRIPTS)/flat_view.tcl > $(@D)/flat_$*.log 2>&1 || { tail -5 $(@D)/flat_$*.log; exit 1; }
 	mv $@.tmp $@
 
@@ -146,7 +149,7 @@ $(CHECK_DIR)/views/loaded_%.ports: $(CHECK_SPEF_DIR)/flat_%.spef check-force | c
 	@mkdir -p $(@D)
 	rm -f $@
 	FLAT_LEFS="$(CHECK_LEFS)" FLAT_LIBS="$(check_libs_$*)" $(call flat_inputs,$*) FLAT_SPEF=$< \
-	  FLAT_SDC=$(ROOT)/constraints/rtu_region_flow.sdc FLAT_CORNER=$* FLAT_PORTS=$@.tmp \
+	  FLAT_SDC=$(ROOT)/constraints/$(CHECK_SDC_NAME)_flow.sdc FLAT_CORNER=$* FLAT_PORTS=$@.tmp \
 	  FLAT_INPUT_TRANSITION=$(CHECK_LOADED_TRANSITION) FLAT_OUTPUT_LOAD=$(CHECK_LOADED_LOAD) \
 	  $(CHECK_STA) $(CHECK_SCRIPTS)/flat_view.tcl > $(@D)/loaded_$*.log 2>&1 || { tail -5 $(@D)/loaded_$*.log; exit 1; }
 	mv $@.tmp $@

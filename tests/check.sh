@@ -45,6 +45,9 @@ step model python3 tests/test_model.py
 step two-copies tests/run_two_copies.sh
 # Release 1.1's patched RTL, which its bench and its layout both read
 step tower-mask-source make tower-mask-source
+# The memory views that the layouts of both grades read, made before they
+# start side by side
+step sram-views make LEVEL=rtu_region sram-views
 
 # The benches of both levels and of release 1.1, beside the layout steps.
 # Release 1.2 changes no logic: its bench is release 1.1's.
@@ -56,6 +59,24 @@ benches() {
 }
 benches > build/check/benches.out 2>&1 &
 benches_pid=$!
+
+# RELEASE 2.0
+# The 160 MHz grade of both levels, also beside the layout steps: each level
+# through routing, its hold stage and equivalence, sign-off before routing,
+# the routed layout's landing checks and the lock, and the final netlists
+# proved equal to the RTL. The region reads release 1.1's patched RTL.
+grade_routed="lock,slack,routing,constrained,sdc,exceptions,macros,grid"
+grade() {
+  step grade-tile make LEVEL=rtu_tile_160 place level-goals
+  step grade-early-tile signoff_step build/check/grade_early_tile.txt run signoff/rtu_tile_160.toml --early build/rtu_tile_160/orfs/results/ihp-sg13g2/rtu_tile/base/3_place.def --out build/check/grade_early_tile
+  step grade-routed-tile signoff_step build/check/grade_routed_tile.txt run signoff/rtu_tile_160.toml --only $grade_routed --out build/check/grade_routed_tile
+  step grade-region make LEVEL=rtu_region_160 place level-goals
+  step grade-early-region signoff_step build/check/grade_early_region.txt run signoff/rtu_region_160.toml --early build/rtu_region_160/orfs/results/ihp-sg13g2/rtu_region/base/3_place.def --out build/check/grade_early_region
+  step grade-routed-region signoff_step build/check/grade_routed_region.txt run signoff/rtu_region_160.toml --only $grade_routed --out build/check/grade_routed_region
+  step grade-equivalence make grade-equivalence
+}
+grade > build/check/grade.out 2>&1 &
+grade_pid=$!
 
 # LAYOUT AT FULL SIZE
 # Both levels to GDS, the tile first, since the region reads its views.
@@ -93,15 +114,18 @@ step flow-timing-eco make timing-eco
 step timing-eco-routed signoff_step build/check/timing_eco_routed.txt run signoff/rtu_region_timing_eco.toml --only slack,routing,frozen,structure --out build/check/timing_eco_routed
 step timing-eco-equivalence make timing-eco-equivalence
 
-# THE BENCHES' OUTPUT
+# THE BENCHES' AND THE GRADE'S OUTPUT
 wait $benches_pid
 echo "=== benches, run beside the layout steps:"
 cat build/check/benches.out
+wait $grade_pid
+echo "=== the 160 MHz grade, run beside the layout steps:"
+cat build/check/grade.out
 
 echo "build/ now holds $(du -sh build/ | cut -f1)"
 
 # A step that left no verdict counts as failed.
-expected=25
+expected=33
 passed=$(grep -c '^PASS ' "$results")
 failed=$(grep -c '^FAIL ' "$results")
 echo "failed: $(grep '^FAIL ' "$results" | cut -d' ' -f2 | tr '\n' ' ')"

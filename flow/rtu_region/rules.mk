@@ -47,6 +47,9 @@ $(SRAM_VIEWS)/%.lib: $(PLATFORM_DIR)/lib/%.lib
 
 $(STAMPS)/synth $(STAMPS)/floorplan: $(SRAM_COPIES)
 
+.PHONY: sram-views
+sram-views: $(SRAM_COPIES)
+
 # TILE ANTENNA VIEW
 # The tile's inputs drive sg13g2_buf_1 and larger buffers, whose smallest
 # gate area is taken for every input that the abstract leaves without one.

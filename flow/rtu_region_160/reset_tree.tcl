@@ -47,7 +47,8 @@ proc reset_tree_buffer {block master root name items} {
   set dbu [$block getDbUnitsPerMicron]
   $inst setLocation [expr {int($x * $dbu)}] [expr {int($y * $dbu)}]
   $inst setPlacementStatus PLACED
-  set net [odb::dbNet_create $block $name]
+  # A net named as its driver confuses the name map of the extracted SPEF.
+  set net [odb::dbNet_create $block "${name}_net"]
   $net setSigType SIGNAL
   [$inst findITerm A] connect $root
   [$inst findITerm X] connect $net
@@ -176,7 +177,7 @@ set_dont_touch [get_cells $made]
 set trunks [list [$root getName]]
 foreach name $made {
   if {![string match "rst_tree_0_*" $name]} {
-    lappend trunks $name
+    lappend trunks "${name}_net"
   }
 }
 set_net_routing -layers Metal4-Metal5 [get_nets $trunks]

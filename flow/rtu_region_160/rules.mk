@@ -34,3 +34,20 @@ diagnosis: $(RESULTS)/$(DIAG_STAGE).odb $(RESULTS)/$(DIAG_STAGE).def
 	$(PYTHON) flow/common/path_summary.py $(DIAG_DIR)/$(DIAG_STAGE).rpt --def $(RESULTS)/$(DIAG_STAGE).def \
 	  --long-um 250 > $(DIAG_DIR)/$(DIAG_STAGE).txt
 	@cat $(DIAG_DIR)/$(DIAG_STAGE).txt
+
+# HAND-OFF
+# The grade's hand-off is made by make grade-handoff, into its own folder.
+LEVEL_GOALS := finish eco equivalence scan-check
+HANDOFF_SDC_NAME := rtu_region_160
+HANDOFF_TILE_EXTRACTION := $(ROOT)/build/rtu_tile_160/extraction
+
+# PATH CLASSES
+# The worst late slack of each class of the plan's estimates, on sign-off's
+# extraction of the final layout at the slow corner
+.PHONY: path-classes
+path-classes: $(EXTRACTION)/done
+	CLASS_LIBS="$(lib_slow)" CLASS_DB=$(EXTRACTION)/layout/final.odb CLASS_SDC=$(ROOT)/constraints/rtu_region_160_func.sdc \
+	  CLASS_SPEF=$(EXTRACTION)/parasitics/slow_1p08V_125C.spef \
+	  $(OPENROAD) -exit -no_init -threads $(NUM_CORES) flow/rtu_region_160/path_classes.tcl > $(BUILD)/path_classes.log 2>&1 \
+	  || { tail $(BUILD)/path_classes.log; exit 1; }
+	@grep -E "^CLASS|MET\)|VIOLATED" $(BUILD)/path_classes.log
