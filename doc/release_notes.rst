@@ -1,0 +1,357 @@
+Region trigger unit release notes
+=================================
+
+The region trigger unit is released as the hard macro ``rtu_region`` in
+IHP SG13G2, with four instances of the hardened tile ``rtu_tile`` and
+twelve 256x64 SRAMs in an outline of 1,440 x 4,320 um. Releases 1.0 to 1.2
+run at 150 MHz and share one tile. Releases 1.1 and 1.2 are ECOs on the
+final database of the release before them, so the ports, pins and outline
+stay as in release 1.0.
+
+Release 2.0
+-----------
+
+Release 2.0 is the 160 MHz grade of the region, with release 1.1's function
+and release 1.2's abstract, and its record is in the run record of the
+160 MHz grade in runs/.
+
+Release 1.2
+-----------
+
+Release 1.2 adds timing margin to release 1.1 and changes no function. It
+is a timing ECO on release 1.1's final database that adds 16 buffers beside
+weak drivers of long nets on the TMASK read-back, the scan outputs and the
+memory reads, and 59 delay cells in front of memory inputs. No released
+cell is removed, moved or resized, the netlist is proved equal to release
+1.1's patched RTL, and the abstract equals release 1.1's byte for byte. The
+views are in ``build/handoff_timing_eco`` (``make timing-eco-handoff``).
+
+``make signoff`` on a clean checkout of commit ``62b6e9a`` rebuilt the
+tile, region 1.0, the tower mask ECO and the timing ECO, and the sign-off
+command gave **SIGNOFF PASS** for all four with ``--record``: ``rtu_tile``
+(28 passed), ``rtu_region`` (30), ``rtu_region_tower_mask`` (31) and
+``rtu_region_timing_eco`` (31, its ``[frozen]`` table and goals included).
+The project's checks of all three releases passed in the same run, and
+every hand-off manifest names ``62b6e9a``. The record is committed in
+``fabb5af``, and ``make release`` on that commit ran the four
+configurations with ``--release`` against it. It gave SIGNOFF PASS for all
+four, with nothing open.
+
+After the views check gained its loaded point, ``make signoff`` ran again
+on a clean checkout of ``10e0316`` (72 minutes). It gave SIGNOFF PASS for
+all four with the same recorded figures, and every project check of the
+three releases passed. In that checkout, brought to ``749a671`` (new bench
+cases only, and the tower mask source made again), ``make release`` gave
+SIGNOFF PASS with ``--release`` for all four (29, 31, 32 and 32 passed) in
+44 minutes, with nothing open.
+
+.. image:: images/rtu_region_timing_eco.png
+   :alt: cells of the timing ECO
+   :width: 160px
+
+The picture shows the ECO's 75 cells in red: delay cells at the memories'
+inputs in the north and south bands, and buffers beside the read
+multiplexers and scan flops (``make timing-eco-picture``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1
+     - release 1.2
+     - goal
+   * - setup, sign-off, slow (func / shift)
+     - +0.021 / +0.021 ns
+     - +0.180 / +0.267 ns
+     - at least +0.100 ns
+   * - hold, sign-off, fast (func / shift)
+     - +0.033 / +0.033 ns
+     - +0.077 / +0.077 ns
+     - at least +0.050 ns
+   * - setup, flat check, slow (func / shift)
+     - +0.0015 / +0.019 ns
+     - +0.178 / +0.266 ns
+     - at least +0.100 ns
+   * - hold, flat check, fast
+     - +0.033 ns
+     - +0.077 ns
+     - at least +0.050 ns
+   * - clock latency, skew (sign-off); flat skew at slow
+     - 2.635 ns, 0.313 ns; 0.402 ns
+     - 2.635 ns, 0.313 ns; 0.402 ns
+     - at most 5.1 and 0.7 ns
+   * - clock slew at typical
+     - 105.7 ps
+     - 105.7 ps
+     - at most 150 ps
+   * - power (typical, bench workload)
+     - 279.2 mW
+     - 279.2 mW
+     - at most 282 mW
+   * - static IR drop
+     - 0.327%
+     - 0.327%
+     - at most 1.0%
+   * - cells added, removed, moved, resized
+     - 1,511, 45, 0, 0
+     - 75, 0, 0, 0
+     - at most 150, 0, 0, 0
+   * - views against the flat design in OpenROAD (slow, typ, fast)
+     - 13.3, 7.8, 5.0 ps; loaded 13.6, 8.1, 4.6 ps
+     - 13.4, 7.9, 5.0 ps; loaded 13.6, 8.2, 4.6 ps
+     - at most 50 ps
+   * - two abutted copies, slow and fast (setup / hold)
+     - +2.517 / +1.562, +4.976 / +0.526 ns
+     - +2.517 / +1.562, +4.976 / +0.526 ns
+     - met
+
+The worst setup path of release 1.2 is the core reset into tile 3
+(+0.180 ns at sign-off, and +0.178 ns into its window gates in the flat
+check), which the ECO does not touch. The worst hold paths still end on
+memory inputs, now at +0.077 ns. The diagnosis, the estimate against the
+result and the runs are in the run record Timing ECO (release 1.2). The
+views check and the abutment check now time in OpenROAD, the timer of
+sign-off, because the place and route tool's timer was seen to be up to
+203 ps off at the ports (run record Port timing of the hand-off views in
+two timers).
+
+Release 1.1
+-----------
+
+Release 1.1 adds a tower mask, one bit per tower in the registers TMASK0 to
+TMASK3 (0x0020 to 0x002C). It silences a noisy tower without masking the
+sixteen windows it reaches, and it may be written while running. It is made
+as an ECO on release 1.0's final routed database, so the tile, the ports,
+the pins, the outline and every released cell's place stay as released, and
+the abstract equals release 1.0's in all 768 pins. The registers and the
+exact cycle from which a write applies are given in the interface (Region
+trigger unit interface, section Tower mask), and the ECO's logic and stages
+in the plan (Region trigger unit plan, section Release 1.1: tower mask
+ECO).
+
+``make signoff`` on a clean checkout of commit ``e8211bb`` rebuilt the
+tile, region 1.0 and the ECO, and the sign-off command gave **SIGNOFF
+PASS** for all three with ``--record``: ``rtu_tile`` (28 passed),
+``rtu_region`` (30) and ``rtu_region_tower_mask`` (31, its ``[frozen]``
+table and goals included). The project's checks of the ECO layout passed in
+the same run:
+
+- flat timing
+- the views of both releases
+- two abutted copies
+- TopMetal2 spacing
+- the four-state simulation
+- the floorplan and chain check
+- the scan shift through all nine chains
+- the equivalence of the ECO netlist with the patched RTL
+
+The record is committed in ``af2995a``, and ``make release`` on that commit
+ran the three configurations with ``--release`` against it. It gave SIGNOFF
+PASS for all three, with nothing open.
+
+.. image:: images/rtu_region_tower_mask.png
+   :alt: new cells of the tower mask ECO
+   :width: 160px
+
+The picture shows the ECO's new cells in red over the tiles and memories:
+the mask logic beside each stripe's subtractors in the north band, the
+repeaters of the read-back and strobe nets in the middle channel, and the
+decode and read joins in the south band (``make tower-mask-picture``).
+
+For the chip, release 1.1 changes only the register map (TMASK, and the
+refusal of its addresses in release 1.0) and the views' numbers. The new
+views are in ``build/handoff_tower_mask`` (``make tower-mask-handoff``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0
+     - release 1.1
+   * - setup, slow corner
+     - +0.212 ns
+     - +0.021 ns (the TMASK read-back between the bands)
+   * - hold, fast corner
+     - +0.033 ns
+     - +0.033 ns
+   * - clock latency, skew (sign-off, own registers)
+     -
+     - 2.63 ns, 0.313 ns
+   * - clock slew at typical
+     - 93 ps
+     - 106 ps
+   * - static IR drop
+     - 0.327%
+     - 0.327%
+   * - power (typical, bench workload)
+     - 278.5 mW
+     - 279.2 mW
+   * - cells of the top
+     - 16,403
+     - 17,871 placed (1,511 added, 45 removed, 0 moved, 0 resized)
+   * - scan
+     - 8 chains of 2,525 to 2,530 on ``clk``
+     - 8 chains of 2,545 to 2,550 on ``clk``, 1 of 92 on ``pclk``
+   * - coverage, mutants (patched RTL and bench)
+     - 100%, 100%; 30 of 30, 20 of 20
+     - 100%, 100%; 30 of 30, 20 of 20
+
+The run record Tower mask ECO (release 1.1) gives the patch against its
+estimate and what failed on the way. The patch has 1,511 cells against the
+plan's 900 to 1,000, because the synthesis builds each mask register's
+enable from two cells and the repair of the nets between the bands took
+194 buffers.
+
+Open for release 1.1: setup is thin, +0.021 ns at sign-off and +0.0015 ns
+in the project's flat check. The setup stage on sign-off's parasitics made
+no change, so the figure rests on the routed layout. Release 1.2 restores
+the margin.
+
+Release 1.0
+-----------
+
+Release 1.0 is commit ``286dc3d``. ``make signoff`` on a clean checkout of
+that commit rebuilt both levels from the RTL to GDS, the region's hold ECO
+included, and the sign-off command gave **SIGNOFF PASS** for ``rtu_tile``
+(28 checks passed) and for ``rtu_region`` (30 checks passed). The
+floorplan and scan chain check, the scan shift simulations of both levels,
+the hand-off views and the project's five sign-off checks passed in the
+same run. The RTL is frozen at commit ``ea0edac``. Release 1.0's own
+figures are in the table of release 1.1 above and in the run record
+Sign-off.
+
+Closed: every target of the specification, at both levels, and the
+acceptance run of two abutted copies through their views.
+
+Open, and listed in ``signoff/pending`` where a check stands behind it:
+
+- The kit's whole DRC deck, run once on the hand-off GDS outside the
+  sign-off command, marks the memories' own Metal1 pins as off the 5 nm
+  grid (12,288 places, drawn so in the kit's memory layout) and the density
+  rules of a layout without fill (107 windows). Fill is left to the chip.
+  The deck's extra rules added no marker, and the sign-off command's own
+  DRC with the extra rules passed (run record DRC with the kit's extra
+  rules). On release 1.2's GDS the deck gives the same rules (12,393
+  markers, 105 density windows and totals), and nothing else.
+- The region is built against the tile's views with the flow's nominal RC,
+  which are up to 0.22 ns optimistic through the tiles. Its sign-off, the
+  flat check and the hand-off views use the sign-off extraction, and pass.
+- Hold margins at the fast corner are thin: +0.033 ns in the region after
+  its hold ECO and +0.054 ns in the tile.
+- Power and IR drop are figures of one corner (typical) and one workload,
+  with an ideal supply on every TopMetal1 strap.
+
+Hand-off files
+--------------
+
+``make handoff`` writes the hand-off files of release 1.0 to
+``build/handoff`` from its final database, with a ``MANIFEST`` of sizes,
+SHA-256 sums and the commit. ``make tower-mask-handoff`` and ``make
+timing-eco-handoff`` write those of releases 1.1 and 1.2 the same way. The
+table below holds for each release. How a chip team places and connects
+the four copies is given in the Region trigger unit integration notes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - content
+     - checked by
+   * - ``rtu_region.gds``
+     - layout with the tile and the memories merged
+     - sign-off DRC and LVS (pass); kit's extra rules (open, see release
+       1.0)
+   * - ``rtu_region.lef``
+     - pins, obstructions, supply pins on TopMetal1
+     - floorplan check of pin sides, facing neighbor pins and layers
+   * - ``rtu_region_{slow,typ,fast}.lib``
+     - timing views, one corner a session, sign-off RC
+     - within 50 ps of the flat design's port timing in OpenROAD, at the
+       constraints' point and loaded (worst 10.4 ps; release 1.2: 13.6 ps)
+   * - ``rtu_region_{slow,fast}.lib``
+     -
+     - two abutted copies, setup and hold met
+   * - ``rtu_region.v``, ``rtu_tile.v``
+     - netlists with every cell on a signal net
+     - flat timing
+   * - ``*_{slow,fast}.spef``
+     - parasitics of both levels, sign-off extraction
+     - flat timing
+   * - ``rtu_region_{func,shift}_{slow,typ,fast}.sdc``
+     - constraints of each mode and corner with every figure written out
+     - same endpoint slacks as the committed constraints and sign-off at
+       that corner
+
+Not run for the release: the kit's antenna deck beyond the sign-off
+command's own antenna check, a timing run of the chip with four copies
+(only two are abutted), and gate-level simulation with delays.
+
+Building and checking
+---------------------
+
+The test command, which CI runs on every landing, is ``make check``. It
+lints both levels, runs the sign-off command's lock, design, bench,
+coverage and mutant checks at both levels, the reference model's tests and
+the two-copy simulation, builds both levels at full size to GDS with the
+hand-off views, and checks the floorplan and scan chains, the memory input
+registers, the constraints before routing, slack and routing after it, the
+equivalence of each synthesized netlist with the RTL, and the project's own
+checks.
+
+For release 1.1 it runs the same function checks on the patched RTL and
+bench and builds the tower mask ECO through routing and hold repair. It
+checks the ECO's removed cells against the sign-off exceptions, its
+floorplan and chains, and its slack, routing, frozen and structure checks,
+and proves the ECO's final netlist equal to the patched RTL. For release
+1.2 it builds the timing ECO through routing, runs its slack, routing,
+frozen and structure checks, and proves its netlist equal to release 1.1's
+patched RTL.
+
+The benches run beside the layout steps, and their output follows at the
+end. The run ends with a line ``N passed, N failed, of 25 steps``, and
+passes only with every step passed. On a clean clone of ``4ec4b64`` it
+took 26 minutes and wrote 8.3 GB under ``build/``. CI stops at once with
+less than 12 GB free there.
+
+``make signoff`` rebuilds every result from the committed files, release
+1.1's tower mask ECO and release 1.2's timing ECO included. It writes the
+hand-off of each release and checks that every manifest names the clean
+commit checked out, signs off the tile, the region and both ECOs with
+``--record``, and runs the project's checks on releases 1.0, 1.1 and 1.2.
+``make release`` then runs the four configurations with ``--release``
+against that record. ``make all`` builds without the sign-off runs. A stage
+reruns only when the content of its inputs changes. The project's own
+sign-off checks run with ``make -f signoff/checks.mk
+check-signoff-scripts``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - scope
+     - targets
+   * - each level (``LEVEL=rtu_tile`` or ``LEVEL=rtu_region``)
+     - ``synth``, ``floorplan``, ``place``, ``cts``, ``grt``, ``route``,
+       ``finish``, ``extract``, ``timing``, ``picture``, ``equivalence``,
+       ``scan-check``, ``early``
+   * - region only
+     - ``eco``, ``check-floorplan``
+   * - tile only
+     - ``abstract``, ``signoff-views``
+   * - without a level
+     - ``handoff``, ``drc-extra`` and ``drc-extra-timing-eco`` (the kit's
+       whole deck on release 1.0's or 1.2's GDS, about three hours),
+       ``pin-table``, ``readme-picture``
+   * - release 1.1, without a level
+     - ``tower-mask-source``, ``tower-mask`` (the ECO to GDS),
+       ``tower-mask-handoff``, ``tower-mask-equivalence``,
+       ``tower-mask-checks``, ``tower-mask-picture``
+   * - release 1.1, ``LEVEL=rtu_region``
+     - ``tower-mask-floorplan``, ``tower-mask-scan-check``,
+       ``tower-mask-frozen``, ``tower-mask-frozen-check``
+   * - release 1.2, without a level
+     - ``timing-eco`` (the ECO to GDS), ``timing-eco-handoff``,
+       ``timing-eco-equivalence``, ``timing-eco-checks``,
+       ``timing-eco-picture``
+   * - release 1.2, ``LEVEL=rtu_region``
+     - ``timing-eco-floorplan``, ``timing-eco-scan-check``,
+       ``timing-eco-diagnosis``
