@@ -320,10 +320,11 @@ check:
 
 # SIGN-OFF
 # Every level from its RTL to GDS, the region's hold ECO, the tower mask ECO
-# of release 1.1 and the timing ECO of release 1.2 included, then the
-# hand-off of each release, the sign-off command on each of the four
-# configurations, the tile first because the region reads its run, and the
-# project's own checks of each release. The hand-offs are written before
+# of release 1.1, the timing ECO of release 1.2 and both levels of the
+# 160 MHz grade included, then the hand-off of each release, the sign-off
+# command on each of the six configurations, each tile before its region
+# because the region reads its run, and the project's own checks of each
+# release. The hand-offs are written before
 # the sign-off record changes runs/, so that each manifest names the clean
 # commit that was checked out. The sign-off figures are recorded in
 # runs/signoff.csv, and make release then holds every configuration to the
@@ -337,6 +338,7 @@ HANDOFF_MANIFESTS := build/handoff/MANIFEST build/handoff_tower_mask/MANIFEST bu
 signoff: all
 	$(MAKE) --no-print-directory tower-mask
 	$(MAKE) --no-print-directory timing-eco
+	$(MAKE) --no-print-directory grade
 	$(MAKE) --no-print-directory handoff
 	$(MAKE) --no-print-directory tower-mask-handoff
 	$(MAKE) --no-print-directory timing-eco-handoff

@@ -16,7 +16,8 @@ grade:
 	$(grade_make) LEVEL=rtu_region_160 level-goals
 
 # HAND-OFF
-grade-handoff: grade
+grade-handoff:
+	$(grade_make) tower-mask-source
 	$(grade_make) LEVEL=rtu_tile_160 signoff-views extract
 	$(grade_make) LEVEL=rtu_region_160 extract
 	$(grade_make) LEVEL=rtu_region_160 handoff-files HANDOFF=$(GRADE_HANDOFF)
@@ -36,14 +37,14 @@ grade-lef:
 # EQUIVALENCE
 # The synthesized netlists are proved by each level's own goals, and the
 # final netlists here.
-grade-equivalence: grade
+grade-equivalence:
 	$(grade_make) LEVEL=rtu_tile_160 EQ_NETLIST=$(GRADE_TILE_RESULTS)/6_final.v \
 	  EQ_DIR=$(realpath $(GRADE_TILE))/eqcheck_final eqcheck
 	$(grade_make) LEVEL=rtu_region_160 EQ_NETLIST=$(GRADE_REGION_RESULTS)/7_eco.v \
 	  EQ_DIR=$(realpath $(GRADE_REGION))/eqcheck_final eqcheck
 
 # FLOORPLAN, CHAINS AND SCAN SHIFT
-grade-floorplan: grade
+grade-floorplan:
 	$(grade_make) LEVEL=rtu_region_160 check-floorplan
 
 # PROJECT CHECKS
@@ -57,6 +58,6 @@ grade-checks: grade-handoff
 	  CHECK_DESIGN=$(ROOT)/designs/rtu_region_160.json CHECK_SDC_NAME=rtu_region_160 CHECK_PERIOD=6.25
 
 # PICTURE
-grade-picture: grade
+grade-picture:
 	$(PYTHON) flow/common/gds_picture.py $(GRADE_REGION_RESULTS)/7_eco.gds doc/images/rtu_region_160.png \
 	  --width 240 --height 720

@@ -63,7 +63,7 @@ export SETUP_SLACK_MARGIN = 0.15
 
 # GLOBAL ROUTE
 export PRE_GLOBAL_ROUTE_TCL = $(RTU_ROOT)/flow/rtu_region/global_route.tcl
-export POST_GLOBAL_ROUTE_TCL = $(RTU_ROOT)/flow/rtu_region/antennas.tcl
+export POST_GLOBAL_ROUTE_TCL = $(RTU_ROOT)/flow/rtu_region_160/antennas.tcl
 
 # ROUTING
 # Decap cells break the Metal1 rules of the kit.

@@ -28,3 +28,21 @@ class_slack "pclk to clk crossings" -from [get_clocks pclk] -to [get_clocks clk]
 class_slack "into the tiles" -to [get_pins -of_objects $tiles -filter "direction == input"]
 class_slack "out of the tiles" -from [get_pins -of_objects $tiles -filter "direction == output"]
 class_slack "all" 
+
+# MEMORY PINS
+# The clock slew at each memory's clock pin and the load on its read data
+# pins, which set the memory's access time
+set worst_slew 0.0
+set worst_load 0.0
+foreach memory [concat $ring $pedestal] {
+  set name [get_full_name $memory]
+  set slew [get_property [get_pins $name/A_CLK] slew_max]
+  set worst_slew [expr {max($worst_slew, $slew)}]
+  foreach pin [get_pins $name/A_DOUT*] {
+    set net [get_nets -of_objects $pin]
+    set load [$net capacitance [sta::cmd_scene] max]
+    set worst_load [expr {max($worst_load, $load)}]
+  }
+}
+puts [format "memory clock slew at most %.1f ps, read data load at most %.1f fF" \
+  [expr {$worst_slew * 1e3}] [expr {$worst_load * 1e15}]]

@@ -45,7 +45,7 @@ HANDOFF_TILE_EXTRACTION := $(ROOT)/build/rtu_tile_160/extraction
 # The worst late slack of each class of the plan's estimates, on sign-off's
 # extraction of the final layout at the slow corner
 .PHONY: path-classes
-path-classes: $(EXTRACTION)/done
+path-classes: $(BUILD)/extraction/done
 	CLASS_LIBS="$(lib_slow)" CLASS_DB=$(EXTRACTION)/layout/final.odb CLASS_SDC=$(ROOT)/constraints/rtu_region_160_func.sdc \
 	  CLASS_SPEF=$(EXTRACTION)/parasitics/slow_1p08V_125C.spef \
 	  $(OPENROAD) -exit -no_init -threads $(NUM_CORES) flow/rtu_region_160/path_classes.tcl > $(BUILD)/path_classes.log 2>&1 \
