@@ -4,7 +4,8 @@ Region trigger unit integration notes
 The region trigger unit is a hard macro of 1,440 x 4,320 um (6.22 mm2) in
 IHP SG13G2. The chip places four copies side by side along eta, east edge
 to west edge, so that the neighbor bus of each copy connects to the next by
-abutment. Each copy needs ``clk`` at 150 MHz and ``pclk`` at 50 MHz, the
+abutment. Each copy needs ``clk`` at 150 MHz (160 MHz for the grade of
+release 2.0) and ``pclk`` at 50 MHz, the
 1.2 V supply on its TopMetal1 straps, and its own APB select. The figures
 below come from the final layout of the release named in the README, and
 the hand-off views of ``make handoff``.

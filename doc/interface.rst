@@ -29,7 +29,7 @@ Ports of rtu_region
 ===================  =====  ========  =======  ============================================
 port                 dir    width     clock    use
 ===================  =====  ========  =======  ============================================
-``clk``              in     1                  core clock, 150 MHz
+``clk``              in     1                  core clock, 150 MHz (160 MHz grade)
 ``rst_n``            in     1                  core reset, active low, asynchronous assert
 ``smp_valid``        in     1         clk      beat carries samples
 ``smp_first``        in     1         clk      beat 0 of a crossing

@@ -397,3 +397,70 @@ nets whose pins change are routed again. The ECO's own sign-off
 configuration has a ``[frozen]`` table that keeps logic and placement
 besides ports, pins, pin order and outline, and its final netlist is
 proved equal to release 1.1's patched RTL.
+
+Release 2.0: the 160 MHz grade
+------------------------------
+
+A chip that takes crossings at 40 MHz needs the macro at 160 MHz, where a
+crossing still spreads over four core cycles. Release 2.0 is that grade: a
+new layout of both levels with ``clk`` at 6.25 ns, release 1.1's function
+and release 1.2's abstract. Releases 1.0 to 1.2 stay as they are, with
+their own sources, scripts and figures.
+
+=========================  ======================================================
+item                       grade
+=========================  ======================================================
+levels                     ``rtu_tile_160`` and ``rtu_region_160`` (builds,
+                           constraints and sign-off configurations); the modules
+                           stay ``rtu_tile`` and ``rtu_region``
+function                   release 1.1's RTL (the tower mask patch applied),
+                           cycle for cycle; no further RTL change
+clocks                     ``clk`` 6.25 ns in ``func``, ``pclk`` 20 ns, both
+                           40 ns in ``shift``
+region port budgets        ``smp_*`` and ``l1a`` in 2.85 ns, ``nbr_e_*`` in and
+                           ``nbr_w_*`` out 3.10 ns, ``hit_*`` and ``ro_*`` out
+                           3.40 ns, APB 8 ns, scan 10 ns in ``shift``
+crossings and resets       ``set_max_delay`` of one ``clk`` period, 6.25 ns
+tile budgets               scaled from 6.666 ns, in the tile budgets note,
+                           section "The 160 MHz grade"
+tile                       outline 320 x 2,268 um and pins as in release 1.0
+region abstract            equal to release 1.2's in pins, obstructions, layers
+                           and supply pins
+=========================  ======================================================
+
+Where the time comes from
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The shorter period takes 0.416 ns from every path of release 1.2. We put
+these changes into the grade's flow, so that none of them needs an ECO:
+
+* The region's flow times the tiles with their sign-off views, written
+  from the routed tile with sign-off's extraction of each corner, so that
+  its repair sees the tiles as sign-off does. The flow's own views had
+  been up to 0.22 ns fast through the tiles.
+* Each memory read data pin drives its capture flop directly. After global
+  placement the flop is moved beside its pin, into the 80 um channel
+  between two ring memories or beside a pedestal memory's east edge,
+  the buffers that timing-driven placement had put on the read data nets
+  are taken out, and the nets are kept from repair.
+* The released core reset is built again after the clock tree as a tree of
+  its own: the chain of repair buffers is removed, the tiles' reset pins
+  get a branch of their own, the other loads are grouped by location eight
+  at a time, and the nets above the leaves are kept on Metal4 and Metal5.
+* The clock tree aims at a slew of 0.15 ns, where the base aims at 0.2 ns,
+  because the memories' access time grows with the slew at their clock
+  pin.
+* Repair keeps 0.15 ns of setup slack in hand, for the capacitance that
+  sign-off extracts above the flow's nominal rules at the slow corner.
+* The hold stage on sign-off's fast-corner parasitics after routing stays
+  as it is at 150 MHz (``7_eco``), since hold does not depend on the
+  period.
+
+The TMASK and read-back nets are repaired as any other net at 6.25 ns, so
+they get their repeaters in the flow. A useful skew on the memory clocks was
+kept as a fallback and was not needed.
+
+``make grade`` builds both levels, ``make grade-handoff`` their hand-off,
+and ``make grade-checks``, ``grade-floorplan``, ``grade-equivalence`` and
+``grade-lef`` run the project's checks on them. The runs are recorded in
+the run record of the 160 MHz grade.

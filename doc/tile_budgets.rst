@@ -210,3 +210,45 @@ netlist while the functional inputs toggle, and measures the delay from
 ``scan_in`` to ``scan_out``. It fails if a chain passes nothing, if the
 lengths do not add up to the flops of the netlist, or if they differ by
 more than one.
+
+The 160 MHz grade
+-----------------
+
+Release 2.0 runs ``clk`` at 6.25 ns, so 6.05 ns are split between the tile
+and what lies outside it. The tile keeps its outline and pins. Each part
+that the tile had inside at 6.666 ns is scaled by 6.25 / 6.666 and rounded
+down to 0.05 ns, so that the tile never gets a larger share of the cycle
+than at 150 MHz. The delay outside is what is left.
+
+=====================================  ==========  ===============  ==============
+ports                                  direction   delay outside    left inside
+=====================================  ==========  ===============  ==============
+``smp_*``, ``cfg_*``, ``rst_n``,       in          2.85 ns          3.20 ns
+``test_mode``, ``scan_in``
+``cfg_rdata``, ``ring_*``, ``hit_*``,  out         2.85 ns          3.20 ns
+``stat_nbr_err``, ``scan_out``
+neighbor and window inputs             in          4.20 ns          1.85 ns
+neighbor and window outputs            out         4.20 ns          1.85 ns
+pass-through columns                   in to out   port to port     0.90 ns
+``scan_in``, ``scan_out`` (shift)      in, out     10.0 ns          30 ns
+=====================================  ==========  ===============  ==============
+
+The neighbor chain then sums as follows, with the region's own budgets of
+3.10 ns on ``nbr_e`` and ``nbr_w``.
+
+=========================================  ===============================  ========  ========
+path                                       parts (ns)                       sum (ns)  limit
+=========================================  ===============================  ========  ========
+tile k+1 register through tile k to        1.85 + 0.05 + 0.9 + 0.05 + 1.85  4.70      6.05
+tile k-1 register
+region ``nbr_e`` pin through tile 3 to     3.1 + 0.05 + 0.9 + 0.05 + 1.85   5.95      6.05
+tile 2 register
+tile 1 register through tile 0 to          1.85 + 0.05 + 0.9 + 0.05         2.85      2.95
+region ``nbr_w`` pin
+region ``nbr_e`` pin to tile 3 register    3.1 + 0.05 + 1.85                5.00      6.05
+=========================================  ===============================  ========  ========
+
+The pass-through bound is written as 4.2 + 0.9 + 4.2 + 0.2 = 9.5 ns, plus
+the mean clock arrival. ``constraints/rtu_tile_160_*.sdc`` carry these
+numbers, and the tile's sign-off configuration of the grade gives the same
+port budgets.
