@@ -366,8 +366,16 @@ signoff: all
 handoff-commit:
 	$(PYTHON) flow/common/handoff_manifest.py --root $(ROOT) --check $(HANDOFF_MANIFESTS)
 
+# Every configuration is held to the release bars, and the verdicts are
+# listed at the end, so that an open grade does not hide the others.
 release:
-	$(foreach config,$(SIGNOFF_CONFIGS),signoff run $(config) --release &&) true
+	@status=0; for config in $(SIGNOFF_CONFIGS); do \
+	  signoff run $$config --release || status=1; \
+	done; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	  name=$$(basename $$config .toml); \
+	  echo "$$name: $$(python3 -c "import json,sys; print(json.load(open(sys.argv[1]))['verdict'])" build/signoff/$$name/report.json)"; \
+	done; exit $$status
 
 # DRC WITH THE KIT'S EXTRA RULES
 # The region's sign-off DRC leaves the kit's extra rules out at its size.
