@@ -231,3 +231,68 @@ requirements and the released specification, before its RTL was written.
      - Bits 2R to 31 of each TMASK register are reserved.
      - Bench run ``tower_mask``: read-back of the reserved bits at the
        built size, where there are none.
+
+Release 2.0: the 160 MHz grade
+------------------------------
+
+The plan of the grade was reviewed against the requirements and the
+released figures before its first synthesis.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - test or run that covers it
+   * - G2-1
+     - The tile keeps its 713,937 um2 core, and 62% within half a point
+       allows 446,211 um2 of cells. Synthesis at 6.25 ns that upsizes
+       1,500 logic cells would pass 62.5% and fail the floorplan check,
+       and the tile cannot grow.
+     - serious
+     - A budget of 446,200 um2 at the floorplan and about 499,700 um2
+       (70%) placed, read at the first synthesis, with synthesis at the
+       base period as the fallback. The first synthesis gave 442,124 um2
+       (61.93%) at the floorplan, so no fallback was needed.
+     - ``make grade-floorplan``: 61.93% at the floorplan, 69.33% routed.
+       The tile's sign-off goal ``utilisation_pct`` at most 70.
+   * - G2-2
+     - The region's flow timed the tiles with nominal-RC views up to
+       0.22 ns fast through the tiles, so a fix closed in the flow could
+       miss at sign-off.
+     - serious
+     - The grade's region reads the tile's sign-off views in its flow.
+       Every fix is judged by sign-off's slack.
+     - ``make LEVEL=rtu_region_160 path-classes`` on sign-off's
+       extraction: +0.457 ns into and +0.774 ns out of the tiles. Sign-off
+       slack +0.255 ns, flat check +0.253 ns.
+   * - G2-3
+     - Hold at the memory inputs has closed only on sign-off parasitics
+       after routing, so designing every fix into the flow would remove
+       the step that closed it.
+     - serious
+     - The hold stage on sign-off's fast parasitics stays as the grade's
+       ``7_eco`` stage. It added one delay cell to the flow's 654.
+     - Sign-off hold at the fast corner +0.030 ns, and the flat check's
+       +0.028 ns.
+   * - G2-4
+     - The bench runs at 6.666 ns unless told otherwise, so power and the
+       crossing tests would come from 150 MHz.
+     - minor
+     - The grade's design files pass ``+period_ns=6.25`` to every bench
+       run.
+     - The sign-off bench of both grade configurations (clock check: "the
+       runs applied 6.25 ns"), power 298.4 mW in the region.
+   * - G2-5
+     - At a 0.2 ns clock slew the memories' access leaves 0.23 ns for the
+       wire and the clock's variation, and release 1.2's read paths spent
+       0.10 to 0.18 ns in wire and repeaters.
+     - minor
+     - Capture flops beside the read data pins with no repeater between,
+       a clock tree slew aim of 0.15 ns, and the useful-skew room kept.
+     - ``path-classes``: ring reads +0.306 ns, pedestal reads +0.296 ns,
+       at most 122 ps of clock slew at a memory and 9.1 fF on a read data
+       pin.

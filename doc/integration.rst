@@ -231,3 +231,26 @@ by pin without their comments.
 Estimates: the power and IR drop figures come from one corner (typical)
 and one workload, and the IR drop assumes an ideal supply at every
 TopMetal1 strap.
+
+The 160 MHz grade
+-----------------
+
+Release 2.0 runs ``clk`` at 6.25 ns with ``pclk`` at 20 ns and the same
+ports, pins, outline, layers and supply pins, so a chip floorplan made for
+release 1.2 takes it unchanged. ``make grade-handoff`` writes its files to
+``build/handoff_160`` with the same names and a ``MANIFEST`` of their own.
+
+- The neighbor bus gives a copy's ``nbr_w_*`` outputs 3.10 ns and the next
+  copy's ``nbr_e_*`` inputs 3.10 ns, so 50 ps of the 6.25 ns cycle are
+  left for the abutment, where no wire is routed.
+- The other budgets of the locked limits are 2.85 ns for ``smp_*`` and
+  ``l1a``, and 3.40 ns for ``hit_*`` and ``ro_*``. APB and scan keep theirs.
+- The abstract's pins, obstructions, layers and supply pins equal release
+  1.2's line for line (``make grade-lef``). The antenna figures of 750 of
+  its 768 pins differ, because they come from the grade's own wires
+  between each pin and its buffer, so the grade's LEF is not release
+  1.2's file byte for byte. A chip that checks antennas across the macro's
+  pins must read the grade's own LEF.
+- The grade's clock tree gives ``clk`` 1.92 ns of latency and 0.208 ns of
+  skew at the slow corner in the region's own tree, and the flat check
+  1.68 to 2.01 ns over every sink.

@@ -1,0 +1,183 @@
+The 160 MHz grade (release 2.0)
+===============================
+
+The grade lays out both levels anew with ``clk`` at 6.25 ns: the tile from
+release 1.0's RTL, and the region from release 1.1's RTL with the tower
+mask patch applied. The plan's section "Release 2.0: the 160 MHz grade"
+gives the changes to the flow, and the tile budgets note the tile's budgets
+at 6.25 ns. The RTL does not change, so ``eco/grade_160`` holds no patch.
+Every figure below is at the slow corner in ``func`` mode unless it says
+otherwise.
+
+Synthesis and area
+------------------
+
+Both levels were synthesized at 6.25 ns with release 1.0's script.
+
+=========================  ====================  ====================
+figure                     tile                  region
+=========================  ====================  ====================
+cells, 150 MHz             20,926                7,275 (release 1.1)
+cells, 160 MHz             21,063                7,348
+cell area, 160 MHz         379,906 um2           4,173,523 um2 with
+                                                 the memories and tiles
+tile at the floorplan      442,124 um2, 61.93%   
+                           (budget 446,200 um2)
+tile placed                481,435 um2, 67.43%
+tile routed                494,996 um2, 69.33%
+                           (about 499,700 um2,
+                           70%)
+=========================  ====================  ====================
+
+The tile stays inside the budget of finding G2-1 at its floorplan, so it is
+synthesized at the grade's own period and needs no fallback to the base
+period (``make grade-floorplan``, which also holds its 62% target within
+half a point).
+
+Diagnosis at the first placement
+--------------------------------
+
+The first placement of each level ran the base's scripts with the grade's
+constraints. ``make LEVEL=rtu_region_160 diagnosis`` writes the worst 20
+late paths of a stage with their stages, repeaters and wire.
+
+**Tile.** Placement with ideal clocks gave +0.141 ns. The worst 20 were all
+pass-through outputs (``win_e_out_data``, ``nbr_w_data[88:95]``) against
+their 0.9 ns bound, and the worst register path was +0.29 ns. Global routing
+after the tree gave +0.101 ns, with hold at +0.067 ns at the fast corner, so
+the tile went on to routing without a change.
+
+**Region.** Placement with ideal clocks gave -0.429 ns, and the flow's
+report at global routing, with the placement's wire estimate, -0.634 ns.
+With the global route's own parasitics the worst was +0.067 ns. The paths
+fell into the plan's classes as follows.
+
+==================================  ============  =============================  ==================
+class                               plan (est.)   first placement and route      fix
+==================================  ============  =============================  ==================
+memory read into its capture flop   -0.26 ns      +0.067 to +0.09 ns at global   capture flops at
+                                                  route in the flow's RC; ring   the pins
+                                                  reads through 2 repeaters at
+                                                  268 to 779 um, pedestal reads
+                                                  through a ``buf_1`` 266 to
+                                                  497 um away
+core reset release                  -0.24 ns      -0.429 ns into the memory      reset tree
+                                                  enables and -0.132 ns of
+                                                  recovery in the north band at
+                                                  placement; a chain of up to
+                                                  28 repair buffers
+``clk`` and ``pclk`` crossings      -0.15 ns      +0.076 ns at global route      repair at 6.25 ns,
+(TMASK select, read-back)                         (APB hold register to the      0.15 ns margin
+                                                  read-back register)
+tile paths                          -0.26 ns      tile +0.101 ns at global       none needed
+                                                  route
+``scan_en`` at the functional       not in the    -0.338 ns at global route      flow budget 1.0 ns
+clocks (flow only)                  plan          into the pclk registers
+==================================  ============  =============================  ==================
+
+``scan_en`` is held by case analysis in both sign-off modes, and its paths
+exist only in the flow's own constraints, which leave it free so that the
+shift paths get hold repair. Its budget there was cut from 2.0 to 1.0 ns.
+
+Runs
+----
+
+=====  =================================================  =================  ==================
+run    change                                             global route       sign-off (routed)
+=====  =================================================  =================  ==================
+R1     base scripts, grade's constraints                  +0.067 ns          not routed
+R2     capture flops after global placement, reset tree   stopped at the     not routed
+       after the tree                                     tree
+R3     buffers taken off the read data nets first         -0.338 ns          not routed
+R4     ``scan_en`` budget, reset trunks on Metal4 and     +0.250 ns          +0.234 / +0.020 ns,
+       Metal5, repair margin 0.15 ns, tree slew 0.15 ns                      then +0.234 /
+                                                                             +0.031 ns after
+                                                                             the hold stage
+R5     reset tree nets named apart from their drivers     +0.250 ns          same as R4
+R6     port nets freed for antenna repair                 as R5              +0.255 / +0.030 ns
+=====  =================================================  =================  ==================
+
+- R2 moved only 430 of the 768 capture flops: timing-driven placement had
+  already put buffers on 338 read data nets, whose single load was then a
+  buffer. The reset tree stopped, because a repair buffer stood between the
+  synchronizer and the test mode multiplexer. Both scripts were mended to
+  look through buffers.
+- R3 built the reset tree of 379 buffers in three levels, after taking out
+  628 repair buffers. The repair at global routing then strung up to 37
+  ``buf_16`` repeaters at about 200 um along the mm-long trunks, and the
+  release reached the ring's capture flops at +0.003 ns.
+- R4's routed layout passed sign-off's slack at +0.234 ns, and the hold
+  stage on sign-off's fast parasitics added one delay cell. Its sign-off
+  extraction then failed: 379 nets named as their driving buffers had no
+  parasitics, since the SPEF's name map took each name for the instance.
+- R4 and R5 failed sign-off's antenna check on four ``nbr_e_data`` nets at
+  ratios of 630 to 740 on Metal5. Their buffers stood 100 um from the pins,
+  and the port nets, kept from repair, were kept from antenna repair too.
+  R6 frees them for the antenna repair alone.
+
+Result against the estimates
+----------------------------
+
+``make LEVEL=rtu_region_160 path-classes`` times R6 on sign-off's own
+extraction at the slow corner, with the tile's sign-off views.
+
+==================================  ============  ==========  ===================================
+class                               estimate      R6          worst path
+==================================  ============  ==========  ===================================
+ring memory read                    -0.26 ns      +0.306 ns   ``g_memory[1]`` to ``held[18]``
+pedestal memory read                -0.26 ns      +0.296 ns   ``g_memory[1]`` to ``word[96]``
+core reset release into the tiles   -0.24 ns      +0.761 ns   to ``u_tile3/rst_n``
+core reset release, region          -0.24 ns      +0.431 ns   to ``u_regs.cfg_wdata[6]`` (recovery)
+``pclk`` to ``clk`` crossings       -0.15 ns      +0.255 ns   ``hold_addr[11]`` to ``cfg_we[3]``
+``clk`` to ``pclk`` crossings       -0.15 ns      +1.698 ns   to ``u_apb.prdata[12]``
+into the tiles                      -0.26 ns      +0.457 ns   ``nbr_e_data`` to ``u_tile2``
+out of the tiles                    -0.26 ns      +0.774 ns   ``u_tile1`` to ``nbr_w_data[68]``
+==================================  ============  ==========  ===================================
+
+The memory clock pins see at most 122 ps of slew at the slow corner, and
+each read data pin drives at most 9.1 fF. Paths into and out of the tiles
+keep more than the 0.25 ns of finding G2-2, and the region's flow timed
+them with the tile's sign-off views. No useful skew was needed.
+
+Sign-off
+--------
+
+The sign-off command on the routed layouts (``signoff run``, default
+output), before the configurations' record existed:
+
+=========================  ===============================  ===============================
+figure                     ``rtu_tile_160``                 ``rtu_region_160``
+=========================  ===============================  ===============================
+setup, slow                +0.075 ns (pass-through bound),  +0.255 ns
+                           +0.221 ns register paths
+hold, fast                 +0.072 ns                        +0.030 ns
+clock latency, skew        1.28 ns, 0.160 ns                1.92 ns, 0.208 ns (own tree)
+clock slew, typical        102 ps                           90 ps
+power, typical, workload   51.5 mW                          298.4 mW (goal 310 mW)
+static IR drop             0.073%                           0.350%
+utilization                69.3% (goal 70%)                 70.5%
+cells                      26,874 placed                    17,368 own, 88,106 all levels
+DRC, LVS, router           0, pass, 0                       0, pass, 0
+=========================  ===============================  ===============================
+
+Every check passed at both levels except those that run the bench, which
+the next section explains.
+
+The project's checks on R6 (``make grade-checks``) all passed:
+
+- flat timing on sign-off extraction: setup +0.253 ns slow, hold +0.028 ns
+  fast, insertion 1.68 to 2.01 ns and skew 0.332 ns at slow over 20,395
+  sinks, in both modes;
+- views against the flat design: worst 8.1, 8.4 and 7.3 ps at slow,
+  typical and fast at the constraints' point, and 8.3, 8.1 and 6.9 ps with
+  150 ps on the inputs and 60 fF on the outputs;
+- two abutted copies: setup +2.10 ns and hold +1.33 ns at slow, +4.59 ns
+  and +0.456 ns at fast, on 98 bus pins;
+- TopMetal2 spacing, and the four-state simulation (527 checks, no unknown
+  control output).
+
+``make grade-floorplan`` passed every target with the tile's chains of 541
+to 542 flops and the region's of 2,545 to 2,550, and every failing case
+failed. ``make grade-equivalence`` proved both final netlists equal to
+their RTL, and each level's synthesized netlist was proved by its own
+goals.
