@@ -181,3 +181,62 @@ to 542 flops and the region's of 2,545 to 2,550, and every failing case
 failed. ``make grade-equivalence`` proved both final netlists equal to
 their RTL, and each level's synthesized netlist was proved by its own
 goals.
+
+Bench at 6.25 ns
+----------------
+
+The grade's design files run every bench at ``+period_ns=6.25``. Two runs
+fail, and each sign-off configuration lists them, and the coverage, mutant
+and gate-level runs that stop on them, in ``signoff/pending``.
+
+- ``rtu_tile_160``, ``workload`` seed 1, fails in the sign-off command's
+  simulator: ``hit_data of crossing 0 beat 1 is 0800000000000000, expected
+  0c00000000000000`` at lock-relative cycle 28. This is a fault of the
+  RTL. ``rtu_sample_in`` counts beats freely from reset, so ``first``
+  pulses every four cycles before a lock. When the lock falls off that
+  phase, ``rtu_window_cmp`` still holds the stale marker in ``first_line``,
+  ``beat_late`` has two bits set for the first crossing, and a window's
+  thresholds and masks are ORed with those of the window Q rows away. In
+  this run, window (7,5) with a sum of 1,125 met its own L0 threshold of
+  260 but was held to 260 OR 118 = 374 with the other window's mask bit
+  set, so its L0 bit was lost. The same double selection occurs at
+  6.666 ns (in ``random``, ``gaps`` and ``resets``), where the data did not
+  expose it. The event-driven simulator passes this run, because the
+  testbench's three ``negedge clk`` stimulus blocks share one random state
+  and the two simulators run them in different orders from cycle 9,955 on.
+  In the event-driven simulator the tile's ``resets`` seed 7 shows the same
+  fault instead.
+- ``rtu_region_160``, ``resets`` seed 7, fails in both simulators. The
+  test's core reset pulse lasts 60 clk periods, 375 ns or 18.75 pclk cycles
+  at 6.25 ns, while the transfers that it expects refused during the pulse
+  are counted in pclk cycles. The transfer to ``801c`` starts 0.25 pclk
+  cycles before ``rst_n`` rises and is refused at once, as the interface
+  asks, but the checker takes it for a transfer cut by the reset and counts
+  19 pclk cycles from the fall. The ID read that follows starts 2.75 pclk
+  cycles after the release, when the core may serve it, and the bench
+  expects a refusal. At 6.666 ns the pulse is 400 ns and both transfers
+  fall inside it. The same run later meets the window comparator's lock
+  fault (``4000.. expected c000..``).
+
+The testbench is locked for this release, and the grade keeps release
+1.1's function cycle for cycle, so neither is mended here. A change that
+clears the older ``first_line`` bits on the first valid sum of a lock made
+every tile run of the grade pass in both simulators in a trial outside the
+project. It was not checked against a lock that starts within eight cycles
+of the last one's end, and was not taken into the RTL.
+
+Abstract
+--------
+
+``make grade-lef`` compares the grade's hand-off LEF with release 1.2's.
+Every line but the antenna figures is equal, so the outline, pins,
+obstructions, layers and supply pins do not change. The antenna figures of
+750 of the 768 pins differ: the partial metal areas of 743 pins, the
+maximum area ratios of 460, the gate areas of 147 and the diffusion areas
+of 116. They differ because they come from the grade's own wires and buffers between
+each pin and the first cell, so ``cmp`` does not show the files equal.
+Equal figures would need release 1.0's port buffers, with their sizes and
+places, and the 6,778 wire segments of its 766 port nets to be taken into
+the grade's layout unchanged. We did not try that in this release, and the
+byte-for-byte target stays open (``grade_lef_antenna`` in the pending
+list).

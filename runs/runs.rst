@@ -218,3 +218,53 @@ this file.
      - 0
      - same figures as the run on 62b6e9a
      - views_loaded.rst
+   * - grade tile, first route
+     - rtu_tile_160
+     - sign-off, routed
+     - +0.075 (pass-through), +0.221 (registers)
+     - 0
+     - +0.072 fast
+     - none
+     - 0
+     - 494,996 (69.33%)
+     - grade_160.rst
+   * - grade region R1
+     - rtu_region_160
+     - placement and global route, base scripts
+     - -0.429 placed, +0.067 at global route
+     - 
+     - 
+     - 
+     - not routed
+     - 
+     - grade_160.rst
+   * - grade region R3
+     - rtu_region_160
+     - global route, capture flops and reset tree
+     - -0.338 (scan_en, flow only)
+     - 
+     - 
+     - 
+     - not routed
+     - 
+     - grade_160.rst
+   * - grade region R4
+     - rtu_region_160
+     - sign-off, routed and hold stage
+     - +0.234
+     - 0
+     - +0.031 fast
+     - 3 gcell edges, free tracks
+     - 0; extraction failed on 379 reset tree nets
+     - 
+     - grade_160.rst
+   * - grade region R6
+     - rtu_region_160
+     - sign-off, routed and hold stage
+     - +0.255
+     - 0
+     - +0.030 fast
+     - 3 gcell edges, free tracks
+     - 0
+     - 335,187; power 298.4 mW; flat +0.253 / +0.028
+     - grade_160.rst

@@ -11,8 +11,10 @@ the chip abuts four copies along eta.
 <img src="doc/images/rtu_region.png" alt="rtu_region layout, release 1.0" width="160">
 
 The picture is release 1.0's final layout (`make readme-picture`). Release
-1.2 is the current hand-off at 150 MHz (6.666 ns), and release 2.0, a
-160 MHz grade (6.25 ns), is being built. The history of each release, its
+1.2 is the current hand-off at 150 MHz (6.666 ns). Release 2.0, a
+160 MHz grade (6.25 ns) with release 1.1's function, is built and meets
+its layout targets, but it is not signed off: its bench has open items
+(see Status). The history of each release, its
 hand-off files and the make targets are in the
 [release notes](doc/release_notes.rst).
 
@@ -25,43 +27,46 @@ recorded in `runs/signoff.csv`, excerpts in the sign-off run record), F the
 project's flat check, V its views check, A its abutment check, P the
 floorplan and chain check, and B the bench that the sign-off command runs,
 all in the same run. Release 2.0 is held to the same targets with `clk` at
-6.25 ns.
+6.25 ns. Its column gives the grade's tile, then its region, from the
+grade's sign-off run and checks recorded in the run record of the 160 MHz
+grade (G), repeated by `make signoff` on a clean checkout of `d714a58`.
 
-| target | specification | tile | region, release 1.2 | release 2.0 (not yet signed off) |
+| target | specification | tile | region, release 1.2 | release 2.0: tile; region (not signed off) |
 |---|---|---|---|---|
-| setup, slow corner, `func` and `shift` | 6.666 ns, 200 ps uncertainty, 5% OCV | +0.154 ns (S) | +0.180 ns (S) | |
-| hold, fast corner | 50 ps uncertainty | +0.054 ns (S) | +0.077 ns (S) | |
-| flat timing, both levels together, sign-off RC | setup and hold met | (in the region's check) | setup +0.178 ns slow, hold +0.077 ns fast (F) | |
-| insertion delay, skew | at most 5.1 ns and 0.7 ns, over every flop and memory | 1.21 ns, 0.137 ns, own tree (S) | 2.46 to 2.87 ns, 0.402 ns at slow (F) | |
-| clock slew at typical | at most 150 ps | 97 ps (S) | 106 ps (S) | |
-| port budgets | as the locked limits | derived budgets met (S) | met (S) | |
-| tile utilization | 62% | 61.7% at the floorplan, 66.7% placed, 68.7% routed (P; standard cells over the core, as defined in the plan, RTL freeze) | | |
-| channels between tiles | at most 40 um | | 40 um (P) | |
-| outline | under 7 mm2, 3:1 | 320 x 2,268 um, 725,760 um2 (S) | 1,440 x 4,320 um, 6.22 mm2 (S) | |
-| static IR drop | at most 2% (1.0% a level) | 0.074% (S) | 0.327% (S) | |
-| trigger latency | at most 32 cycles | 27 cycles (B) | 27 cycles (B) | |
-| throughput | 4 cycles a crossing | 4 cycles (B) | 4 cycles (B) | |
-| timing views | within 50 ps of the routed macro, slow, typical, fast | | 13.4, 7.9, 5.0 ps worst of 3,044 port figures, timed in OpenROAD; 13.6, 8.2, 4.6 ps with 150 ps on the inputs and 60 fF on the outputs (V) | |
-| two abutted copies | setup and hold on the neighbor bus, slow and fast | | +2.52 / +1.56 ns slow, +4.98 / +0.53 ns fast (A) | |
-| scan | full scan, chains balanced, none mixing clocks | 8 chains of 541 to 542 (P) | 8 chains of 2,545 to 2,550 on `clk`, 1 of 92 on `pclk` (P) | |
-| DRC, LVS, router | clean | 0, pass, 0 (S) | 0, pass, 0 (S; kit's whole deck open for memory pins and density, see Status) | |
-| coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 100%, 100%; 27 of 30, 20 of 20 (S) | 100%, 100%; 30 of 30, 20 of 20 (S, patched RTL and bench) | |
-| cells | about 128,000 placed | 26,637 (S) | 17,946 own; 124,494 with four tiles (S) | |
+| setup, slow corner, `func` and `shift` | 6.666 ns, 200 ps uncertainty, 5% OCV | +0.154 ns (S) | +0.180 ns (S) | +0.075 ns (pass-through bound), +0.221 ns registers; +0.255 ns (G) |
+| hold, fast corner | 50 ps uncertainty | +0.054 ns (S) | +0.077 ns (S) | +0.072 ns; +0.030 ns (G) |
+| flat timing, both levels together, sign-off RC | setup and hold met | (in the region's check) | setup +0.178 ns slow, hold +0.077 ns fast (F) | setup +0.253 ns slow, hold +0.028 ns fast (G) |
+| insertion delay, skew | at most 5.1 ns and 0.7 ns, over every flop and memory | 1.21 ns, 0.137 ns, own tree (S) | 2.46 to 2.87 ns, 0.402 ns at slow (F) | 1.28 ns, 0.160 ns own tree; 1.68 to 2.01 ns, 0.332 ns at slow, flat (G) |
+| clock slew at typical | at most 150 ps | 97 ps (S) | 106 ps (S) | 102 ps; 90 ps (G) |
+| port budgets | as the locked limits | derived budgets met (S) | met (S) | tile budgets scaled to 6.25 ns, met; met (G) |
+| tile utilization | 62% | 61.7% at the floorplan, 66.7% placed, 68.7% routed (P; standard cells over the core, as defined in the plan, RTL freeze) | | 61.93% at the floorplan, 67.43% placed, 69.33% routed (G) |
+| channels between tiles | at most 40 um | | 40 um (P) | 40 um (G) |
+| outline | under 7 mm2, 3:1 | 320 x 2,268 um, 725,760 um2 (S) | 1,440 x 4,320 um, 6.22 mm2 (S) | unchanged (G) |
+| static IR drop | at most 2% (1.0% a level) | 0.074% (S) | 0.327% (S) | 0.073%; 0.350% (G) |
+| trigger latency | at most 32 cycles | 27 cycles (B) | 27 cycles (B) | 27 cycles (G, bench) |
+| throughput | 4 cycles a crossing | 4 cycles (B) | 4 cycles (B) | 4 cycles (G, bench) |
+| timing views | within 50 ps of the routed macro, slow, typical, fast | | 13.4, 7.9, 5.0 ps worst of 3,044 port figures, timed in OpenROAD; 13.6, 8.2, 4.6 ps with 150 ps on the inputs and 60 fF on the outputs (V) | 8.1, 8.4, 7.3 ps; 8.3, 8.1, 6.9 ps loaded (G) |
+| two abutted copies | setup and hold on the neighbor bus, slow and fast | | +2.52 / +1.56 ns slow, +4.98 / +0.53 ns fast (A) | +2.10 / +1.33 ns slow, +4.59 / +0.46 ns fast, at 6.25 ns (G) |
+| scan | full scan, chains balanced, none mixing clocks | 8 chains of 541 to 542 (P) | 8 chains of 2,545 to 2,550 on `clk`, 1 of 92 on `pclk` (P) | 8 chains of 541 to 542; 8 of 2,545 to 2,550 and 1 of 92 (G) |
+| DRC, LVS, router | clean | 0, pass, 0 (S) | 0, pass, 0 (S; kit's whole deck open for memory pins and density, see Status) | 0, pass, 0; 0, pass, 0 (G) |
+| coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 100%, 100%; 27 of 30, 20 of 20 (S) | 100%, 100%; 30 of 30, 20 of 20 (S, patched RTL and bench) | not judged: both stop at a failing bench run (open, see Status) |
+| cells | about 128,000 placed | 26,637 (S) | 17,946 own; 124,494 with four tiles (S) | 26,874; 17,368 own, 124,864 with four tiles (G) |
 
 Power at the bench's workload (typical corner) is 48.1 mW in the tile and
-279.2 mW in the region with its four tiles (S). The region of each release,
-from its own sign-off run:
+279.2 mW in the region with its four tiles (S), and 51.5 mW and 298.4 mW
+in release 2.0 at 160 MHz, against its goal of 310 mW (G). The region of
+each release, from its own sign-off run:
 
 | figure | release 1.0 | release 1.1 | release 1.2 | release 2.0 |
 |---|---|---|---|---|
 | change | first release | tower mask ECO | timing ECO | 160 MHz grade |
-| setup, slow corner | +0.212 ns | +0.021 ns | +0.180 ns | not yet signed off |
-| hold, fast corner | +0.033 ns | +0.033 ns | +0.077 ns | |
-| clock slew at typical | 93 ps | 106 ps | 106 ps | |
-| power (typical, bench workload) | 278.5 mW | 279.2 mW | 279.2 mW | |
-| static IR drop | 0.327% | 0.327% | 0.327% | |
-| `make signoff`, clean checkout | `286dc3d` | `e8211bb` | `62b6e9a`, again `10e0316` | |
-| `make release` | with releases 1.1 and 1.2 | `af2995a` | `fabb5af`, `749a671` | |
+| setup, slow corner | +0.212 ns | +0.021 ns | +0.180 ns | +0.255 ns |
+| hold, fast corner | +0.033 ns | +0.033 ns | +0.077 ns | +0.030 ns |
+| clock slew at typical | 93 ps | 106 ps | 106 ps | 90 ps |
+| power (typical, bench workload) | 278.5 mW | 279.2 mW | 279.2 mW | 298.4 mW at 160 MHz |
+| static IR drop | 0.327% | 0.327% | 0.327% | 0.350% |
+| `make signoff`, clean checkout | `286dc3d` | `e8211bb` | `62b6e9a`, again `10e0316` | `d714a58`, SIGNOFF OPEN |
+| `make release` | with releases 1.1 and 1.2 | `af2995a` | `fabb5af`, `749a671` | open items stop it |
 
 ## Status
 
@@ -92,7 +97,27 @@ Open, and listed in `signoff/pending` where a check stands behind it:
   a timing run of the chip with four copies, and gate-level simulation with
   delays.
 
-**Release 2.0:** not yet signed off.
+**Release 2.0 is not signed off.** Both levels of the grade meet every
+timing, layout and power target above at 6.25 ns, and the project's checks
+pass, but the sign-off command ends with SIGNOFF OPEN for `rtu_tile_160`
+and `rtu_region_160`, so `make release` fails on them. Open:
+
+- The window comparator's lock fault. `rtu_window_cmp` keeps the
+  first-beat markers that the free-running beat count makes before a
+  lock, so for the first crossing of a lock taken off that phase it ORs a
+  window's thresholds and masks with those of the window Q rows away. The
+  grade's bench exposes it (tile `workload` seed 1, hit bits lost at
+  lock-relative cycle 28). The fault is in the RTL of every release and
+  stays unexposed by the 150 MHz benches. The grade keeps release 1.1's
+  function cycle for cycle, so it is not mended here.
+- A bench fault at 6.25 ns: the reset test's core reset pulse is 60 clk
+  periods, too short at the faster clock for the pclk transfers that it
+  expects refused (region `resets` seed 7). The bench is locked.
+- Coverage, mutants and gate-level simulation of both grade levels stop at
+  these runs, so they give no figure.
+- The grade's hand-off LEF equals release 1.2's in outline, pins,
+  obstructions, layers and supply pins, but not byte for byte: the
+  antenna figures of 750 pins come from the grade's own port wiring.
 
 ## Test
 
@@ -100,11 +125,13 @@ The test command, which CI runs on every landing:
 
     make check
 
-It lints and simulates both levels, builds them and both ECOs at full size,
-checks each layout and proves each netlist equal to its RTL. It ends with a
-line `N passed, N failed, of 25 steps`, and passes only with every step
-passed. On a clean clone of `4ec4b64` it took 26 minutes and wrote 8.3 GB
-under `build/`. CI stops at once with less than 12 GB free there.
+It lints and simulates both levels, builds them, both ECOs and both levels
+of the 160 MHz grade at full size, checks each layout and proves each
+netlist equal to its RTL. It ends with a line `N passed, N failed, of 33
+steps`, and passes only with every step passed. On a clean clone of
+`77d0e87` it took 26 minutes, with the grade's steps beside the others.
+It writes 12 GB under `build/`, and CI stops at once with less than 16 GB
+free there.
 `make signoff` rebuilds every result from a clean checkout and signs it off
 with `--record`, and `make release` then runs the configurations with
 `--release` against that record.
