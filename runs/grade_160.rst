@@ -135,7 +135,9 @@ out of the tiles                    -0.26 ns      +0.774 ns   ``u_tile1`` to ``n
 ==================================  ============  ==========  ===================================
 
 The memory clock pins see at most 122 ps of slew at the slow corner, and
-each read data pin drives at most 9.1 fF. Paths into and out of the tiles
+each read data pin drives at most 9.1 fF. In R6 each of the 768 capture
+flops stands a median of 18 um and at most 37 um (centre to pin,
+Manhattan) from its read data pin, with no cell between. Paths into and out of the tiles
 keep more than the 0.25 ns of finding G2-2, and the region's flow timed
 them with the tile's sign-off views. No useful skew was needed.
 
@@ -235,7 +237,9 @@ obstructions, layers and supply pins do not change. The antenna figures of
 maximum area ratios of 460, the gate areas of 147 and the diffusion areas
 of 116. They differ because they come from the grade's own wires and buffers between
 each pin and the first cell, so ``cmp`` does not show the files equal.
-Equal figures would need release 1.0's port buffers, with their sizes and
+The tile's own abstract of the grade equals release 1.0's in the same way:
+every line but the antenna figures, which differ on 1,031 of its 1,062
+pins. Equal figures would need release 1.0's port buffers, with their sizes and
 places, and the 6,778 wire segments of its 766 port nets to be taken into
 the grade's layout unchanged. We did not try that in this release, and the
 byte-for-byte target stays open (``grade_lef_antenna`` in the pending
