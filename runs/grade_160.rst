@@ -184,6 +184,50 @@ failed. ``make grade-equivalence`` proved both final netlists equal to
 their RTL, and each level's synthesized netlist was proved by its own
 goals.
 
+Release run
+-----------
+
+``make signoff`` on a clean checkout of ``d714a58`` rebuilt every level
+and ECO of releases 1.0 to 1.2 and both levels of the grade, wrote the four
+hand-offs and ran the sign-off command with ``--record`` on the six
+configurations. The four configurations at 150 MHz passed with their
+recorded figures unchanged, and the grade's two gave the figures above:
+
+.. code-block:: text
+
+   SIGNOFF PASS rtu_tile: 28 passed; not applicable: frozen, macros, rebuilt, levels, faults, record
+   SIGNOFF PASS rtu_region: 30 passed; not applicable: frozen, rebuilt, faults, record
+   SIGNOFF PASS rtu_region_tower_mask: 31 passed; not applicable: rebuilt, faults, record
+   SIGNOFF PASS rtu_region_timing_eco: 31 passed; not applicable: rebuilt, faults, record
+   SIGNOFF OPEN rtu_tile_160 (not signed off): 24 passed; open: bench, coverage, mutants, gatesim; ...
+   SIGNOFF OPEN rtu_region_160 (not signed off): 25 passed; open: bench, coverage, mutants, gatesim, levels; ...
+
+The grade's final layouts in that run are the same as R6 (equal DEF).
+
+150 MHz against 160 MHz
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Worst sign-off slack of each corner and mode in that run, release 1.2's
+tile and region against the grade's, with the output checks included.
+
+======  =======  ================  ================  ================  ================
+mode    corner   tile setup        tile hold         region setup      region hold
+                 150 / 160 MHz     150 / 160 MHz     150 / 160 MHz     150 / 160 MHz
+======  =======  ================  ================  ================  ================
+func    slow     +0.154 / +0.075   +0.225 / +0.295   +0.180 / +0.255   +0.199 / +0.135
+func    typical  +0.486 / +0.389   +0.117 / +0.155   +1.513 / +1.497   +0.122 / +0.082
+func    fast     +0.657 / +0.562   +0.054 / +0.072   +1.990 / +1.849   +0.077 / +0.030
+shift   slow     +0.154 / +0.075   +0.225 / +0.295   +0.267 / +0.255   +0.199 / +0.135
+shift   typical  +0.486 / +0.389   +0.117 / +0.155   +2.801 / +2.674   +0.122 / +0.082
+shift   fast     +0.657 / +0.562   +0.054 / +0.072   +4.088 / +3.875   +0.077 / +0.030
+======  =======  ================  ================  ================  ================
+
+In ``func`` at the slow corner the grade's region has more setup slack than
+release 1.2 at 150 MHz, from the capture flops, the reset tree and the
+sign-off views in the flow. It has less hold slack, since its hold stage stops at
++0.03 ns where release 1.2's ECO aimed at +0.08 ns. The tile's setup
+minimum is its pass-through bound of 0.9 ns.
+
 Bench at 6.25 ns
 ----------------
 
