@@ -16,6 +16,23 @@ rtu_region,setup_slack_ns,0.211995
 rtu_region,synth_cells,6121
 rtu_region,timed_endpoints,23356
 rtu_region,wire_length_um,2.42556e+06
+rtu_region_160,bench_cycles_per_crossing,4
+rtu_region_160,bench_traffic_from_ns,62944.2
+rtu_region_160,bench_traffic_to_ns,75444.2
+rtu_region_160,bench_trigger_latency_cycles,27
+rtu_region_160,cell_area_um2,335187
+rtu_region_160,core_area_um2,6.18043e+06
+rtu_region_160,die_area_um2,6.2208e+06
+rtu_region_160,excepted_endpoints,7000
+rtu_region_160,exceptions,12
+rtu_region_160,hold_slack_ns,0.030148
+rtu_region_160,max_delays_ns,26.25
+rtu_region_160,period_ns,6.25
+rtu_region_160,power_mw,298.354
+rtu_region_160,setup_slack_ns,0.255453
+rtu_region_160,synth_cells,7332
+rtu_region_160,timed_endpoints,24316
+rtu_region_160,wire_length_um,2.74184e+06
 rtu_region_timing_eco,bench_cycles_per_crossing,4
 rtu_region_timing_eco,bench_traffic_from_ns,62967.5
 rtu_region_timing_eco,bench_traffic_to_ns,76299.5
@@ -67,3 +84,16 @@ rtu_tile,setup_slack_ns,0.153679
 rtu_tile,synth_cells,20926
 rtu_tile,timed_endpoints,27078
 rtu_tile,wire_length_um,1.49815e+06
+rtu_tile_160,cell_area_um2,494996
+rtu_tile_160,core_area_um2,713937
+rtu_tile_160,die_area_um2,725760
+rtu_tile_160,excepted_endpoints,260
+rtu_tile_160,exceptions,3
+rtu_tile_160,hold_slack_ns,0.071673
+rtu_tile_160,max_delays_ns,10.7847
+rtu_tile_160,period_ns,6.25
+rtu_tile_160,power_mw,51.4809
+rtu_tile_160,setup_slack_ns,0.075061
+rtu_tile_160,synth_cells,21063
+rtu_tile_160,timed_endpoints,27078
+rtu_tile_160,wire_length_um,1.47954e+06
