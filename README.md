@@ -74,7 +74,11 @@ Release 1.2 is signed off. The sign-off command gave **SIGNOFF PASS** for
 the tile, region 1.0 and both ECOs with `--record` in `make signoff` on a
 clean checkout of `10e0316`, where every project check of the three
 releases passed, and with `--release` in `make release` on `749a671`, with
-nothing open.
+nothing open. `make signoff` on a clean checkout of `d714a58` (105
+minutes) gave the same four verdicts with the recorded figures unchanged,
+SIGNOFF OPEN for the grade's two configurations, whose figures it recorded
+on `e8e995a`, and passed every project check of releases 1.0 to 1.2 and of
+the grade.
 
 Closed: every target of the specification above, at both levels, and the
 acceptance run of two abutted copies through their views.
