@@ -203,6 +203,18 @@ recorded figures unchanged, and the grade's two gave the figures above:
    SIGNOFF OPEN rtu_region_160 (not signed off): 25 passed; open: bench, coverage, mutants, gatesim, levels; ...
 
 The grade's final layouts in that run are the same as R6 (equal DEF).
+Every project check of the four releases passed, and the run took 105
+minutes. ``make release`` on ``e8e995a``, the commit of that record, held
+the six configurations to the release bars in 65 minutes:
+
+.. code-block:: text
+
+   SIGNOFF PASS rtu_tile: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+   SIGNOFF PASS rtu_region: 31 passed; not applicable: frozen, rebuilt, faults
+   SIGNOFF PASS rtu_region_tower_mask: 32 passed; not applicable: rebuilt, faults
+   SIGNOFF PASS rtu_region_timing_eco: 32 passed; not applicable: rebuilt, faults
+   SIGNOFF FAIL rtu_tile_160 (not signed off): 25 passed; failed: bench, coverage, mutants, gatesim; ...
+   SIGNOFF FAIL rtu_region_160 (not signed off): 26 passed; failed: bench, coverage, mutants, gatesim, levels; ...
 
 150 MHz against 160 MHz
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -66,7 +66,7 @@ each release, from its own sign-off run:
 | power (typical, bench workload) | 278.5 mW | 279.2 mW | 279.2 mW | 298.4 mW at 160 MHz |
 | static IR drop | 0.327% | 0.327% | 0.327% | 0.350% |
 | `make signoff`, clean checkout | `286dc3d` | `e8211bb` | `62b6e9a`, again `10e0316` | `d714a58`, SIGNOFF OPEN |
-| `make release` | with releases 1.1 and 1.2 | `af2995a` | `fabb5af`, `749a671` | open items stop it |
+| `make release` | with releases 1.1 and 1.2 | `af2995a` | `fabb5af`, `749a671`, `e8e995a` | `e8e995a`: fails on the open items |
 
 ## Status
 
@@ -78,7 +78,10 @@ nothing open. `make signoff` on a clean checkout of `d714a58` (105
 minutes) gave the same four verdicts with the recorded figures unchanged,
 SIGNOFF OPEN for the grade's two configurations, whose figures it recorded
 on `e8e995a`, and passed every project check of releases 1.0 to 1.2 and of
-the grade.
+the grade. `make release` on `e8e995a` (65 minutes) gave SIGNOFF PASS with
+`--release` for the four 150 MHz configurations (29, 31, 32 and 32 checks
+passed) and SIGNOFF FAIL for the grade's two, whose open items a release
+may not carry.
 
 Closed: every target of the specification above, at both levels, and the
 acceptance run of two abutted copies through their views.
