@@ -88,6 +88,9 @@ acceptance run of two abutted copies through their views.
 
 Open, and listed in `signoff/pending` where a check stands behind it:
 
+- The window comparator's lock fault, which the grade's bench found (see
+  release 2.0 below), is in the RTL of releases 1.0 to 1.2 too. Their
+  benches pass, because no run's data at 6.666 ns exposes it.
 - The kit's whole DRC deck, run outside the sign-off command, marks the
   memories' own Metal1 pins as off the 5 nm grid (12,288 places, drawn so
   in the kit's memory layout) and the density rules of a layout without
