@@ -97,3 +97,31 @@ found the same 13 rules::
 Two windows of minimum density fewer than release 1.0 fail (one of
 ``M4Fil.h``, one of ``M1Fil.h``), and no other rule appears. The tower
 mask GDS of release 1.1 was not run with this deck.
+
+Release 2.0
+-----------
+
+``make drc-extra-run`` ran the same deck on the 160 MHz grade's hand-off GDS
+(``build/handoff_160``, SHA-256 ``a5228be6…``, written from the layout R6
+of the grade's run record, whose DEF equals that of the release run of
+``d714a58``). It took 2 h 44 min (9,826 s) beside other runs and found the
+same 13 rules::
+
+     12288  metal1_pin_Offgrid
+        30  M5Fil.h
+        27  M2Fil.h
+        27  M3Fil.h
+        12  M4Fil.h
+         5  M1Fil.h
+         1  AFil.g
+         1  M1.j
+         1  M2.j
+         1  M3.j
+         1  M4.j
+         1  M5.j
+         1  TM2.c
+  drc: 12396 markers in 13 rules
+
+Three density windows more than release 1.2 fail (two of ``M4Fil.h``, one
+of ``M1Fil.h``), and no other rule appears, so the two pending rows of the
+memory pins and of fill cover the grade too.
