@@ -95,7 +95,8 @@ Open, and listed in `signoff/pending` where a check stands behind it:
   memories' own Metal1 pins as off the 5 nm grid (12,288 places, drawn so
   in the kit's memory layout) and the density rules of a layout without
   fill (107 windows). On release 1.2's GDS it gives the same rules (12,393
-  markers, 105 density windows and totals). Fill is left to the chip.
+  markers, 105 density windows and totals), and on the grade's too (12,396
+  markers). Fill is left to the chip.
 - The region is built against the tile's views with the flow's nominal RC,
   up to 0.22 ns optimistic through the tiles. Its sign-off, the flat check
   and the hand-off views use the sign-off extraction, and pass.
