@@ -311,7 +311,10 @@ include flow/rtu_region/tower_mask.mk
 # RELEASE 1.2
 include flow/rtu_region/timing_eco.mk
 
-# RELEASE 2.0
+# RELEASE 1.3
+include flow/rtu_region/lock_phase.mk
+
+# RELEASE 2.0 AND 2.1
 include flow/grade_160.mk
 
 .PHONY: check

@@ -91,10 +91,38 @@ pins carry, so crossing time runs on while ``smp_valid`` is low.
   in progress and the crossings already in the pipeline complete, and their
   outputs appear as usual. Beats after the lock ends enter as zero.
 
-After a core reset the filter history is zero. After ``run`` is cleared and
-set again, the history is zero only if at least 24 cycles passed between the
-end of the lock and the new lock. A shorter interval leaves the history
-undefined.
+Release 1.3 changes how crossings are framed around a lock. Every unit that
+follows the sample input frames its beats by a beat 0 marker that travels
+with them, so the marker stream must be well formed: markers exactly four
+cycles apart, or none.
+
+- After a core reset no marker is sent until the first lock.
+- While the lock is held, beat 0 of every crossing is marked.
+- When the lock ends, a drain of 8 crossings follows in the lock's phase.
+  If e is the last locked crossing (pin cycles 4e to 4e + 3), the drain
+  covers pin cycles 4e + 4 to 4e + 35 and marks beat 0 of crossings e + 1 to
+  e + 8. Its beats enter as zero and are not valid at any output.
+- During the drain ``smp_valid`` and ``smp_first`` are ignored. A
+  ``smp_first`` there acquires no lock and sets no error, even with ``run``
+  set.
+- A new lock is acquired only after the drain, from pin cycle 4e + 36 on, on
+  the first cycle with ``run`` set and ``smp_valid`` and ``smp_first`` both
+  high. That beat is beat 0 of crossing 0 of the new lock, in whatever phase
+  the pins give it.
+
+The drain's length comes from the deepest unit that frames beats. The last
+locked crossing's last hit-map beat leaves at 4e + 30, the time-peak test
+of that crossing reads crossing e + 1, whose hit-map beats would end at
+4e + 34, and the filter history of four crossings holds only zeros once
+crossings e + 5 to e + 8 have entered. Every lock therefore starts with a
+zero filter history, after a core reset and after ``run`` is cleared and set
+again alike.
+
+Releases 1.0 to 1.2 mark every fourth cycle from the core reset on, locked
+or not, and take a new lock as soon as ``run`` is set again. A lock taken
+off that free-running phase put two markers within four cycles, which the
+window comparator and the window sum frame as two beats at once (see the
+release notes' erratum).
 
 Outputs
 -------
@@ -126,9 +154,13 @@ that beat are zero. An east-most copy sees ``nbr_e_valid`` low throughout, and
 a neighbor that stops mid-traffic makes only the beats that it leaves invalid
 zero.
 
-While ``nbr_e_valid`` is high, ``nbr_e_first`` must be high exactly in beat 0,
-with or without the lock. A mismatch sets ``STATUS.nbr_frame_err``, and the
-data are used as they are.
+While ``nbr_e_valid`` is high, ``nbr_e_first`` must be high exactly in beat 0.
+A mismatch sets ``STATUS.nbr_frame_err``, and the data are used as they are.
+From release 1.3 the check runs only in the cycles in which the copy's own
+``nbr_w_valid`` is high as well, that is in the beats of its own locked
+crossings. An unlocked copy, or one in its drain, sends no frame of its own
+to compare with, so an east copy that locks earlier or stops later sets no
+error. Releases 1.0 to 1.2 compare in every cycle with ``nbr_e_valid`` high.
 The cycle of ``nbr_w_first`` never depends on ``nbr_e_*``.
 
 Function
@@ -357,8 +389,9 @@ output                                   reset    value
 ``hit_valid``                            rst_n    low until the first beat of the first lock
 ``hit_data``                             rst_n    zero in every cycle in which ``hit_valid`` is low
 ``nbr_w_first``, ``hit_first``           rst_n    low during the reset, afterwards meaningful only
-                                                  while the matching valid is high (they may pulse
-                                                  every fourth cycle before the first lock)
+                                                  while the matching valid is high (low until the
+                                                  first lock from release 1.3, and pulsing every
+                                                  fourth cycle before it in releases 1.0 to 1.2)
 ``ro_valid``, ``ro_data``                rst_n    low and zero until the first readout beat
 ``ro_first``                             rst_n    low, and high only in beat 0 of a readout
 ``pready``, ``pslverr``, ``prdata``      presetn  low and zero, and afterwards nonzero only in
@@ -374,7 +407,7 @@ port                 dir    width    use
 ===================  =====  =======  ===================================================
 ``clk``, ``rst_n``   in     1        core clock and the released core reset
 ``smp_valid``        in     1        beat of a locked crossing
-``smp_first``        in     1        beat 0, every fourth cycle, with or without lock
+``smp_first``        in     1        beat 0 of each locked and drain crossing (1.3)
 ``smp_data``         in     20Q      pedestal-subtracted samples of the tile's two columns
 ``cfg_coef``         in     20       COEF, held
 ``cfg_shift``        in     3        SHIFT, held
@@ -402,7 +435,7 @@ port                 dir    width    use
 ``hit_valid``        out    1        hit beat valid
 ``hit_first``        out    1        hit beat 0
 ``hit_data``         out    4Q       {L1, L0} of the tile's windows in the beat
-``stat_nbr_err``     out    1        one-cycle pulse on an east framing mismatch
+``stat_nbr_err``     out    1        one-cycle pulse on an east framing mismatch (1.3: counted by the region only with its own crossing valid)
 ``scan_en``          in     1        scan shift enable
 ``test_mode``        in     1        test mode
 ``scan_in``          in     8        scan chains
