@@ -296,3 +296,67 @@ released figures before its first synthesis.
      - ``path-classes``: ring reads +0.306 ns, pedestal reads +0.296 ns,
        at most 122 ps of clock slew at a memory and 9.1 fF on a read data
        pin.
+
+Release 1.3: lock phase fix
+---------------------------
+
+The plan of the fix was reviewed once against the requirements, the
+released interface and the released RTL. The marker rule held: with markers
+only while locked or draining, no unit sees two within four cycles, and a
+drain of 32 cycles covers every unit that frames beats. The findings below
+changed the rest of the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - test or run that covers it
+   * - LP-1
+     - Copies A (east) and B (west) are stopped to reload B's pedestals,
+       and A is started one APB transfer before B. From A's lock in cycle
+       L, A's ``nbr_w_first`` reaches B in L + 12, while B is unlocked,
+       past its drain and without markers. B's ``STATUS.nbr_frame_err`` is
+       set in L + 13, L + 17 and so on until 12 cycles after B locks.
+       Release 1.2 passes this case only because B's free-running count
+       keeps the stream's phase.
+     - serious
+     - The region counts the frame check only while the copy's own
+       crossings are valid (tile 3's kept valid, a cycle late as the
+       tiles' flags are). The interface and the tile's port table state
+       the rule.
+     - Bench run ``east_lock`` (``+seed=13``): the east copy locked before
+       the copy under test and stopped after it, with STATUS read back.
+   * - LP-2
+     - The grade's tile configuration runs the region bench on the
+       released sources. With a fix in the region alone, ``rtu_tile_160``
+       keeps failing ``workload`` seed 1, and its coverage, mutants and
+       gate-level simulation stay blocked behind it. The region's
+       ``resets`` seed 7 also fails, on the bench's core reset pulse of 60
+       ``clk`` cycles, which at 6.25 ns is too short for the ``pclk``
+       transfers that the test expects refused. The fix does not touch it.
+     - serious
+     - Every tile configuration of releases 1.3 and 2.1 runs its bench,
+       coverage, mutants and gate-level simulation with the patched
+       sources and bench on its unchanged tile netlist. The reset test's
+       pulse follows the interface's minimum lengths in both clocks.
+     - Sign-off of ``rtu_tile_160``, ``rtu_region_160``,
+       ``rtu_tile_lock_phase`` and ``rtu_region_lock_phase``.
+   * - LP-3
+     - ``acquire`` feeds ``pin_locked``, ``pin_beat`` and ``pin_slot``, and
+       through ``ped_read`` and ``ped_addr`` the 40 memory input registers
+       of the pedestal feeder, which stand at x = 139 to 1,219 um against
+       sample pins near 710 um. Gating it by the drain changes 62 registers
+       and nine nets across 1.1 mm of the north band, far above the
+       estimate of 30 to 80 cells.
+     - minor
+     - The pedestal read request and address stay on the released acquire
+       term, since a read during the drain is harmless. About 22 registers
+       of the sample input stage change, and the goal ``cells_added`` of
+       100 is set from that count.
+     - The ECO record (runs/lock_phase.rst): cells added, removed and
+       moved against the estimate, the ``[frozen]`` goals, and the
+       equivalence of the ECO netlist with the patched RTL.

@@ -464,3 +464,120 @@ kept as a fallback and was not needed.
 and ``make grade-checks``, ``grade-floorplan``, ``grade-equivalence`` and
 ``grade-lef`` run the project's checks on them. The runs are recorded in
 the run record of the 160 MHz grade.
+
+Release 1.3: lock phase fix
+---------------------------
+
+Release 1.3 mends a function fault that the grade's bench found and that
+releases 1.0 to 1.2 all carry. It is a functional ECO on release 1.2's
+final region database, made by release 1.1's method. The tiles, ports,
+pins, outline and abstract stay as in release 1.2.
+
+Cause
+~~~~~
+
+Every unit after the sample input stage frames its beats by the beat 0
+marker ``first`` that travels with them. Releases 1.0 to 1.2 raise the
+marker every fourth cycle from the core reset, whether the lock is held or
+not, and an acquire restarts the count. A lock taken one to three cycles
+after a free-running marker therefore puts two markers within four cycles
+into the tiles, and so does a new lock taken while the markers of the last
+one are still in flight. The window comparator then selects two beats at
+once in ``beat_late`` and ``beat_hit``. A window's thresholds and masks are
+ORed with those of the window Q rows away, and two held hit beats are ORed.
+The run record of the fix (runs/lock_phase.rst) shows where this reaches
+the pins.
+
+Marker and lock rule
+~~~~~~~~~~~~~~~~~~~~
+
+The tiles must see markers exactly four cycles apart, or none. The sample
+input stage now keeps to this rule:
+
+* No marker is sent after a core reset until the first lock.
+* Beat 0 of every locked crossing is marked.
+* When the lock ends, beat 0 of 8 more crossings is marked in the lock's
+  phase (the drain). Their beats enter as zero and are not valid at any
+  output.
+* ``smp_valid`` and ``smp_first`` are ignored during the drain. A new lock
+  is taken only after it, in whatever phase the pins give.
+
+Every lock therefore starts with a zero filter history, after a core reset
+and after ``run`` is cleared and set again alike.
+
+With no markers outside a lock, an unlocked copy would flag every correct
+beat 0 of a locked east copy. ``STATUS.nbr_frame_err`` therefore counts a
+mismatch only in the cycles in which the copy's own crossings are valid.
+
+Drain length
+~~~~~~~~~~~~
+
+Let e be the last locked crossing, whose last sample beat is on the pins
+in cycle 4e + 3. After that cycle each unit that frames beats still needs
+a marker or zero samples from the drain, or needs the next lock held off:
+
+=====================  ==============================================  =========  ======
+unit                   needs after 4e + 3                              until      cycles
+=====================  ==============================================  =========  ======
+window sum             marker of e + 1, for the beat 3 wrap of e       4e + 4     1
+filter, time peak      zero samples of e + 1, which K(e) compares      4e + 7     4
+                       with
+window comparator      marker of e + 2, which releases hit beat 3 of   4e + 8     5
+                       e, and no marker between
+readout                no ring write of a new lock (cycle L + 13)      4e + 8     5
+                       before the last read of an accept in e (cycle
+                       4e + 21)
+filter history         zero samples in the 16 history stages and the   4e + 23    20
+                       crossing before them, for E(0) and E(-1) of
+                       the next lock
+=====================  ==============================================  =========  ======
+
+The ring frames valid beats only. The pedestal feeder, the neighbor
+outputs and the hit output only delay the marker. None of them needs a
+drain.
+
+The filter sets the minimum at five crossings. We drain 8 crossings (pin
+cycles 4e + 4 to 4e + 35), so that crossing e + 1, which the time-peak
+test of e reads, has also left the hit pins (4e + 34) before a new lock
+enters. That is 12 cycles more than the filter needs, and one cycle more
+than crossing e + 1 needs. A three-bit count holds the drain.
+
+ECO scope
+~~~~~~~~~
+
+* In the sample input stage 22 registers take a new function: ``hold``,
+  the beat count (2), the crossing count (7), the slot (6), and ``keep``,
+  ``locked``, ``first``, ``beat`` (2) and ``start`` of the input register.
+  The drain adds four flops, a flag and its three-bit count. ``xing`` and
+  the sample data stay as released.
+* The pedestal read request and address stay on the released acquire
+  term, so the 40 memory input registers of the pedestal feeder and their
+  nets across the north band stay as released. A pedestal read during the
+  drain is harmless. It needs ``run`` set, which refuses APB pedestal
+  access, and the word it reads meets only beats that enter as zero.
+* In the region the flop of ``STATUS.nbr_frame_err`` takes the qualifier,
+  and one new flop (``own_valid``) delays tile 3's kept valid by a cycle,
+  as the tiles' frame flags are delayed.
+* The tiles' RTL, netlists, abstracts, GDS and views stay as released. The
+  tile configurations of releases 1.3 and 2.1 run the bench, coverage,
+  mutants and gate-level simulation with the patched sources and bench on
+  their unchanged tile netlists.
+
+We estimate 30 to 80 cells: the five flops, the cones of the changed
+registers made again, taps, chain joins and clock leaves. The net from tile
+3 to the frame check runs about 2.5 mm to the south band and may take up to
+20 repeaters, so the goal ``cells_added`` is 100. The cones that the patch
+replaces are removed, and no released cell moves or changes size.
+
+The patches stand in eco/lock_phase and apply after those of
+eco/tower_mask. ``make lock-phase-source`` builds the patched tree and
+``make lock-phase`` the ECO. Its sign-off configuration has a ``[frozen]``
+table against release 1.2's final layout.
+
+Release 2.1
+~~~~~~~~~~~
+
+The 160 MHz grade takes the same patches as release 2.1. Its database was
+never handed off, so its region is built again through the grade's own
+flow from the patched RTL instead of by an ECO, and must meet every goal
+that release 2.0 met. The grade's tile keeps release 1.0's RTL.

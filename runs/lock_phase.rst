@@ -1,0 +1,252 @@
+Lock phase fix (release 1.3)
+============================
+
+Release 1.3 mends a function fault of releases 1.0 to 1.2 at its cause, in
+the region's sample input stage, as an ECO on release 1.2's final
+database. The grade's bench found it (tile ``workload`` seed 1).
+
+The fault
+---------
+
+The sample input stage of releases 1.0 to 1.2 counts beats from the core
+reset, locked or not, and marks every count of 0 on ``first``. An acquire
+restarts the count at 0. A lock taken one to three cycles after a
+free-running marker therefore sends two markers within four cycles down the
+tiles, and a new lock taken after ``run`` is cleared and set again does the
+same against the markers that run on in the old phase.
+
+Every unit after the sample input stage either delays the marker with its
+beats or frames its beats by it. The window comparator is the one where the
+pair reaches the pins, because it selects the beat of its thresholds and
+masks (``beat_late``) and of its held hit bits (``beat_hit``) from four taps
+of its marker line, one tap per beat. Two markers within four cycles set two
+of those bits at once. We worked out from the RTL which cycles that
+touches, and saw each case in a differential simulation of the released
+and patched RTL outside the project's bench. There every lock's hit map,
+neighbor output and readout were compared with the same train locked alone
+after a core reset, for three trains and coefficient sets, with thresholds
+and masks that differ from window to window:
+
+* A first lock one cycle after a free-running marker. For beat 1 of
+  crossing 0 ``beat_late`` selects beats 1 and 2, so each window's
+  thresholds and masks are ORed with those of the window Q rows on, and
+  hit bits are lost at lock-relative cycle 28. Four of six trains lost
+  bits there.
+* A first lock two or three cycles after a free-running marker. The two
+  beats are selected at lock-relative cycles 17 to 20, which belong to the
+  unlocked crossing before the lock, and no output changed.
+* A new lock from cycle 4e + 4 to 4e + 7 after the last locked crossing e
+  (reachable from the pins from 4e + 6, since a CTRL write reaches the
+  core at least 6 cycles after the one before). The time-peak test of
+  crossing e reads the new lock's samples, so its kept Et on
+  ``nbr_w_data`` (4e + 12 to 4e + 15) changes. The comparator releases
+  other held beats into crossing e's hit map (seen at 4e + 27 and
+  4e + 29). The new lock's ring writes take the cycles in which a readout
+  accepted in crossing e still reads, the write wins, and the last
+  readout beats return stale data (seen at 4e + 21 to 4e + 24).
+* A later new lock one cycle after a marker of the old phase repeats the
+  first case (4e + 25, 4e + 29 and so on). A new lock before 4e + 24 also
+  takes old samples into its first energies or into the rise test of its
+  crossing 0. Release 1.2's interface left the history undefined there.
+
+The window sum sees the same pair, but only on beats of the unlocked
+crossing before a lock. A new lock cannot put a marker in 4e + 1 to 4e + 3,
+and 4e + 4 is always marked, so no valid window sum changes.
+
+Search of the framing units
+---------------------------
+
+We read every unit that carries ``first``, ``beat``, ``xing`` or a valid
+down a delay line or counts from a marker, in the released RTL (rtl/ with
+the tower mask patch) and in the patched tree
+(build/rtu_region_lock_phase/src/rtl). Cycles below are pin cycles of the
+sample beats, with e the last locked crossing and L the cycle of a new
+lock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 24 22 20 20
+
+   * - unit
+     - takes
+     - assumes
+     - release 1.2
+     - release 1.3
+   * - sample input (``rtu_sample_in``)
+     - ``smp_valid`` and ``smp_first`` at the pins. Counts beats and
+       crossings itself and drives ``first``, ``beat``, ``xing``,
+       ``locked``, ``keep`` and ``start``. The phase check compares
+       ``smp_first`` with ``beat``, only while locked.
+     - It is the source of the marker stream.
+     - Marks every fourth cycle from reset, locked or not. A new lock is
+       taken as soon as ``run`` is set again, in any phase.
+     - Marks only locked and drain crossings, in the lock's phase. No lock
+       and no phase error during the drain. ``beat`` runs on in the lock's
+       phase, and XING reads 0 without the lock.
+   * - pedestal feeder (``rtu_pedestal``, ``rtu_tower_mask``)
+     - ``first``, ``locked`` and ``keep`` down a two-stage delay line. The
+       lane mask is selected by the input register's ``beat``.
+     - Nothing of the marker stream. ``beat`` must be the lock's beat in
+       locked beats.
+     - Met. Delay only.
+     - Met. A pedestal read on a ``smp_first`` during the drain reads a
+       word that meets only beats with ``keep`` low.
+   * - filter (``rtu_filter``)
+     - Valid and marker down an 8-stage delay line to ``kept_*``. The
+       16-stage history and the time-peak stages shift every cycle and
+       take no marker.
+     - K(n) compares with E(n + 1), so crossing n + 1 must hold samples of
+       the same lock or zeros. A lock starting from zero history needs 20
+       cycles of zero samples before it.
+     - A new lock by 4e + 7 changes K(e). A new lock before 4e + 24 takes
+       old samples into its first energies or its first rise test.
+     - Met. Drain samples are zero, and a new lock comes at 4e + 36 or
+       later. The kept Et of drain crossings e + 1 to e + 4 can be nonzero
+       on ``nbr_w_data`` and ``ring_data`` with valid low, as in release
+       1.2 (seen with COEF 0x54321).
+   * - window sum (``rtu_window_sum``)
+     - Valid and marker down four stages. ``row_head`` loads beat 0's
+       first rows on ``row_first``, and beat 3 wraps to it when the next
+       beat is marked.
+     - Crossing n needs markers in 4n and 4n + 4 and none in 4n + 1 to
+       4n + 3.
+     - Met for every valid crossing. The pair falls on the unlocked
+       crossing before a lock.
+     - Met. The marker of e + 1 comes from the drain.
+   * - window comparator (``rtu_window_cmp``)
+     - Marker and valid down 8-stage lines. ``head`` loads on
+       ``first_line[3]``. ``beat_late`` and ``beat_hit`` are one-hot from
+       taps 1 to 4 and 3 to 6, and ``held[1:3]`` load on ``beat_hit``.
+     - Crossing n needs markers in 4n, 4n + 4 and 4n + 8, and none in
+       4n - 1, 4n + 1 to 4n + 3 and 4n + 5 to 4n + 7. Hit beat 3 of n
+       leaves on the marker of n + 2.
+     - Fails at a lock one cycle after a marker (hit beat 1 of crossing
+       0), and for crossing e at a new lock in 4e + 5 to 4e + 7.
+     - Met. The markers of e + 1 and e + 2 come from the drain, and a new
+       lock's first marker follows the last drain marker by 4 cycles or
+       more.
+   * - neighbor outputs and frame flag (``rtu_tile``)
+     - ``nbr_w_valid`` and ``nbr_w_first`` are the kept valid and marker.
+       ``stat_nbr_err`` registers ``nbr_e_valid`` with ``nbr_e_first``
+       unequal to the own kept marker.
+     - The own kept marker has the stream's phase whenever ``nbr_e_valid``
+       is high.
+     - After a core reset an unlocked copy keeps its own count's phase,
+       and a locked east copy off that phase sets ``nbr_frame_err`` (three
+       of four phases). After a stop the count keeps the last lock's phase
+       and nothing is set.
+     - An unlocked copy has no markers, so every east beat 0 would set the
+       flag (seen at all four phases with the qualifier taken out). The
+       region counts it only with ``own_valid``. ``nbr_w_first`` pulses
+       with valid low for the drain's 8 crossings (4e + 16 to 4e + 44).
+   * - ring (``rtu_ring``)
+     - Tile 0's kept valid and marker. ``start`` down 11 stages restarts
+       the crossing number. Beat and crossing are counted from the marker,
+       in valid beats only.
+     - A marker on beat 0 of every valid crossing and on no other valid
+       beat. The restart comes with the lock's first marker.
+     - Met. The early marker comes with valid low. A K(e) changed by an
+       early new lock is written as it is, so a later readout of crossing
+       e returns it.
+     - Met. Drain markers come with valid low and are ignored. The ring
+       numbers from each lock, and the old lock's entries keep their old
+       numbers until they are written again.
+   * - readout (``rtu_readout``)
+     - ``locked``, ``beat`` and ``xing`` of the input register, not the
+       marker. An accept needs the lock. Reads start on beat 0 and count
+       16 beats.
+     - ``beat`` keeps the lock's phase for an accept that waits past the
+       lock end. No ring write of a new lock meets its reads.
+     - A new lock by 4e + 8 writes the ring from L + 13, while an accept
+       in crossing e reads until 4e + 21 (stale beats seen with new locks
+       at 4e + 5 and 4e + 7).
+     - Met. The first ring write of a new lock is at 4e + 49 or later, and
+       an accept in the last beats of e starts at 4e + 5 as before.
+   * - hit output (``rtu_hit_out``)
+     - Tile 0's hit valid, marker and bits down two stages.
+     - Nothing.
+     - ``hit_first`` pulses every fourth cycle before the first lock.
+     - ``hit_first`` pulses only for locked and drain crossings, with
+       valid low for the drain (4e + 31 to 4e + 59).
+   * - STATUS and XING (``rtu_regs``)
+     - ``locked``, ``xing``, the phase error, the frame flag and the accept
+       overlap.
+     - Errors come only from locked beats.
+     - Met, apart from the frame flag above.
+     - Met. STATUS read 0x1 after every relock of the simulation, with
+       ``smp_first`` off the old phase during the drain.
+   * - configuration, APB (``rtu_tile_cfg``, ``rtu_apb``)
+     - None of the four.
+     - Nothing.
+     - Not affected.
+     - Not affected.
+
+We found no case in which release 1.3 still misbehaves. Every assumption
+above holds for its marker stream, and in the simulation no output of
+release 1.3 differed from the lone lock. That covered first locks at all
+four phases of six trains, and for three trains a second train starting at
+every cycle from 4e + 4 to 4e + 48, which locked from 4e + 36 on. Its frame flag stayed clear with the east copy locked 10 crossings
+earlier and stopping 5 crossings later, at all four phases.
+
+These were not covered: a core reset during the drain, an accept during
+the drain (ignored silently by the RTL's ``locked`` term), an accept in the
+cycle of a new lock after a drain, locks longer than 128 crossings, two
+abutted copies, and ``PHI_ROWS`` = 12.
+
+Drain length
+------------
+
+Counted from the last sample beat of crossing e (4e + 3), each unit needs
+the following from the drain:
+
+=====================  ==============================================  =========  ======
+unit                   needs after 4e + 3                              until      cycles
+=====================  ==============================================  =========  ======
+window sum             marker of e + 1, for the beat 3 wrap of e       4e + 4     1
+filter, time peak      zero samples of e + 1                           4e + 7     4
+window comparator      marker of e + 2 for hit beat 3 of e, and no     4e + 8     5
+                       marker between
+readout                no ring write of a new lock before 4e + 22      4e + 8     5
+filter history         zero samples in 16 history stages and the       4e + 23    20
+                       crossing before them
+=====================  ==============================================  =========  ======
+
+The last hit beat of crossing e leaves at 4e + 30, and crossing e + 1 would
+leave the hit pins at 4e + 34. The drain of 8 crossings runs to 4e + 35, so
+it has 12 cycles more than the filter needs and one more than crossing
+e + 1 needs.
+
+We checked the table with the drain cut short in copies of the patched
+RTL, against the same lone locks:
+
+=========  ==============  ============================  =======================================
+drain      new lock from   relocks that differ (of 45,   first difference
+crossings                  three trains)
+=========  ==============  ============================  =======================================
+1          4e + 8          20, 45, 45                    hit beat 3 of e (4e + 30) and the new
+                                                         lock's kept Et
+2          4e + 12         20, 16, 17                    the new lock's kept Et, from its history
+4          4e + 20         15, 0, 6                      the same, for locks at 4e + 20 to 4e + 23
+5          4e + 24         0, 0, 0
+8          4e + 36         0, 0, 0
+=========  ==============  ============================  =======================================
+
+Failing runs on release 1.2's RTL
+---------------------------------
+
+(to be filled from the runs)
+
+ECO
+---
+
+(to be filled from the runs)
+
+Release 2.1
+-----------
+
+(to be filled from the runs)
+
+Not run
+-------
+
+(to be filled from the runs)
