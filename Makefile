@@ -323,28 +323,31 @@ check:
 
 # SIGN-OFF
 # Every level from its RTL to GDS, the region's hold ECO, the tower mask ECO
-# of release 1.1, the timing ECO of release 1.2 and both levels of the
-# 160 MHz grade included, then the hand-off of each release, the sign-off
-# command on each of the six configurations, each tile before its region
-# because the region reads its run, and the project's own checks of each
-# release. The hand-offs are written before
-# the sign-off record changes runs/, so that each manifest names the clean
-# commit that was checked out. The sign-off figures are recorded in
-# runs/signoff.csv, and make release then holds every configuration to the
-# release bars against that record.
+# of release 1.1, the timing ECO of release 1.2, the lock phase ECO of
+# release 1.3 and both levels of the 160 MHz grade included, then the
+# hand-off of each release, the sign-off command on each of the eight
+# configurations, each tile before its region because the region reads its
+# run, and the project's own checks of each release. The hand-offs are
+# written before the sign-off record changes runs/, so that each manifest
+# names the clean commit that was checked out. The sign-off figures are
+# recorded in runs/signoff.csv, and make release then holds every
+# configuration to the release bars against that record.
 SIGNOFF_FLAGS ?= --record
 SIGNOFF_CONFIGS := signoff/rtu_tile.toml signoff/rtu_region.toml signoff/rtu_region_tower_mask.toml \
-  signoff/rtu_region_timing_eco.toml signoff/rtu_tile_160.toml signoff/rtu_region_160.toml
+  signoff/rtu_region_timing_eco.toml signoff/rtu_tile_lock_phase.toml signoff/rtu_region_lock_phase.toml \
+  signoff/rtu_tile_160.toml signoff/rtu_region_160.toml
 HANDOFF_MANIFESTS := build/handoff/MANIFEST build/handoff_tower_mask/MANIFEST build/handoff_timing_eco/MANIFEST \
-  build/handoff_160/MANIFEST
+  build/handoff_lock_phase/MANIFEST build/handoff_160/MANIFEST
 .PHONY: signoff release readme-picture handoff-commit
 signoff: all
 	$(MAKE) --no-print-directory tower-mask
 	$(MAKE) --no-print-directory timing-eco
+	$(MAKE) --no-print-directory lock-phase
 	$(MAKE) --no-print-directory grade
 	$(MAKE) --no-print-directory handoff
 	$(MAKE) --no-print-directory tower-mask-handoff
 	$(MAKE) --no-print-directory timing-eco-handoff
+	$(MAKE) --no-print-directory lock-phase-handoff
 	$(MAKE) --no-print-directory grade-handoff
 	$(MAKE) --no-print-directory handoff-commit
 	$(foreach config,$(SIGNOFF_CONFIGS),signoff run $(config) $(SIGNOFF_FLAGS) &&) true
@@ -360,6 +363,12 @@ signoff: all
 	$(MAKE) --no-print-directory LEVEL=rtu_region timing-eco-scan-check
 	$(MAKE) --no-print-directory timing-eco-equivalence
 	$(MAKE) --no-print-directory timing-eco-checks
+	$(MAKE) --no-print-directory LEVEL=rtu_region lock-phase-frozen-check
+	$(MAKE) --no-print-directory LEVEL=rtu_region lock-phase-floorplan
+	$(MAKE) --no-print-directory LEVEL=rtu_region lock-phase-scan-check
+	$(MAKE) --no-print-directory lock-phase-equivalence
+	$(MAKE) --no-print-directory lock-phase-checks
+	$(MAKE) --no-print-directory lock-phase-lef
 	$(MAKE) --no-print-directory grade-floorplan
 	$(MAKE) --no-print-directory grade-equivalence
 	$(MAKE) --no-print-directory grade-checks

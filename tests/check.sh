@@ -45,6 +45,8 @@ step model python3 tests/test_model.py
 step two-copies tests/run_two_copies.sh
 # Release 1.1's patched RTL, which its bench and its layout both read
 step tower-mask-source make tower-mask-source
+# Release 1.3's patched RTL, which its layout and the 160 MHz grade read
+step lock-phase-source make lock-phase-source
 # The memory views that the layouts of both grades read, made before they
 # start side by side
 step sram-views make LEVEL=rtu_region sram-views
@@ -111,21 +113,40 @@ step tower-mask-equivalence make tower-mask-equivalence
 # layout's slack, rules, frozen items and structure, and its netlist proved
 # equal to release 1.1's patched RTL. Its bench is release 1.1's, run above.
 step flow-timing-eco make timing-eco
+
+# RELEASE 1.3
+# The lock phase ECO on release 1.2's final database, beside the timing
+# ECO's own checks: the layout through its hold stage, the removed cells
+# against the sign-off exceptions, the routed layout's landing checks, its
+# frozen items included, and the ECO's final and synthesized netlists
+# proved equal to the patched RTL.
+lock_phase() {
+  step flow-lock-phase make lock-phase
+  step lock-phase-frozen make LEVEL=rtu_region lock-phase-frozen-check
+  step lock-phase-routed signoff_step build/check/lock_phase_routed.txt run signoff/rtu_region_lock_phase.toml --only $grade_routed,frozen --out build/check/lock_phase_routed
+  step lock-phase-equivalence make lock-phase-equivalence
+}
+lock_phase > build/check/lock_phase.out 2>&1 &
+lock_phase_pid=$!
+
 step timing-eco-routed signoff_step build/check/timing_eco_routed.txt run signoff/rtu_region_timing_eco.toml --only slack,routing,frozen,structure --out build/check/timing_eco_routed
 step timing-eco-equivalence make timing-eco-equivalence
 
-# THE BENCHES' AND THE GRADE'S OUTPUT
+# THE OUTPUT OF THE STEPS IN THE BACKGROUND
 wait $benches_pid
 echo "=== benches, run beside the layout steps:"
 cat build/check/benches.out
 wait $grade_pid
 echo "=== the 160 MHz grade, run beside the layout steps:"
 cat build/check/grade.out
+wait $lock_phase_pid
+echo "=== release 1.3, run beside the timing ECO's checks:"
+cat build/check/lock_phase.out
 
 echo "build/ now holds $(du -sh build/ | cut -f1)"
 
 # A step that left no verdict counts as failed.
-expected=33
+expected=38
 passed=$(grep -c '^PASS ' "$results")
 failed=$(grep -c '^FAIL ' "$results")
 echo "failed: $(grep '^FAIL ' "$results" | cut -d' ' -f2 | tr '\n' ' ')"
