@@ -247,9 +247,9 @@ lock-phase-checks: lock-phase-handoff
 .PHONY: lock-phase-equivalence
 lock-phase-equivalence: lock-phase
 	$(tower_mask_level) BUILD_NAME=rtu_region_lock_phase RTL_LIST=$(LOCK_PHASE_RTL) \
-	  EQ_NETLIST=$(LOCK_PHASE)/eco/lock_phase.v eqcheck
+	  EQ_NETLIST=$(LOCK_PHASE)/eco/lock_phase.v equivalence
 	$(tower_mask_level) BUILD_NAME=rtu_region_lock_phase RTL_LIST=$(LOCK_PHASE_RTL) \
-	  EQ_DIR=$(realpath $(LOCK_PHASE))/eqcheck_synth eqcheck
+	  EQ_DIR=$(realpath $(LOCK_PHASE))/equivalence_synth equivalence
 
 # PICTURE
 # The README's picture of the ECO: the cells of the final layout that
