@@ -378,16 +378,32 @@ signoff: all
 handoff-commit:
 	$(PYTHON) flow/common/handoff_manifest.py --root $(ROOT) --check $(HANDOFF_MANIFESTS)
 
-# Every configuration is held to the release bars, and the verdicts are
-# listed at the end, so that an open grade does not hide the others.
+# Every configuration is held to the release bars, the tiles first because
+# each region reads its tile's run, and RELEASE_JOBS runs side by side with
+# RELEASE_CORES each. The verdicts are listed at the end, so that an open
+# configuration does not hide the others.
+RELEASE_JOBS ?= 4
+RELEASE_CORES ?= 3
+RELEASE_LOGS := $(ROOT)/build/release
+release_tiles := $(filter signoff/rtu_tile%,$(SIGNOFF_CONFIGS))
+release_regions := $(filter-out $(release_tiles),$(SIGNOFF_CONFIGS))
+.PHONY: release release-tiles release-regions
 release:
+	rm -rf $(RELEASE_LOGS) && mkdir -p $(RELEASE_LOGS)
+	$(MAKE) --no-print-directory -j $(RELEASE_JOBS) release-tiles
+	$(MAKE) --no-print-directory -j $(RELEASE_JOBS) release-regions
 	@status=0; for config in $(SIGNOFF_CONFIGS); do \
-	  signoff run $$config --release || status=1; \
-	done; \
-	for config in $(SIGNOFF_CONFIGS); do \
 	  name=$$(basename $$config .toml); \
-	  echo "$$name: $$(python3 -c "import json,sys; print(json.load(open(sys.argv[1]))['verdict'])" build/signoff/$$name/report.json)"; \
+	  verdict=$$(tail -1 $(RELEASE_LOGS)/$$name.log); \
+	  echo "$$name: $$verdict"; \
+	  case "$$verdict" in "SIGNOFF PASS"*) ;; *) status=1 ;; esac; \
 	done; exit $$status
+
+release-tiles: $(addprefix $(RELEASE_LOGS)/,$(addsuffix .log,$(basename $(notdir $(release_tiles)))))
+release-regions: $(addprefix $(RELEASE_LOGS)/,$(addsuffix .log,$(basename $(notdir $(release_regions)))))
+
+$(RELEASE_LOGS)/%.log:
+	-signoff run signoff/$*.toml --release -j $(RELEASE_CORES) > $@ 2>&1
 
 # DRC WITH THE KIT'S EXTRA RULES
 # The region's sign-off DRC leaves the kit's extra rules out at its size.
