@@ -101,7 +101,12 @@ cycles apart, or none.
 - When the lock ends, a drain of 8 crossings follows in the lock's phase.
   If e is the last locked crossing (pin cycles 4e to 4e + 3), the drain
   covers pin cycles 4e + 4 to 4e + 35 and marks beat 0 of crossings e + 1 to
-  e + 8. Its beats enter as zero and are not valid at any output.
+  e + 8. Its beats enter as zero and are not valid at any output. Drain
+  crossings write no ring entry, and an ``l1a`` in the drain is ignored as
+  outside any lock.
+- A CTRL write that clears ``run`` and is performed in cycle c (found from
+  the pins as for TMASK, see Tower mask) makes the crossing whose beat 3
+  falls in cycle c + 1 or later the last locked crossing e.
 - During the drain ``smp_valid`` and ``smp_first`` are ignored. A
   ``smp_first`` there acquires no lock and sets no error, even with ``run``
   set.
