@@ -1,25 +1,25 @@
 {
   "top": "rtu_region",
   "files": [
-    "build/rtu_region_tower_mask/src/rtl/rtu_pkg.sv",
-    "build/rtu_region_tower_mask/src/rtl/rtu_sync.sv",
-    "build/rtu_region_tower_mask/src/rtl/rtu_reset_sync.sv",
-    "build/rtu_region_tower_mask/src/rtl/rtu_clock_gate.sv",
-    "build/rtu_region_tower_mask/src/rtl/rtu_sram_256x64.sv",
-    "build/rtu_region_tower_mask/src/rtl/rtu_filter.sv",
-    "build/rtu_region_tower_mask/src/rtl/rtu_window_sum.sv",
-    "build/rtu_region_tower_mask/src/rtl/rtu_window_cmp.sv",
-    "build/rtu_region_tower_mask/src/rtl/rtu_tile_cfg.sv",
-    "build/rtu_region_tower_mask/src/rtl/rtu_tile.sv",
-    "build/rtu_region_tower_mask/src/rtl/rtu_sample_in.sv",
-    "build/rtu_region_tower_mask/src/rtl/rtu_tower_mask.sv",
-    "build/rtu_region_tower_mask/src/rtl/rtu_pedestal.sv",
-    "build/rtu_region_tower_mask/src/rtl/rtu_ring.sv",
-    "build/rtu_region_tower_mask/src/rtl/rtu_readout.sv",
-    "build/rtu_region_tower_mask/src/rtl/rtu_hit_out.sv",
-    "build/rtu_region_tower_mask/src/rtl/rtu_apb.sv",
-    "build/rtu_region_tower_mask/src/rtl/rtu_regs.sv",
-    "build/rtu_region_tower_mask/src/rtl/rtu_region.sv"
+    "build/rtu_region_lock_phase/src/rtl/rtu_pkg.sv",
+    "build/rtu_region_lock_phase/src/rtl/rtu_sync.sv",
+    "build/rtu_region_lock_phase/src/rtl/rtu_reset_sync.sv",
+    "build/rtu_region_lock_phase/src/rtl/rtu_clock_gate.sv",
+    "build/rtu_region_lock_phase/src/rtl/rtu_sram_256x64.sv",
+    "build/rtu_region_lock_phase/src/rtl/rtu_filter.sv",
+    "build/rtu_region_lock_phase/src/rtl/rtu_window_sum.sv",
+    "build/rtu_region_lock_phase/src/rtl/rtu_window_cmp.sv",
+    "build/rtu_region_lock_phase/src/rtl/rtu_tile_cfg.sv",
+    "build/rtu_region_lock_phase/src/rtl/rtu_tile.sv",
+    "build/rtu_region_lock_phase/src/rtl/rtu_sample_in.sv",
+    "build/rtu_region_lock_phase/src/rtl/rtu_tower_mask.sv",
+    "build/rtu_region_lock_phase/src/rtl/rtu_pedestal.sv",
+    "build/rtu_region_lock_phase/src/rtl/rtu_ring.sv",
+    "build/rtu_region_lock_phase/src/rtl/rtu_readout.sv",
+    "build/rtu_region_lock_phase/src/rtl/rtu_hit_out.sv",
+    "build/rtu_region_lock_phase/src/rtl/rtu_apb.sv",
+    "build/rtu_region_lock_phase/src/rtl/rtu_regs.sv",
+    "build/rtu_region_lock_phase/src/rtl/rtu_region.sv"
   ],
   "inc": [],
   "clocks": [
@@ -49,31 +49,31 @@
   "bench": {
     "top": "rtu_region_tb",
     "files": [
-      "build/rtu_region_tower_mask/src/tb/rtu_region_check.sv",
-      "build/rtu_region_tower_mask/src/tb/rtu_region_tb.sv"
+      "build/rtu_region_lock_phase/src/tb/rtu_region_check.sv",
+      "build/rtu_region_lock_phase/src/tb/rtu_region_tb.sv"
     ],
     "inc": [],
     "data": [
-      "build/rtu_region_tower_mask/src/tb/vectors"
+      "build/rtu_region_lock_phase/src/tb/vectors"
     ],
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload +seed=1 +tower_mask=random +period_ns=6.25",
       "+test=random +seed=2 +period_ns=6.25",
       "+test=gaps +seed=3 +period_ns=6.25",
-      "+test=neighbor +seed=4 +period_ns=6.25",
+      "+test=neighbor+east_lock +seed=4 +period_ns=6.25",
       "+test=readout +seed=5 +period_ns=6.25",
       "+test=apb +seed=6 +period_ns=6.25",
       "+test=resets +seed=7 +period_ns=6.25",
       "+test=pedreset +seed=8 +period_ns=6.25",
-      "+test=phase+tower_mask +seed=9 +period_ns=6.25",
+      "+test=phase+tower_mask+lock_phase +seed=9 +period_ns=6.25",
       "+test=vectors +period_ns=6.25",
       "+test=scan +seed=10 +period_ns=6.25",
       "+test=apb +seed=11 +pclk_ns=3.7 +period_ns=6.25"
     ]
   },
   "spec": "doc/plan.rst",
-  "model": "build/rtu_region_tower_mask/src/model/rtu_model.py",
+  "model": "build/rtu_region_lock_phase/src/model/rtu_model.py",
   "macros": [
     "RM_IHPSG13_1P_256x64_c2_bm_bist",
     "rtu_tile"

@@ -1,13 +1,13 @@
 {
   "top": "rtu_tile",
   "files": [
-    "rtl/rtu_pkg.sv",
-    "rtl/rtu_clock_gate.sv",
-    "rtl/rtu_filter.sv",
-    "rtl/rtu_window_sum.sv",
-    "rtl/rtu_window_cmp.sv",
-    "rtl/rtu_tile_cfg.sv",
-    "rtl/rtu_tile.sv"
+    "build/rtu_region_lock_phase/src/rtl/rtu_pkg.sv",
+    "build/rtu_region_lock_phase/src/rtl/rtu_clock_gate.sv",
+    "build/rtu_region_lock_phase/src/rtl/rtu_filter.sv",
+    "build/rtu_region_lock_phase/src/rtl/rtu_window_sum.sv",
+    "build/rtu_region_lock_phase/src/rtl/rtu_window_cmp.sv",
+    "build/rtu_region_lock_phase/src/rtl/rtu_tile_cfg.sv",
+    "build/rtu_region_lock_phase/src/rtl/rtu_tile.sv"
   ],
   "inc": [],
   "clocks": [
@@ -26,23 +26,24 @@
     "top": "rtu_region_tb",
     "instance": "dut.u_tile0",
     "files": [
-      "rtl/rtu_sync.sv",
-      "rtl/rtu_reset_sync.sv",
-      "rtl/rtu_sram_256x64.sv",
-      "rtl/rtu_sample_in.sv",
-      "rtl/rtu_pedestal.sv",
-      "rtl/rtu_ring.sv",
-      "rtl/rtu_readout.sv",
-      "rtl/rtu_hit_out.sv",
-      "rtl/rtu_apb.sv",
-      "rtl/rtu_regs.sv",
-      "rtl/rtu_region.sv",
-      "tb/rtu_region_check.sv",
-      "tb/rtu_region_tb.sv"
+      "build/rtu_region_lock_phase/src/rtl/rtu_sync.sv",
+      "build/rtu_region_lock_phase/src/rtl/rtu_reset_sync.sv",
+      "build/rtu_region_lock_phase/src/rtl/rtu_sram_256x64.sv",
+      "build/rtu_region_lock_phase/src/rtl/rtu_sample_in.sv",
+      "build/rtu_region_lock_phase/src/rtl/rtu_tower_mask.sv",
+      "build/rtu_region_lock_phase/src/rtl/rtu_pedestal.sv",
+      "build/rtu_region_lock_phase/src/rtl/rtu_ring.sv",
+      "build/rtu_region_lock_phase/src/rtl/rtu_readout.sv",
+      "build/rtu_region_lock_phase/src/rtl/rtu_hit_out.sv",
+      "build/rtu_region_lock_phase/src/rtl/rtu_apb.sv",
+      "build/rtu_region_lock_phase/src/rtl/rtu_regs.sv",
+      "build/rtu_region_lock_phase/src/rtl/rtu_region.sv",
+      "build/rtu_region_lock_phase/src/tb/rtu_region_check.sv",
+      "build/rtu_region_lock_phase/src/tb/rtu_region_tb.sv"
     ],
     "inc": [],
     "data": [
-      "tb/vectors"
+      "build/rtu_region_lock_phase/src/tb/vectors"
     ],
     "timescale": "1ns/1ps",
     "plusargs": [
@@ -55,11 +56,13 @@
       "+test=resets +seed=7 +period_ns=6.25",
       "+test=pedreset +seed=8 +period_ns=6.25",
       "+test=phase +seed=9 +period_ns=6.25",
-      "+test=vectors +period_ns=6.25"
+      "+test=vectors +period_ns=6.25",
+      "+test=lock_phase +seed=12 +period_ns=6.25",
+      "+test=east_lock +seed=13 +period_ns=6.25"
     ]
   },
   "spec": "doc/plan.rst",
-  "model": "model/rtu_model.py",
+  "model": "build/rtu_region_lock_phase/src/model/rtu_model.py",
   "macros": [],
   "platform": "ihp-sg13g2",
   "flow": {

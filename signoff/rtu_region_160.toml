@@ -1,10 +1,10 @@
 include = "signoff/rtu_region_160.limits.toml"
 design = "designs/rtu_region_160.json"
 
-# Release 2.0: the 160 MHz grade, a new layout of release 1.1's RTL (the
-# tower mask patch applied) on the grade's tile. The final layout is the hold
-# stage's. That stage reads the parasitics of a slack run on the layout
-# before it (-D layout=6_final).
+# Release 2.1: the 160 MHz grade, a new layout of release 1.3's RTL (the
+# tower mask and lock phase patches applied) on the grade's tile of release
+# 2.0. The final layout is the hold stage's. That stage reads the parasitics
+# of a slack run on the layout before it (-D layout=6_final).
 [vars]
 layout = "7_eco"
 

@@ -1,7 +1,8 @@
 include = "signoff/rtu_tile_160.limits.toml"
 design = "designs/rtu_tile_160.json"
 
-# The 160 MHz grade of the tile (release 2.0)
+# The 160 MHz grade of the tile (release 2.0), kept in release 2.1, whose
+# bench runs on release 1.3's sources
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"

@@ -57,12 +57,13 @@ export PRE_DETAIL_ROUTE_TCL = $(RTU_ROOT)/flow/common/remove_dangling.tcl
 # Hold into the memories needs this margin.
 export HOLD_SLACK_MARGIN = 0.1
 # Sign-off extracts the slow corner with about 12% more capacitance than
-# the flow's nominal rules, which cost the long paths of the region up to
-# 0.15 ns, so repair keeps that much setup slack in hand.
-export SETUP_SLACK_MARGIN = 0.15
+# the flow's nominal rules. On release 1.3's RTL the long reset trunks and
+# the weak gates on the readout's long wires lost 0.2 to 0.4 ns to it, so
+# repair keeps 0.25 ns of setup slack in hand, as on the paths of the tiles.
+export SETUP_SLACK_MARGIN = 0.25
 
 # GLOBAL ROUTE
-export PRE_GLOBAL_ROUTE_TCL = $(RTU_ROOT)/flow/rtu_region/global_route.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(RTU_ROOT)/flow/rtu_region_160/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(RTU_ROOT)/flow/rtu_region_160/antennas.tcl
 
 # ROUTING

@@ -41,8 +41,19 @@ proc reset_tree_groups {items size} {
     [reset_tree_groups [lrange $sorted $half end] $size]
 }
 
-proc reset_tree_buffer {block master root name items} {
-  lassign [reset_tree_center $items] x y
+# The spot of the item nearest to x y
+proc reset_tree_nearest {items x y} {
+  set best [lindex $items 0]
+  foreach item $items {
+    if {abs([lindex $item 1] - $x) + abs([lindex $item 2] - $y) <
+        abs([lindex $best 1] - $x) + abs([lindex $best 2] - $y)} {
+      set best $item
+    }
+  }
+  lrange $best 1 2
+}
+
+proc reset_tree_buffer {block master root name items x y} {
   set inst [odb::dbInst_create $block $master $name]
   set dbu [$block getDbUnitsPerMicron]
   $inst setLocation [expr {int($x * $dbu)}] [expr {int($y * $dbu)}]
@@ -131,6 +142,50 @@ if {[llength $buffers]} {
   remove_buffers {*}$buffers
 }
 
+# TILE RESET PINS
+# Repair may leave a tile's reset pin behind a pair of inverters, which the
+# search above does not pass, and the pin would then join a leaf of the
+# region's tree. Every tile reset pin that the root reaches through buffers
+# and an even number of inverters is joined to the root itself.
+set polarity [dict create [$root getName] 0]
+set queue [list $root]
+while {[llength $queue]} {
+  set net [lindex $queue 0]
+  set queue [lrange $queue 1 end]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {![$iterm isInputSignal] || ![regexp {^sg13g2_(buf|inv)_} $master]} {
+      continue
+    }
+    set output [[$inst findITerm [expr {[string match "sg13g2_inv_*" $master] ? "Y" : "X"}]] getNet]
+    if {$output eq "NULL" || [dict exists $polarity [$output getName]]} {
+      continue
+    }
+    set flip [expr {[string match "sg13g2_inv_*" $master] ? 1 : 0}]
+    dict set polarity [$output getName] [expr {[dict get $polarity [$net getName]] ^ $flip}]
+    lappend queue $output
+  }
+}
+set moved_pins 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "rtu_tile"} {
+    continue
+  }
+  set pin [$inst findITerm rst_n]
+  set net [$pin getNet]
+  if {$net eq $root} {
+    continue
+  }
+  if {$net eq "NULL" || ![dict exists $polarity [$net getName]] || [dict get $polarity [$net getName]]} {
+    utl::error FLW 275 "[$inst getName]/rst_n is not the released core reset"
+  }
+  $pin disconnect
+  $pin connect $root
+  incr moved_pins
+}
+utl::info FLW 276 "tile reset pins joined to the released core reset: $moved_pins"
+
 # TILE BRANCH AND GROUPS
 set tile_items {}
 set other_items {}
@@ -148,6 +203,17 @@ foreach iterm [$root getITerms] {
 set large [[ord::get_db] findMaster sg13g2_buf_16]
 set middle [[ord::get_db] findMaster sg13g2_buf_8]
 set small [[ord::get_db] findMaster sg13g2_buf_4]
+# Leaf buffers stand at the centre of their loads. A buffer of a higher
+# level stands where its nearest load is to the root: at the centres, the
+# groups above the leaves mixed the channels between the tiles with the
+# north band, and a flop 1.5 mm from the root was reached over 6 mm of
+# wire that missed recovery at sign-off.
+set root_spot {}
+foreach iterm [$root getITerms] {
+  if {[$iterm isOutputSignal]} {
+    set root_spot [reset_tree_location $iterm]
+  }
+}
 set made {}
 set level 0
 set items $other_items
@@ -157,7 +223,12 @@ while {[llength $items] > $fanout - 1} {
   set index 0
   foreach group [reset_tree_groups $items $fanout] {
     set name "rst_tree_${level}_$index"
-    lappend next [reset_tree_buffer $block $master $root $name $group]
+    if {$level == 0} {
+      lassign [reset_tree_center $group] x y
+    } else {
+      lassign [reset_tree_nearest $group {*}$root_spot] x y
+    }
+    lappend next [reset_tree_buffer $block $master $root $name $group $x $y]
     lappend made $name
     incr index
   }
@@ -167,10 +238,18 @@ while {[llength $items] > $fanout - 1} {
 }
 if {[llength $tile_items]} {
   lappend made rst_tree_tiles
-  reset_tree_buffer $block $large $root rst_tree_tiles $tile_items
+  reset_tree_buffer $block $large $root rst_tree_tiles $tile_items {*}[reset_tree_center $tile_items]
 }
 global_connect
 set_dont_touch [get_cells $made]
+
+# Repair after placement once rebuilt tile 3's reset onto a pair of
+# inverters off the region's tree, and the pin missed at sign-off by
+# 0.47 ns. The branch's net is kept as built, so that the repairs after the
+# tree cannot move a tile's pin again.
+if {[llength $tile_items]} {
+  set_dont_touch [get_nets rst_tree_tiles_net]
+}
 
 # The nets above the leaves run up to 4 mm, so they are kept to the upper
 # layers, whose lower resistance needs fewer repeaters.

@@ -1,15 +1,13 @@
-# The 160 MHz grade of the region (release 2.0) is built with the region's
-# rules, on the grade's tile and with release 1.1's RTL, the tower mask
-# patch applied (make tower-mask-source).
+# The 160 MHz grade of the region (release 2.1) is built with the region's
+# rules, on the grade's tile and with release 1.3's RTL, the tower mask and
+# lock phase patches applied (make lock-phase-source).
 TILE_RESULTS := $(ROOT)/build/rtu_tile_160/orfs/results/$(PLATFORM)/rtu_tile/base
 TILE_NETLIST := $(TILE_RESULTS)/6_final.v
 include flow/rtu_region/rules.mk
-RTL_LIST := flow/rtu_region/tower_mask_rtl_files.txt
+RTL_LIST := flow/rtu_region/lock_phase_rtl_files.txt
 
-# The tower mask's RTL is a copy made by the release 1.1 rules.
-$(STAMPS)/synth: $(ROOT)/build/rtu_region_tower_mask/src/done
-$(ROOT)/build/rtu_region_tower_mask/src/done:
-	@echo "$@ is missing: the grade's RTL is release 1.1's (make tower-mask-source)"; exit 1
+# The patched RTL is a copy made by the release 1.3 rules.
+$(STAMPS)/synth: $(ROOT)/build/rtu_region_lock_phase/src/done
 
 # The tile's sign-off views are timed in the flow, so they must be made first.
 $(STAMPS)/synth $(STAMPS)/floorplan: $(foreach c,slow typ fast,$(TILE_SIGNOFF_VIEWS)/rtu_tile_$(c).lib)

@@ -1,3 +1,8 @@
+# The tile's RTL is release 1.0's. Its design file names the patched copy
+# of the whole design for the bench, whose plusargs would otherwise reach
+# the synthesis stamp.
+RTL_LIST := flow/rtu_tile_160/rtl_files.txt
+
 # The placed DEF stays for the floorplan check at the region.
 LEVEL_GOALS := place finish abstract signoff-views scan-check equivalence
 
