@@ -51,13 +51,17 @@ step lock-phase-source make lock-phase-source
 # start side by side
 step sram-views make LEVEL=rtu_region sram-views
 
-# The benches of both levels and of release 1.1, beside the layout steps.
-# Release 1.2 changes no logic: its bench is release 1.1's.
+# The benches of both levels and of releases 1.1 and 1.3, and release 2.1's
+# at 6.25 ns, beside the layout steps. Release 1.2 changes no logic: its
+# bench is release 1.1's.
 benches() {
   step bench-region signoff_step build/check/bench_region.txt run signoff/rtu_region.toml -j 6 --only lock,design,bench,coverage,mutants --out build/check/bench_region
   step bench-tile signoff_step build/check/bench_tile.txt run signoff/rtu_tile.toml -j 6 --only lock,design,bench,coverage,mutants --out build/check/bench_tile
   step tower-mask-bench signoff_step build/check/tower_mask_bench.txt run signoff/rtu_region_tower_mask.toml -j 6 --only lock,design,bench,coverage,mutants --out build/check/tower_mask_bench
   step tower-mask-model python3 build/rtu_region_tower_mask/src/tests/test_model.py
+  step lock-phase-bench signoff_step build/check/lock_phase_bench.txt run signoff/rtu_region_lock_phase.toml -j 6 --only lock,design,bench,coverage,mutants --out build/check/lock_phase_bench
+  step lock-phase-model python3 build/rtu_region_lock_phase/src/tests/test_model.py
+  step grade-bench signoff_step build/check/grade_bench.txt run signoff/rtu_region_160.toml -j 6 --only design,bench --out build/check/grade_bench
 }
 benches > build/check/benches.out 2>&1 &
 benches_pid=$!
@@ -146,7 +150,7 @@ cat build/check/lock_phase.out
 echo "build/ now holds $(du -sh build/ | cut -f1)"
 
 # A step that left no verdict counts as failed.
-expected=38
+expected=41
 passed=$(grep -c '^PASS ' "$results")
 failed=$(grep -c '^FAIL ' "$results")
 echo "failed: $(grep '^FAIL ' "$results" | cut -d' ' -f2 | tr '\n' ' ')"
