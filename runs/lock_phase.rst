@@ -234,12 +234,118 @@ crossings                  three trains)
 Failing runs on release 1.2's RTL
 ---------------------------------
 
-(to be filled from the runs)
+The bench patch of release 1.3 was run once on release 1.2's RTL (the tower
+mask tree) with all 14 runs, as separate runs in a configuration of the
+build folder, at 6.666 ns and at 6.25 ns. None of them passes at either
+period, because the checker now fails any beat 0 marker before the first
+lock after a core reset:
+
+.. code-block:: text
+
+   ERROR at 203.8 ns, cycle 30 (lock-relative -1): beat 0 marked before the
+   first lock after the core reset: nbr_w_first 1, hit_first 0
+
+The new cases also fail on the fault itself:
+
+=====================  ===============================================================  ==============================
+run                    first report line of its kind                                    cause
+=====================  ===============================================================  ==============================
+``lock_phase``         ``cycle 4561 (lock-relative 0): nbr_w_valid high where no beat   relock inside what release 1.3
+                       is due``                                                         makes the drain
+``lock_phase``         ``STATUS errors 011 after the relocks of phase 0`` (and phases   phase and frame errors of the
+                       1 to 3)                                                          early relock
+``lock_phase``         ``cycle 18958 (lock-relative 28): hit_data of crossing 0 beat    the comparator selecting two
+                       1 is 0000000000000000, expected 0200000000000000`` (phase 2)     beats at the first lock
+``east_lock``          ``offset 0: nbr_frame_err set before this copy locked``          frame check of an unlocked
+                       (phases 0, 2 and 3)                                              copy
+``gaps``               ``cycle 6945 (lock-relative 0): nbr_w_valid high where no beat   early relock
+                       is due``
+``random`` (6.25 ns)   ``cycle 56868 (lock-relative 28): hit_data of crossing 0 beat    the comparator, at a drawn
+                       1 is 0000000000000000, expected 00c0000000000000``               lock phase
+=====================  ===============================================================  ==============================
+
+On release 1.3's RTL all 14 runs pass at both periods, in the sign-off
+command's bench and run by hand in both simulators (the summary lines of
+six runs are equal). The checks were also seen to fail on two further bad
+inputs: an RTL copy whose STATUS frame bit never sets fails ``east_lock``
+and ``neighbor``, and each of the six new model tests fails on release
+1.2's model and on three model mutants (no drain, an unqualified frame
+check, history kept across locks). The tower mask bench's ``resets`` run
+at 6.25 ns fails as in release 2.0 (``transfer to 801c ended 19 pclk
+cycles after rst_n fell``), and the patched one passes.
+
+The sign-off command takes at most 12 runs of a bench, so the region's
+configurations run the new cases in the runs of the tests nearest to them
+(``+test=neighbor+east_lock +seed=4`` and
+``+test=phase+tower_mask+lock_phase +seed=9``), and the tile's, which has
+ten runs, as runs of their own (seeds 12 and 13).
 
 ECO
 ---
 
-(to be filled from the runs)
+The patch was set against the plan's estimate before the first run:
+about 22 changed registers of the sample input stage, 30 to 80 cells, and
+up to 20 repeaters, so ``cells_added`` is bounded at 100. The patch script
+found 17 changed registers (``hold``, ``count_beat``, ``count_xing[0]``,
+``slot``, ``keep``, ``locked``, ``first``, ``beat``, ``start`` and
+``u_regs.status[2]``), and proved the other five crossing count bits
+unchanged. The pedestal feeder's address and read registers keep their
+cones.
+
+==============================  ========  ===========================================
+part                            cells     note
+==============================  ========  ===========================================
+new registers                   5         ``draining``, ``drain_count`` and
+                                          ``own_valid``
+gates copied from the patched   46        the cones of the 17 changed registers
+netlist
+taps                            2
+clock leaves                    3         for the 5 new registers
+repair buffers                  38        on ``count_xing[0]`` and the frame check's
+                                          nets down the middle channel
+hold stage                      0         no endpoint below 0.06 ns
+==============================  ========  ===========================================
+
+The patch added 94 cells and removed 24 released ones, moved none and
+resized none. Release 1.1's new registers stand in the released netlist as
+``tower_mask_N``, so the patch script reads them under their RTL names
+through a wrapper that checks their cell kinds and refuses the patch if one
+of them has changed. A first build kept the new logic inside the north
+band's fence while its inputs and the crossing count sit in the middle
+channel, and sign-off read -0.756 ns on ``smp_valid`` to
+``count_xing[0]``. Without the fence the gates sit beside their inputs.
+
+The figures below are from the sign-off command's own runs of the ECO
+layout and the project's checks on it, before the release run, with release
+1.2's from its record.
+
+=====================================  ===========================  ===============================
+figure                                 release 1.2                  release 1.3
+=====================================  ===========================  ===============================
+setup, slow, ``func`` / ``shift``      +0.180 / +0.267 ns           +0.184 / +0.320 ns
+hold, fast                             +0.077 ns                    +0.075 ns
+power, typical, bench workload         279.2 mW                     279.5 mW
+clock slew, typical                    106 ps                       107 ps
+static IR drop                         0.327%                       0.327%
+flat check, setup slow / hold fast     +0.178 / +0.077 ns           +0.182 / +0.077 ns
+insertion delay, skew (flat, slow)     2.46 to 2.87, 0.402          2.465 to 2.868, 0.402
+views, slow / typical / fast           13.4 / 7.9 / 5.0 ps          13.4 / 7.9 / 5.0 ps
+two copies, slow / fast (setup, hold)  +2.52/+1.56, +4.98/+0.53 ns  +2.517/+1.562, +4.976/+0.526 ns
+chains on ``clk``                      2,545 to 2,550               2,546 to 2,550
+cells added, removed, moved, resized                                94, 24, 0, 0
+coverage, lines and branches           100%, 100%                   100%, 100% (606, 230)
+mutants, all and control               30 of 30, 20 of 20           29 of 30, 20 of 20
+=====================================  ===========================  ===============================
+
+The LEF equals release 1.2's byte for byte, and ``make lock-phase-lef``
+fails on a copy with one pin shape moved. The equivalence check proves the ECO's final
+and synthesized netlists equal to the patched RTL, and release 1.2's
+netlist against the same RTL is not equivalent. A second build from the
+same patch gave the same DEF and netlist, byte for byte.
+
+The tile's configuration of release 1.3 reads release 1.0's tile netlist
+and layout with the patched sources and bench: 28 checks passed, coverage
+100% and 100% (276 lines, 88 branches), mutants 27 of 30 and 20 of 20.
 
 Release 2.1
 -----------
