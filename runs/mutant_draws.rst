@@ -158,3 +158,42 @@ Only its hunk offsets changed. With ``make tower-mask-source`` the patched
 bench passes ``--only lock,design,bench,coverage`` on release 1.1 (12 runs,
 590 of 590 lines and 222 of 222 branches, 152 s). The model patch still
 applies, with its hunk in ``tests/test_model.py`` 16 lines further down.
+
+Releases 1.3 and 2.1
+--------------------
+
+The configurations of release 1.3 draw their mutants from the patched
+RTL, and their benches run the patched bench. The default draws, from the
+sign-off command's runs of ``rtu_tile_lock_phase`` and
+``rtu_region_lock_phase`` before the release run:
+
+==============================  =============  ==============  ========================================
+configuration                   all            control         not caught
+==============================  =============  ==============  ========================================
+``rtu_tile_lock_phase``         27 of 30       20 of 20        ``valid_line`` of the window comparator
+                                (1 proved                      and the sample history of lanes 2 and 3
+                                equivalent)                    without their reset
+``rtu_region_lock_phase``       29 of 30       20 of 20        the first stage of the core reset
+                                (4 equivalent, (3 equivalent)  synchronizer without its reset
+                                1 set aside)
+==============================  =============  ==============  ========================================
+
+The three tile survivors are the same as release 1.0's default draw, and
+the testbench notes give their reason: a core reset clears ``run``, and a
+CTRL write after it reaches the core only after the history has shifted in
+zeros, so no lock can read the values that the missing reset leaves.
+
+The region's survivor is new. In releases 1.1 and 1.2 it was caught by
+``nbr_e_first`` held high until the core leaves its reset, since the
+mutant lets the core out one ``clk`` edge early and the frame flag of an
+unlocked copy counted that edge. From release 1.3 an unlocked copy's frame
+check does not run, so that case sees nothing. The early edge is then
+visible only where the interface leaves room: a core APB access may end
+with ``pslverr`` for up to 2 ``clk`` and 4 ``pclk`` cycles after the
+release, ``run`` is clear after a core reset so ``smp_*`` cannot lock, and
+an ``l1a`` without the lock is ignored. We found no case that the interface
+defines and the mutant changes, so no test was added. The reasoning is by
+hand, not by a tool.
+
+The grade's configurations draw from the same sources and bench with
+``+period_ns=6.25``; their figures are in the sign-off record.
