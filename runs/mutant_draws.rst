@@ -183,11 +183,12 @@ the testbench notes give their reason: a core reset clears ``run``, and a
 CTRL write after it reaches the core only after the history has shifted in
 zeros, so no lock can read the values that the missing reset leaves.
 
-The region's survivor is new. In releases 1.1 and 1.2 it was caught by
-``nbr_e_first`` held high until the core leaves its reset, since the
-mutant lets the core out one ``clk`` edge early and the frame flag of an
-unlocked copy counted that edge. From release 1.3 an unlocked copy's frame
-check does not run, so that case sees nothing. The early edge is then
+The region's survivor was not drawn in the earlier releases. The mutant
+lets the core out of its reset one ``clk`` edge early. In releases 1.0 to
+1.2 the frame flag of an unlocked copy would count that edge, and the
+resets run holds ``nbr_e_first`` high until the core leaves its reset, so
+we expect that case to have seen it there (not run). From release 1.3 an
+unlocked copy's frame check does not run, so that case sees nothing. The early edge is then
 visible only where the interface leaves room: a core APB access may end
 with ``pslverr`` for up to 2 ``clk`` and 4 ``pclk`` cycles after the
 release, ``run`` is clear after a core reset so ``smp_*`` cannot lock, and
