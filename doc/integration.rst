@@ -5,7 +5,7 @@ The region trigger unit is a hard macro of 1,440 x 4,320 um (6.22 mm2) in
 IHP SG13G2. The chip places four copies side by side along eta, east edge
 to west edge, so that the neighbor bus of each copy connects to the next by
 abutment. Each copy needs ``clk`` at 150 MHz (160 MHz for the grade of
-release 2.0) and ``pclk`` at 50 MHz, the
+releases 2.0 and 2.1) and ``pclk`` at 50 MHz, the
 1.2 V supply on its TopMetal1 straps, and its own APB select. The figures
 below come from the final layout of the release named in the README, and
 the hand-off views of ``make handoff``.
@@ -203,7 +203,9 @@ GDS                                     DRC and LVS at sign-off, the tile's cell
                                         empty
 LEF                                     supply pins on TopMetal1, and the floorplan
                                         check on the placed layout (pin sides, facing
-                                        neighbor pins, layers)
+                                        neighbor pins, layers). For the grade, release
+                                        1.2's LEF in everything but the antenna
+                                        figures (``make grade-lef``)
 Liberty, slow, typical and fast         the flat design's port timing on sign-off
                                         parasitics, timed in OpenROAD, within 50 ps
                                         (worst 10.2 ps in release 1.0 and 13.3 ps in
@@ -235,9 +237,11 @@ TopMetal1 strap.
 The 160 MHz grade
 -----------------
 
-Release 2.0 runs ``clk`` at 6.25 ns with ``pclk`` at 20 ns and the same
+The grade runs ``clk`` at 6.25 ns with ``pclk`` at 20 ns and the same
 ports, pins, outline, layers and supply pins, so a chip floorplan made for
-release 1.2 takes it unchanged. ``make grade-handoff`` writes its files to
+release 1.2 takes it unchanged. Release 2.1 is the grade laid out again
+from release 1.3's RTL, so it carries the lock phase fix, and its tile is
+release 2.0's. ``make grade-handoff`` writes its files to
 ``build/handoff_160`` with the same names and a ``MANIFEST`` of their own.
 
 - The neighbor bus gives a copy's ``nbr_w_*`` outputs 3.10 ns and the next
@@ -245,12 +249,17 @@ release 1.2 takes it unchanged. ``make grade-handoff`` writes its files to
   left for the abutment, where no wire is routed.
 - The other budgets of the locked limits are 2.85 ns for ``smp_*`` and
   ``l1a``, and 3.40 ns for ``hit_*`` and ``ro_*``. APB and scan keep theirs.
-- The abstract's pins, obstructions, layers and supply pins equal release
-  1.2's line for line (``make grade-lef``). The antenna figures of 750 of
-  its 768 pins differ, because they come from the grade's own wires
-  between each pin and its buffer, so the grade's LEF is not release
-  1.2's file byte for byte. A chip that checks antennas across the macro's
-  pins must read the grade's own LEF.
-- The grade's clock tree gives ``clk`` 1.92 ns of latency and 0.208 ns of
+- The abstract's outline, pins, layers, obstructions and supply pins equal
+  release 1.2's statement for statement (``make grade-lef``).
+- The antenna figures of each pin (gate and diffusion areas, partial metal
+  and cut areas, and area ratios) come from the grade's own wires and
+  buffers between the pin and its first cell. They differ from release
+  1.2's on 740 of the 768 pins, and they are part of the hand-off.
+  The chip's antenna check must read them from the grade's LEF
+  (``build/handoff_160/rtu_region.lef``) for every copy of the grade, even
+  where the floorplan was made with release 1.2's LEF. ``make grade-lef``
+  lists each figure that differs, pin by pin, in
+  ``build/rtu_region_160/abstract/antenna_differences.csv``.
+- The grade's clock tree gives ``clk`` 1.97 ns of latency and 0.285 ns of
   skew at the slow corner in the region's own tree, and the flat check
-  1.68 to 2.01 ns over every sink.
+  1.84 to 2.18 ns over every sink.
