@@ -300,3 +300,82 @@ places, and the 6,778 wire segments of its 766 port nets to be taken into
 the grade's layout unchanged. We did not try that in this release, and the
 byte-for-byte target stays open (``grade_lef_antenna`` in the pending
 list).
+
+Release 2.1
+-----------
+
+Release 2.1 lays out the grade's region again from release 1.3's RTL (the
+tower mask and lock phase patches applied). The tile keeps release 2.0's
+netlist and layout, and both configurations run the patched bench at
+6.25 ns. The new logic is five flops and about fifty gates, yet release
+2.0's flow missed setup on it by 0.47 ns at sign-off, so the flow took the
+fixes below before it closed. Figures are sign-off's on the routed layout
+after the hold stage, at the slow corner for setup and the fast corner for
+hold.
+
+=====  ===================================================  ==========================================
+run    change                                               sign-off (routed)
+=====  ===================================================  ==========================================
+R1     release 2.0's flow on the new RTL                    -0.474 ns (tile 3's ``rst_n``), -0.265 ns
+                                                            out on ``nbr_w``, -0.185 ns in ``shift``
+R2     tile reset pins joined to the tree's root through    -0.236 ns: hold repair downsized the
+       the inverter pairs that placement repair put          driver of a 212 fF net
+       before tile 3
+R3     clock tree slew aim 0.18 ns (trial)                  +0.017 ns, with about 1 ns of hold
+                                                            padding on the read-back paths
+R4     the flow's hold repair leaves the paths out of the   recovery -0.219 ns: the reset tree
+       tiles to the hold stage on sign-off's parasitics     reached a flop 1.5 mm from its root over
+                                                            about 6 mm of wire
+R5     upper reset tree buffers placed at the load nearest  recovery +0.270 ns, a readout path with
+       to the root                                          weak gates on long wires -0.015 ns
+R6     setup repair margin 0.15 to 0.25 ns                  +0.150 ns
+R7     clock tree settings back to release 2.0's            +0.232 ns, but four ring memories on one
+                                                            ``inv_4`` leaf at 214 ps of clock slew
+R8     inverters that drive memory clock pins made          +0.239 / +0.037 ns
+       ``inv_16``
+=====  ===================================================  ==========================================
+
+The cause of R1 was the tile reset pins' place in the reset tree. Timing
+repair at placement had put tile 3's ``rst_n`` behind an inverter pair,
+and the reset tree then hung it on a deep leaf. In R4 the flow's hold
+repair stopped timing the paths out of the tiles (a ``set_false_path
+-hold`` in the flow's own hook after the clock tree, which sign-off does
+not read). At the fast corner the flow's nominal RC puts the tiles' clock
+pins about 0.2 ns further ahead of the region's registers than sign-off's
+extraction, so it padded those paths for hold misses that sign-off does
+not see. Sign-off and the hold stage still time them: the hold stage added
+no cell in R8, and sign-off's hold is +0.037 ns. ``make grade`` rebuilt R8's
+layout exactly.
+
+==========================================  ======================  ======================
+figure                                      release 2.0             release 2.1
+==========================================  ======================  ======================
+setup, ``func`` / ``shift``                 +0.255 / +0.255 ns      +0.239 / +0.346 ns
+hold, fast                                  +0.030 ns               +0.037 ns
+power, typical (goal at most 310 mW)        298.4 mW                298.9 mW
+clock latency, skew, slew (typical)         1.92 ns, 0.208 ns,      1.97 ns, 0.285 ns,
+                                            90 ps                   129 ps
+memory clock slew                           at most 122 ps          at most 96 ps
+IR drop                                     0.350%                  0.350%
+utilization, cell area                      70.5%, 335,187 um2      70.6%, 339,928 um2
+memory reads, ring / pedestal               +0.306 / +0.296 ns      +0.326 / +0.239 ns
+reset into the tiles / region recovery      +0.761 / +0.431 ns      +1.256 / +1.552 ns
+``pclk`` to ``clk`` crossings               +0.255 ns               +0.346 ns
+flat check, setup / hold                    +0.253 / +0.028 ns      +0.238 / +0.037 ns
+flat insertion delay, skew                  1.68 to 2.01, 0.332 ns  1.84 to 2.18, 0.341 ns
+views, slow / typical / fast                8.1 / 8.4 / 7.3 ps      30.4 / 18.6 / 13.6 ps
+two copies, slow (setup / hold)             +2.10 / +1.33 ns        +2.47 / +1.12 ns
+two copies, fast (setup / hold)             +4.59 / +0.456 ns       +4.71 / +0.399 ns
+chains on ``clk``                           2,545 to 2,550          2,546 to 2,550
+antenna figures that differ from 1.2        750 of 768 pins         740 of 768 pins
+tile bench, coverage, mutants               stopped by the fault    pass, 100% / 100%, 27 of 30, 20 of 20
+region coverage, mutants                    stopped by the fault    100% / 100%, 29 of 30, 20 of 20
+==========================================  ======================  ======================
+
+The views now differ from the flat design by up to 30.4 ps at the slow
+corner (worst on ``smp_valid`` hold), against 8.1 ps in release 2.0,
+within the 50 ps bound. The clock tree still cannot keep its 0.15 ns slew
+aim in this placement and builds for about 2.6 times it, so only the
+memory clock leaves are corrected. The 0.25 ns setup margin costs about
+4,700 um2 (1.4%) and 0.6 mW. The kit's whole DRC deck was not run on
+release 2.1's GDS.
