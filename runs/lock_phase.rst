@@ -350,9 +350,28 @@ and layout with the patched sources and bench: 28 checks passed, coverage
 Release 2.1
 -----------
 
-(to be filled from the runs)
+The 160 MHz grade's region was laid out again through its own flow from
+the patched RTL, since its database was never handed off, and its tile
+kept release 2.0's layout. Both configurations run the patched bench at
+6.25 ns, so the bench's reset test now holds there. The region took eight
+runs to close, which the run record of the 160 MHz grade (section Release
+2.1) lists with their causes: setup +0.239 ns, hold +0.037 ns, 298.9 mW.
+Every release 2.0 goal holds. The tile's bench, coverage (100%, 100%),
+mutants (27 of 30, 20 of 20) and gate-level runs pass with its unchanged
+netlist, and so do the region's (100%, 100%, 29 of 30, 20 of 20).
 
 Not run
 -------
 
-(to be filled from the runs)
+- A core reset or an L1 accept during the drain, an accept in the cycle of
+  a new lock after a drain, locks longer than 128 crossings with a relock,
+  and ``PHI_ROWS`` = 12 with the patched bench.
+- A PED access during a drain with ``run`` clear (the checker expects it
+  served from 12 cycles after the lock end, as before).
+- Two abutted copies running the lock cases in RTL. The bench drives the
+  east copy's bus itself.
+- The kit's whole DRC deck on the GDS of releases 1.3 and 2.1.
+- The differential simulation of the search, which compared every relock
+  with the same train locked alone, is a scratch bench outside the project
+  and is not committed. The project's bench covers its cases by the lock
+  cases above.
