@@ -268,3 +268,43 @@ this file.
      - 0
      - 335,187; power 298.4 mW; flat +0.253 / +0.028
      - grade_160.rst
+   * - lock phase ECO, first
+     - rtu_region_lock_phase
+     - sign-off, routed, new logic fenced in the north band
+     - -0.756
+     - 
+     - 
+     - 
+     - 
+     - 
+     - lock_phase.rst
+   * - lock phase ECO
+     - rtu_region_lock_phase
+     - sign-off, routed, setup and hold stages
+     - +0.184
+     - 0
+     - +0.075 fast
+     - 
+     - 0
+     - 94 added, 24 removed; power 279.5 mW; flat +0.182 / +0.077
+     - lock_phase.rst
+   * - grade region 2.1 R1
+     - rtu_region_160
+     - sign-off, routed and hold stage
+     - -0.474
+     - 
+     - 
+     - 
+     - 
+     - 
+     - grade_160.rst
+   * - grade region 2.1 R8
+     - rtu_region_160
+     - sign-off, routed and hold stage
+     - +0.239
+     - 0
+     - +0.037 fast
+     - 
+     - 0
+     - 339,928; power 298.9 mW; flat +0.238 / +0.037
+     - grade_160.rst
