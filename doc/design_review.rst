@@ -189,7 +189,7 @@ requirements and the released specification, before its RTL was written.
      - The mask clears the sample ahead of the second sample delay, so the
        subtractor is unchanged, and mask reads join each released read
        data flop through one gate.
-     - The ECO record (runs/tower_mask_eco.rst): cells added, removed and
+     - The run record Tower mask ECO (release 1.1): cells added, removed and
        moved against the estimate, the ``[frozen]`` goals on
        ``cells_added`` and ``cells_moved``, and the equivalence of the ECO
        netlist with the patched RTL.
@@ -326,10 +326,12 @@ changed the rest of the plan.
      - serious
      - The region counts the frame check only while the copy's own
        crossings are valid (tile 3's kept valid, a cycle late as the
-       tiles' flags are). The interface and the tile's port table state
-       the rule.
-     - Bench run ``east_lock`` (``+seed=13``): the east copy locked before
-       the copy under test and stopped after it, with STATUS read back.
+       tiles' flags are). The interface, the tile's port table and the model
+       state the rule.
+     - Bench test ``east_lock`` (in the run ``+test=neighbor+east_lock
+       +seed=4`` of the region's configurations and ``+test=east_lock
+       +seed=13`` of the tile's): the east copy locked before the copy
+       under test and stopped after it, with STATUS read back.
    * - LP-2
      - The grade's tile configuration runs the region bench on the
        released sources. With a fix in the region alone, ``rtu_tile_160``
@@ -357,6 +359,6 @@ changed the rest of the plan.
        term, since a read during the drain is harmless. About 22 registers
        of the sample input stage change, and the goal ``cells_added`` of
        100 is set from that count.
-     - The ECO record (runs/lock_phase.rst): cells added, removed and
+     - The run record Lock phase fix (release 1.3), section ECO: cells added, removed and
        moved against the estimate, the ``[frozen]`` goals, and the
        equivalence of the ECO netlist with the patched RTL.

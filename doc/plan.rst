@@ -239,7 +239,7 @@ Size
 The requirements estimate 26,000 cells for each tile and 24,000 of the
 top's own, about 128,000 in all. The frozen design measures as follows
 (synthesis of ``ea0edac``, placement and routing of the layouts signed off
-in runs/signoff.rst; macros and fill cells are not counted):
+in the run record Sign-off; macros and fill cells are not counted):
 
 =========  ===========  =========  ==============================
 level      synthesized  placed     routed
@@ -485,7 +485,7 @@ into the tiles, and so does a new lock taken while the markers of the last
 one are still in flight. The window comparator then selects two beats at
 once in ``beat_late`` and ``beat_hit``. A window's thresholds and masks are
 ORed with those of the window Q rows away, and two held hit beats are ORed.
-The run record of the fix (runs/lock_phase.rst) shows where this reaches
+The run record Lock phase fix (release 1.3) shows where this reaches
 the pins.
 
 Marker and lock rule
