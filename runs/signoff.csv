@@ -17,22 +17,39 @@ rtu_region,synth_cells,6121
 rtu_region,timed_endpoints,23356
 rtu_region,wire_length_um,2.42556e+06
 rtu_region_160,bench_cycles_per_crossing,4
-rtu_region_160,bench_traffic_from_ns,62944.2
-rtu_region_160,bench_traffic_to_ns,75444.2
+rtu_region_160,bench_traffic_from_ns,62956.8
+rtu_region_160,bench_traffic_to_ns,75456.8
 rtu_region_160,bench_trigger_latency_cycles,27
-rtu_region_160,cell_area_um2,335187
+rtu_region_160,cell_area_um2,339928
 rtu_region_160,core_area_um2,6.18043e+06
 rtu_region_160,die_area_um2,6.2208e+06
-rtu_region_160,excepted_endpoints,7000
+rtu_region_160,excepted_endpoints,7010
 rtu_region_160,exceptions,12
-rtu_region_160,hold_slack_ns,0.030148
+rtu_region_160,hold_slack_ns,0.036974
 rtu_region_160,max_delays_ns,26.25
 rtu_region_160,period_ns,6.25
-rtu_region_160,power_mw,298.354
-rtu_region_160,setup_slack_ns,0.255453
-rtu_region_160,synth_cells,7332
-rtu_region_160,timed_endpoints,24316
-rtu_region_160,wire_length_um,2.74184e+06
+rtu_region_160,power_mw,298.92
+rtu_region_160,setup_slack_ns,0.238508
+rtu_region_160,synth_cells,7348
+rtu_region_160,timed_endpoints,24346
+rtu_region_160,wire_length_um,2.70645e+06
+rtu_region_lock_phase,bench_cycles_per_crossing,4
+rtu_region_lock_phase,bench_traffic_from_ns,62980.9
+rtu_region_lock_phase,bench_traffic_to_ns,76312.9
+rtu_region_lock_phase,bench_trigger_latency_cycles,27
+rtu_region_lock_phase,cell_area_um2,344854
+rtu_region_lock_phase,core_area_um2,6.18043e+06
+rtu_region_lock_phase,die_area_um2,6.2208e+06
+rtu_region_lock_phase,excepted_endpoints,7008
+rtu_region_lock_phase,exceptions,12
+rtu_region_lock_phase,hold_slack_ns,0.075444
+rtu_region_lock_phase,max_delays_ns,26.666
+rtu_region_lock_phase,period_ns,6.666
+rtu_region_lock_phase,power_mw,279.509
+rtu_region_lock_phase,setup_slack_ns,0.184115
+rtu_region_lock_phase,synth_cells,7322
+rtu_region_lock_phase,timed_endpoints,24345
+rtu_region_lock_phase,wire_length_um,2.69875e+06
 rtu_region_timing_eco,bench_cycles_per_crossing,4
 rtu_region_timing_eco,bench_traffic_from_ns,62967.5
 rtu_region_timing_eco,bench_traffic_to_ns,76299.5
@@ -84,6 +101,10 @@ rtu_tile,setup_slack_ns,0.153679
 rtu_tile,synth_cells,20926
 rtu_tile,timed_endpoints,27078
 rtu_tile,wire_length_um,1.49815e+06
+rtu_tile_160,bench_cycles_per_crossing,4
+rtu_tile_160,bench_traffic_from_ns,62156.8
+rtu_tile_160,bench_traffic_to_ns,74656.8
+rtu_tile_160,bench_trigger_latency_cycles,27
 rtu_tile_160,cell_area_um2,494996
 rtu_tile_160,core_area_um2,713937
 rtu_tile_160,die_area_um2,725760
@@ -92,8 +113,25 @@ rtu_tile_160,exceptions,3
 rtu_tile_160,hold_slack_ns,0.071673
 rtu_tile_160,max_delays_ns,10.7847
 rtu_tile_160,period_ns,6.25
-rtu_tile_160,power_mw,51.4809
+rtu_tile_160,power_mw,51.4464
 rtu_tile_160,setup_slack_ns,0.075061
 rtu_tile_160,synth_cells,21063
 rtu_tile_160,timed_endpoints,27078
 rtu_tile_160,wire_length_um,1.47954e+06
+rtu_tile_lock_phase,bench_cycles_per_crossing,4
+rtu_tile_lock_phase,bench_traffic_from_ns,62180.9
+rtu_tile_lock_phase,bench_traffic_to_ns,75512.9
+rtu_tile_lock_phase,bench_trigger_latency_cycles,27
+rtu_tile_lock_phase,cell_area_um2,490576
+rtu_tile_lock_phase,core_area_um2,713937
+rtu_tile_lock_phase,die_area_um2,725760
+rtu_tile_lock_phase,excepted_endpoints,260
+rtu_tile_lock_phase,exceptions,3
+rtu_tile_lock_phase,hold_slack_ns,0.053602
+rtu_tile_lock_phase,max_delays_ns,11.3453
+rtu_tile_lock_phase,period_ns,6.666
+rtu_tile_lock_phase,power_mw,48.0525
+rtu_tile_lock_phase,setup_slack_ns,0.153679
+rtu_tile_lock_phase,synth_cells,20926
+rtu_tile_lock_phase,timed_endpoints,27078
+rtu_tile_lock_phase,wire_length_um,1.49815e+06
