@@ -8,12 +8,158 @@ run at 150 MHz and share one tile. Releases 1.1 and 1.2 are ECOs on the
 final database of the release before them, so the ports, pins and outline
 stay as in release 1.0.
 
+Release 2.1
+-----------
+
+Release 2.1 is the 160 MHz grade rebuilt on release 1.3's function. The
+grade's region was laid out again through its own flow from the patched
+RTL, since its database was never handed off. The grade's tile keeps its
+netlist and layout, and its configuration runs the bench, coverage, mutants
+and gate-level simulation on the patched sources and bench. Release 2.1
+supersedes release 2.0. Its record is in the run records of the 160 MHz
+grade and of the lock phase fix.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 2.0
+     - release 2.1
+   * - setup, slow corner, ``func`` / ``shift``
+     - +0.255 / +0.255 ns
+     - +0.239 / +0.346 ns
+   * - hold, fast corner
+     - +0.030 ns
+     - +0.037 ns
+   * - power (typical, bench workload, goal 310 mW)
+     - 298.4 mW
+     - 298.9 mW
+   * - clock slew at typical
+     - 90 ps
+     - 129 ps
+   * - flat check, setup slow / hold fast
+     - +0.253 / +0.028 ns
+     - +0.238 / +0.037 ns
+   * - views, slow / typical / fast
+     - 8.1 / 8.4 / 7.3 ps
+     - 30.4 / 18.6 / 13.6 ps
+   * - coverage, mutants of the tile; of the region
+     - not judged (stopped by the fault)
+     - 100%, 100%, 27 of 30, 20 of 20; 100%, 100%, 29 of 30, 20 of 20
+
+The grade's abstract equals release 1.2's in outline, pins, layers,
+obstructions and supply pins (``make grade-lef``). Its antenna figures come
+from its own port wiring and differ on 740 of 768 pins, so the chip reads
+them from the grade's LEF (Region trigger unit integration notes, section
+The 160 MHz grade). The region's layout took eight runs to close on the
+new RTL, which the run record of the 160 MHz grade lists.
+
+.. image:: images/rtu_region_160.png
+   :alt: final layout of the grade's region, release 2.1
+   :width: 160px
+
+The picture is the final layout of release 2.1's region (``make
+grade-picture``).
+
+The same run gave **SIGNOFF PASS** with ``--record`` for ``rtu_tile_160``
+(28 passed) and ``rtu_region_160`` (30), and passed the grade's project
+checks: flat timing (+0.238 ns, +0.037 ns), the views (30.4, 18.6 and
+13.6 ps, loaded 29.7, 19.1 and 14.0 ps), two abutted copies at 6.25 ns
+(+2.47 / +1.12 ns slow, +4.71 / +0.40 ns fast), the floorplan and chain
+check, equivalence of both levels and the abstract's comparison with
+release 1.2's. ``make release`` on the record's commit ``1e6da86`` gave
+SIGNOFF PASS with ``--release`` for both (29 and 31 checks passed), with
+nothing open.
+
 Release 2.0
 -----------
 
 Release 2.0 is the 160 MHz grade of the region, with release 1.1's function
 and release 1.2's abstract, and its record is in the run record of the
-160 MHz grade in runs/.
+160 MHz grade in runs/. It was not signed off: its bench found the lock
+phase fault (see the erratum below) and a fault of the bench's own reset
+test at 6.25 ns, and the sign-off command ended with SIGNOFF OPEN for both
+levels. Release 2.1 supersedes it.
+
+Release 1.3
+-----------
+
+Release 1.3 mends the lock phase fault of releases 1.0 to 1.2 (see the
+erratum below). Beat 0 markers are sent only while the lock is held and
+for a drain of 8 crossings after it, in the lock's phase, a new lock is
+taken only after the drain, and ``STATUS.nbr_frame_err`` counts only while
+the copy's own crossings are valid. The rule is given in the interface
+(Region trigger unit interface, section Lock and crossing time) and the
+drain's length is derived in the plan (Region trigger unit plan, section
+Release 1.3: lock phase fix). It is a functional ECO on release 1.2's
+final database, by the method of release 1.1, so the tile, ports, pins,
+outline and every released cell's place stay as released, and the abstract
+equals release 1.2's byte for byte. The views are in
+``build/handoff_lock_phase`` (``make lock-phase-handoff``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.2
+     - release 1.3
+   * - setup, slow corner, ``func`` / ``shift``
+     - +0.180 / +0.267 ns
+     - +0.184 / +0.320 ns
+   * - hold, fast corner
+     - +0.077 ns
+     - +0.075 ns
+   * - clock slew at typical
+     - 106 ps
+     - 107 ps
+   * - static IR drop
+     - 0.327%
+     - 0.327%
+   * - power (typical, bench workload)
+     - 279.2 mW
+     - 279.5 mW
+   * - cells of the top
+     - 17,946
+     - 18,016 placed (94 added, 24 removed, 0 moved, 0 resized)
+   * - flat check, setup slow / hold fast
+     - +0.178 / +0.077 ns
+     - +0.182 / +0.077 ns
+   * - coverage, mutants (patched RTL and bench)
+     - 100%, 100%; 30 of 30, 20 of 20
+     - 100%, 100%; 29 of 30, 20 of 20
+
+The run record Lock phase fix (release 1.3) gives the search of every unit
+that frames beats, the drain's derivation, the runs that fail on release
+1.2's RTL and the patch against its estimate. The patch has 94 cells
+against a bound of 100: 5 flops, 46 gates, 2 taps, 3 clock leaves and 38
+repair buffers. For the chip, release 1.3 changes the lock rule at the
+pins (no new lock within 32 cycles of the last locked crossing's end),
+``nbr_w_first`` and ``hit_first`` before the first lock, the frame check of
+an unlocked copy, and the views' numbers. Ports, pins, registers and
+latency are unchanged.
+
+``make signoff`` on a clean checkout of commit ``0e9c353`` rebuilt every
+level and ECO, and the sign-off command gave **SIGNOFF PASS** with
+``--record`` for ``rtu_tile_lock_phase`` (28 passed) and
+``rtu_region_lock_phase`` (31, its ``[frozen]`` table and goals included).
+The tile's configuration runs release 1.0's tile netlist and layout with
+the patched sources and bench. The project's checks of the ECO layout
+passed in the same run: flat timing (+0.182 ns, +0.077 ns), the views
+(13.4, 7.9 and 5.0 ps), two abutted copies, TopMetal2 spacing, the
+four-state simulation, the floorplan and chain check, the scan shift
+through all nine chains, the equivalence of the ECO's netlists with the
+patched RTL and the abstract's byte equality with release 1.2's.
+The record is committed in ``1e6da86``, and ``make release`` on that commit
+ran all eight configurations with ``--release`` against it. It gave SIGNOFF
+PASS for all eight, ``rtu_tile_lock_phase`` (29 passed) and
+``rtu_region_lock_phase`` (32) among them, with nothing open.
+
+.. image:: images/rtu_region_lock_phase.png
+   :alt: new cells of the lock phase ECO
+   :width: 160px
+
+The picture shows the ECO's new cells in red over the tiles and memories
+(``make lock-phase-picture``).
 
 Release 1.2
 -----------
@@ -241,13 +387,64 @@ Open, and listed in ``signoff/pending`` where a check stands behind it:
 - Power and IR drop are figures of one corner (typical) and one workload,
   with an ideal supply on every TopMetal1 strap.
 
+Erratum for releases 1.0 to 1.2: lock phase
+--------------------------------------------
+
+Releases 1.0 to 1.2 count beats from the core reset, locked or not, and
+mark beat 0 every fourth cycle. A lock taken off that free-running phase,
+or a new lock taken soon after ``run`` is cleared and set again, puts two
+beat 0 markers within four cycles into the tiles. The run record Lock
+phase fix (release 1.3) traces every case through the RTL. These outputs
+change:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outputs that change
+   * - first lock after a core reset, one cycle after a free-running
+       marker (lock at cycle 4k + 1 after the core leaves reset)
+     - hit bits of beat 1 of crossing 0 (``hit_data`` at lock-relative
+       cycle 28), since each window's thresholds and masks are ORed with
+       those of the window Q rows on
+   * - first lock two or three cycles after a free-running marker
+     - none
+   * - new lock from 4e + 6 to 4e + 7 after the last locked crossing e
+     - kept Et of crossing e on ``nbr_w_data`` and in the ring, the hit map
+       of crossing e, and the last beats of a readout accepted in crossing
+       e
+   * - new lock before 4e + 24
+     - the new lock's first energies take old samples (the interface of
+       these releases leaves the filter history undefined there), and one
+       cycle after a marker of the old phase the first case repeats
+   * - an unlocked copy after a core reset, whose east copy is locked off
+       its count's phase
+     - ``STATUS.nbr_frame_err`` is set
+
+A chip that holds one of these releases avoids every case when the core's
+count is in the sample stream's phase and relocks wait for the old
+crossings to drain:
+
+- Release ``rst_n`` so that the core leaves its reset (the second ``clk``
+  edge after ``rst_n`` rises) a multiple of four cycles before a beat 0 on
+  ``smp_first``. The count then marks the stream's own beat 0, and every
+  later lock of a stream that keeps its phase is taken in that phase.
+- Set ``run`` again at least 24 cycles after the lock ends, which these
+  releases already ask for a zero filter history.
+- Where neither can be ensured, discard the hit map of crossing 0 of every
+  lock and of the last crossing before a relock, and clear
+  ``STATUS.nbr_frame_err`` once both copies are locked.
+
+Release 1.3 removes the fault at its cause (see above).
+
 Hand-off files
 --------------
 
 ``make handoff`` writes the hand-off files of release 1.0 to
 ``build/handoff`` from its final database, with a ``MANIFEST`` of sizes,
-SHA-256 sums and the commit. ``make tower-mask-handoff`` and ``make
-timing-eco-handoff`` write those of releases 1.1 and 1.2 the same way. The
+SHA-256 sums and the commit. ``make tower-mask-handoff``, ``make
+timing-eco-handoff``, ``make lock-phase-handoff`` and ``make grade-handoff``
+write those of releases 1.1, 1.2, 1.3 and 2.1 the same way. The
 table below holds for each release. How a chip team places and connects
 the four copies is given in the Region trigger unit integration notes.
 
@@ -307,21 +504,30 @@ and proves the ECO's final netlist equal to the patched RTL. For release
 frozen and structure checks, and proves its netlist equal to release 1.1's
 patched RTL.
 
-The benches run beside the layout steps, and their output follows at the
-end. The run ends with a line ``N passed, N failed, of 25 steps``, and
-passes only with every step passed. On a clean clone of ``4ec4b64`` it
-took 26 minutes and wrote 8.3 GB under ``build/``. CI stops at once with
-less than 12 GB free there.
+For release 1.3 it runs the bench, coverage and mutant checks and the
+model's tests on the patched RTL and bench, builds the lock phase ECO
+through its hold stage, checks its removed cells against the sign-off
+exceptions and its routed layout's slack, routing, constraints and frozen
+items, and proves its final and synthesized netlists equal to the patched
+RTL. For the 160 MHz grade it builds both levels through routing and the
+hold stage, runs the sign-off command before and after routing on each,
+runs the region's bench at 6.25 ns, and proves both final netlists.
 
-``make signoff`` rebuilds every result from the committed files, release
-1.1's tower mask ECO and release 1.2's timing ECO included. It writes the
-hand-off of each release and checks that every manifest names the clean
-commit checked out, signs off the tile, the region and both ECOs with
-``--record``, and runs the project's checks on releases 1.0, 1.1 and 1.2.
-``make release`` then runs the four configurations with ``--release``
-against that record. ``make all`` builds without the sign-off runs. A stage
-reruns only when the content of its inputs changes. The project's own
-sign-off checks run with ``make -f signoff/checks.mk
+The benches and the grade run beside the layout steps, and their output
+follows at the end. The run ends with a line ``N passed, N failed, of 41
+steps``, and passes only with every step passed. On a clean clone of
+``0e9c353`` it took 31.5 minutes and wrote 15 GB under ``build/``. CI stops
+at once with less than 18 GB free there.
+
+``make signoff`` rebuilds every result from the committed files, the three
+ECOs and both levels of the grade included. It writes the hand-off of each
+release and checks that every manifest names the clean commit checked out,
+signs off the eight configurations with ``--record``, each tile before its
+region, and runs the project's checks on every release. ``make release``
+then runs the eight configurations with ``--release`` against that record,
+four at a time, the tiles first. ``make all`` builds without the sign-off
+runs. A stage reruns only when the content of its inputs changes. The
+project's own sign-off checks run with ``make -f signoff/checks.mk
 check-signoff-scripts``.
 
 .. list-table::
@@ -355,3 +561,15 @@ check-signoff-scripts``.
    * - release 1.2, ``LEVEL=rtu_region``
      - ``timing-eco-floorplan``, ``timing-eco-scan-check``,
        ``timing-eco-diagnosis``
+   * - release 1.3, without a level
+     - ``lock-phase-source``, ``lock-phase`` (the ECO to GDS),
+       ``lock-phase-handoff``, ``lock-phase-lef``,
+       ``lock-phase-equivalence``, ``lock-phase-checks``,
+       ``lock-phase-picture``
+   * - release 1.3, ``LEVEL=rtu_region``
+     - ``lock-phase-floorplan``, ``lock-phase-scan-check``,
+       ``lock-phase-frozen``, ``lock-phase-frozen-check``
+   * - releases 2.0 and 2.1, without a level
+     - ``grade`` (both levels to GDS), ``grade-handoff``, ``grade-lef``,
+       ``grade-equivalence``, ``grade-floorplan``, ``grade-checks``,
+       ``grade-picture``

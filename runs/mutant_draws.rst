@@ -167,16 +167,16 @@ RTL, and their benches run the patched bench. The default draws, from the
 sign-off command's runs of ``rtu_tile_lock_phase`` and
 ``rtu_region_lock_phase`` before the release run:
 
-==============================  =============  ==============  ========================================
-configuration                   all            control         not caught
-==============================  =============  ==============  ========================================
-``rtu_tile_lock_phase``         27 of 30       20 of 20        ``valid_line`` of the window comparator
-                                (1 proved                      and the sample history of lanes 2 and 3
-                                equivalent)                    without their reset
-``rtu_region_lock_phase``       29 of 30       20 of 20        the first stage of the core reset
-                                (4 equivalent, (3 equivalent)  synchronizer without its reset
-                                1 set aside)
-==============================  =============  ==============  ========================================
+==========================  ==================  ===============  ========================================
+configuration               all                 control          not caught
+==========================  ==================  ===============  ========================================
+``rtu_tile_lock_phase``     27 of 30 (1 proved  20 of 20         ``valid_line`` of the window comparator
+                            equivalent)                          and the sample history of lanes 2 and 3
+                                                                 without their reset
+``rtu_region_lock_phase``   29 of 30 (4         20 of 20 (3      the first stage of the core reset
+                            equivalent, 1 set   equivalent)      synchronizer without its reset
+                            aside)
+==========================  ==================  ===============  ========================================
 
 The three tile survivors are the same as release 1.0's default draw, and
 the testbench notes give their reason: a core reset clears ``run``, and a
@@ -197,4 +197,6 @@ defines and the mutant changes, so no test was added. The reasoning is by
 hand, not by a tool.
 
 The grade's configurations draw from the same sources and bench with
-``+period_ns=6.25``; their figures are in the sign-off record.
+``+period_ns=6.25``. In the release run ``rtu_region_160`` caught 29 of 30
+and 20 of 20 with the same survivor, and ``rtu_tile_160`` 27 of 30 and 20
+of 20.

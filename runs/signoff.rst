@@ -1,6 +1,79 @@
 Sign-off
 ========
 
+Releases 1.3 and 2.1 were signed off with ``make signoff`` on a clean
+checkout of commit ``0e9c353`` (``build/`` empty), with a CI run beside it.
+The run rebuilt every level from its RTL, the region's hold ECO, the three
+ECOs and both levels of the 160 MHz grade, wrote the hand-off of each
+release (``make handoff-commit`` found every manifest naming ``0e9c353``),
+and ran ``signoff run ... --record`` on the eight configurations, each tile
+before its region. All eight gave SIGNOFF PASS: ``rtu_tile`` (28 passed),
+``rtu_region`` (30), ``rtu_region_tower_mask`` (31),
+``rtu_region_timing_eco`` (31), ``rtu_tile_lock_phase`` (28),
+``rtu_region_lock_phase`` (31), ``rtu_tile_160`` (28) and
+``rtu_region_160`` (30). The figures of releases 1.0 to 1.2 in
+``runs/signoff.csv`` are unchanged to the last digit. Every project check of every release passed in the same run, in 133
+minutes: for release 1.3 flat timing (setup +0.182 ns, hold +0.077 ns,
+insertion 2.465 to 2.868 ns, skew 0.402 ns), the views (worst 13.4, 7.9 and
+5.0 ps, loaded 13.7, 8.2 and 4.6 ps), two abutted copies (+2.517 / +1.562
+ns slow, +4.976 / +0.526 ns fast), the floorplan and chains (2,546 to 2,550
+on ``clk``, spread 4 of 26), the scan shift of 20,480 flops, both netlist
+proofs and the LEF's byte equality with release 1.2's; for release 2.1
+flat timing (+0.238 ns, +0.037 ns, insertion 1.842 to 2.183 ns, skew 0.341
+ns), the views (30.4, 18.6, 13.6 ps; loaded 29.7, 19.1, 14.0 ps), two
+abutted copies at 6.25 ns (+2.469 / +1.123 ns slow, +4.706 / +0.399 ns
+fast), the floorplan and chains, both netlist proofs and the abstract's
+comparison (0 differences outside the antenna figures).
+
+The record was committed in ``1e6da86``, and ``make release`` on that
+commit, in the same checkout, ran the eight configurations with
+``--release`` against it, the tiles first and then the five regions side by
+side: SIGNOFF PASS for ``rtu_tile`` (29 passed), ``rtu_region`` (31),
+``rtu_region_tower_mask`` (32), ``rtu_region_timing_eco`` (32),
+``rtu_tile_lock_phase`` (29), ``rtu_region_lock_phase`` (32),
+``rtu_tile_160`` (29) and ``rtu_region_160`` (31), the record check
+included, in 43 minutes.
+
+Lock phase ECO
+--------------
+
+::
+
+  PASS  design       14 of 14 items passed, 2 s
+  PASS  slack        48 of 48 items passed, 69 s
+  PASS  frozen       6 of 6 items passed, 129 s
+  PASS  equiv        6 of 6 items passed, 148 s
+  PASS  bench        16 of 16 items passed, 159 s
+  PASS  coverage     3 of 3 items passed, 219 s
+  PASS  mutants      2 of 2 items passed, 417 s
+  PASS  lvs          11 of 11 items passed, 609 s
+  PASS  drc          3 of 3 items passed, 799 s
+  PASS  levels       1 of 1 items passed, 0 s
+  PASS  goals        10 of 10 items passed, 0 s
+  SIGNOFF PASS rtu_region_lock_phase: 31 passed; not applicable: rebuilt, faults, record
+  figures: power_mw=279.51 period_ns=6.666 setup_slack_ns=0.18412 hold_slack_ns=0.075444
+  coverage lines 606 of 606, branches 230 of 230; mutants 29 of 30 (4 equivalent, 1 set aside), control 20 of 20
+  SIGNOFF PASS rtu_tile_lock_phase: 28 passed; not applicable: frozen, macros, rebuilt, levels, faults, record
+
+160 MHz grade, release 2.1
+--------------------------
+
+::
+
+  PASS  slack        48 of 48 items passed, 57 s
+  PASS  bench        16 of 16 items passed, 178 s
+  PASS  coverage     3 of 3 items passed, 300 s
+  PASS  mutants      2 of 2 items passed, 366 s
+  PASS  goals        4 of 4 items passed, 0 s
+  SIGNOFF PASS rtu_region_160: 30 passed; not applicable: frozen, rebuilt, faults, record
+  figures: power_mw=298.92 period_ns=6.25 setup_slack_ns=0.23851 hold_slack_ns=0.036974
+  coverage lines 606 of 606, branches 230 of 230; mutants 29 of 30 (4 equivalent, 1 set aside), control 20 of 20
+  figures: power_mw=51.446 period_ns=6.25 setup_slack_ns=0.075061 hold_slack_ns=0.071673
+  SIGNOFF PASS rtu_tile_160: 28 passed; not applicable: frozen, macros, rebuilt, levels, faults, record
+
+Release 1.2
+-----------
+
 Release 1.2 was signed off with ``make signoff`` on a clean checkout of
 commit ``62b6e9a`` (``build/`` empty). The run rebuilt the tile, region 1.0
 and the tower mask ECO as before, built the timing ECO on release 1.1's
