@@ -7,6 +7,10 @@ EQCHECK ?= eqcheck
 # Commands that the Makefile runs by these names
 PNR_EXE := $(LAYPNR)
 PNR_BATCH = $(LAYPNR) -exit -no_init -threads $(NUM_CORES)
+
+# The tool's own command that makes its estimates follow extraction rules,
+# sourced by flow/common/layer_rc.tcl
+export PNR_ESTIMATE_TCL := $(ROOT)/tools/estimates.tcl
 TOOL_VERSIONS := $(shell $(GATESYN) --version 2>&1 | head -1; $(LAYPNR) -version 2>&1 | head -1)
 
 # SYNTHESIS
