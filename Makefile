@@ -17,6 +17,7 @@ SYNTH_DIR := $(BUILD)/synth
 ORFS_HOME := $(BUILD)/orfs
 VIEWS := $(BUILD)/views
 STAMPS := $(BUILD)/stamps
+RULES_DIR := $(BUILD)/rules
 
 empty :=
 space := $(empty) $(empty)
@@ -285,6 +286,42 @@ $(EXTRACTION)/done: $(STAMPS)/extraction
 	for file in $(EXTRACTION_FILES); do test -s $$file || { echo "extraction: no $$file"; exit 1; }; done
 	touch $@
 
+# EXTRACTION RULES BY CORNER
+# Sign-off extracts each corner with the kit's rules and its own cut
+# resistances, and scales all capacitance by 1.12 at the slow corner and by
+# 0.88 at the fast one. The flow's estimates and extraction read copies of
+# the rules scaled the same way, made at run time. A flow that times both
+# corners in one session reads the slow corner's copy, since repair chases
+# setup there, and the region's hold stage reads sign-off's own fast
+# parasitics.
+rules_factor_slow := 1.12
+rules_factor_typ := 1.0
+rules_factor_fast := 0.88
+$(RULES_DIR)/rcx_%.rules: $(PLATFORM_DIR)/rcx_patterns.rules flow/common/scale_rules.py
+	mkdir -p $(@D)
+	$(PYTHON) flow/common/scale_rules.py $< $@.tmp --capacitance $(rules_factor_$*)
+	mv $@.tmp $@
+
+# FLOW AGAINST SIGN-OFF
+# The worst slack of each class of path at global route and after detailed
+# routing, as the flow times them, against sign-off's extraction of the
+# final layout, at the slow corner for setup and the fast one for hold.
+CORRELATION := $(BUILD)/correlation
+correlation_run = CORR_LIBS="$(lib_$(2))" CORR_DB=$(RESULTS)/$(3).odb CORR_SDC=$(SDC_FILE) \
+  CORR_LAYER_FILE=$(ROOT)/flow/common/layer_rc.tcl CORR_PARASITICS=$(4) CORR_SPEF=$(5) PLATFORM_DIR=$(PLATFORM_DIR) \
+  PNR_RULES_FILE=$(RULES_DIR)/rcx_$(2).rules \
+  $(PNR_BATCH) $(ROOT)/flow/common/correlation.tcl > $(CORRELATION)/$(1)_$(2).log 2>&1 \
+  || { tail $(CORRELATION)/$(1)_$(2).log; exit 1; }
+.PHONY: correlation
+correlation: $(EXTRACTION)/done $(RULES_DIR)/rcx_slow.rules $(RULES_DIR)/rcx_fast.rules
+	rm -rf $(CORRELATION) && mkdir -p $(CORRELATION)
+	$(foreach corner,slow fast,\
+	  $(call correlation_run,global_route,$(corner),5_1_grt,global_routing,) && \
+	  $(call correlation_run,detailed_route,$(corner),$(FINAL_LAYOUT),extraction,) && \
+	  $(call correlation_run,signoff,$(corner),$(FINAL_LAYOUT),spef,$(call view_spef,$(corner))) &&) true
+	$(PYTHON) flow/common/correlation_table.py $(CORRELATION) > $(CORRELATION)/table.txt
+	@cat $(CORRELATION)/table.txt
+
 # SIGN-OFF BEFORE ROUTING
 EARLY_INPUT ?= $(RESULTS)/3_place.def
 EARLY_OUT ?= $(BUILD)/early
@@ -316,6 +353,9 @@ include flow/rtu_region/lock_phase.mk
 
 # RELEASE 2.0 AND 2.1
 include flow/grade_160.mk
+
+# RELEASE 3.0
+include flow/low_power.mk
 
 .PHONY: check
 check:

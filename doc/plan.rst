@@ -581,3 +581,166 @@ The 160 MHz grade takes the same patches as release 2.1. Its database was
 never handed off, so its region is built again through the grade's own
 flow from the patched RTL instead of by an ECO, and must meet every goal
 that release 2.0 met. The grade's tile keeps release 1.0's RTL.
+
+Release 3.0: low-power base
+---------------------------
+
+Release 3.0 is the 150 MHz block laid out again from release 1.3's function
+with less power at the bench's workload. The ports, pins, abstract,
+latency, throughput, reset behaviour and register map stay as in release
+1.3, and so does every output in every cycle. The specification asks for
+at most 250 mW at the typical corner, from release 1.3's 279.5 mW.
+
+Where the power is
+~~~~~~~~~~~~~~~~~~
+
+Release 1.3's sign-off power, broken down by ``flow/common/power_breakdown.py``
+over the power item's own table of instances and the final netlists, in
+the workload window of the bench (typical corner, mW). Registers include
+their clock pins. Cells without a name of their own are counted to the
+unit of the registers that they feed.
+
+=====================  ==========  =========  =============  ========
+tile unit              clock tree  registers  combinational  total
+=====================  ==========  =========  =============  ========
+filter                 2.73        18.18      3.95           24.86
+window comparator      1.30        8.36       5.93           15.60
+window sum             0.50        4.25       1.02           5.77
+configuration          0.16        0.19       0.00           0.35
+neighbor chain         0.00        0.01       0.13           0.13
+clock root             1.33                                  1.33
+tile                   6.03        30.98      11.03          48.05
+=====================  ==========  =========  =============  ========
+
+=====================  ==========  =========  =============  ========
+region unit            clock tree  registers  combinational  total
+=====================  ==========  =========  =============  ========
+sample input           0.30        3.20       0.74           4.24
+pedestal feeder        2.01        13.69      1.78           17.48
+ring                   0.71        3.26       1.44           5.41
+readout                0.11        0.66       0.08           0.84
+hit output             0.21        0.88       0.04           1.13
+APB and registers      0.30        0.77       0.25           1.31
+ports and tile inputs  0.07        0.02       0.33           0.42
+clock root             3.50                                  3.50
+pedestal memories                                            29.91
+ring memories                                                22.96
+four tiles                                                   192.21
+region                                                       279.51
+=====================  ==========  =========  =============  ========
+
+Leakage is 6 uW in the tile and 7 uW in the region. The sign-off command
+counts each tile at the power of its own run, which is tile 0 of the
+region's bench, so the region's figure is four times that tile.
+
+The memories are at their floor. Each is enabled only on an access, and
+the workload reads every pedestal word and writes every ring beat that
+the function needs. The region's own registers carry samples that change
+in every cycle. The tiles hold 69% of the power, and their 4,333 flops take
+about 31 mW of each tile's 48 mW. The 832 configuration flops behind the
+WIN gates take 0.02 uW each. Each of the other 3,501 runs on the free
+clock and costs about 6.4 uW at its clock pin, whether its data move or
+not. The history of the filter (1,280 flops, 11.5 mW) shifts every sample
+through 16 stages, and the time-peak stages (288 flops, 2.6 mW) through
+four.
+
+Measures and what they cost
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tile's outline comes from its netlist at 62% and 320 um, and may be at
+most 2,268 um tall. The floorplan check holds 62% within half a point, so
+the tile holds at most 446,200 um2 of cells at the floorplan (scan flops
+included). Release 1.3's netlist made again gives 441,252 um2, which
+leaves about 4,900 um2.
+
+We estimated each measure from the table above, counting only flops on
+the free clock, and then built each candidate's tile through the flow and
+ran the sign-off power item on it (trial layouts, one run each, with the
+flow's parasitics of the time). The region's figure is four tiles plus the
+memories and the region's logic (87.3 mW).
+
+==========================================  =============  ==========  =========  ===========  ==========
+measure (per tile)                          estimate       tile, run   area at    utilization  region,
+                                                                       floorplan  at 2,268 um  estimate
+==========================================  =============  ==========  =========  ===========  ==========
+release 1.3                                                48.05       441,252    61.8%        279.5
+gates for enable muxes (204 flops), the     -1.8           46.38       440,150    61.7%        272.8
+neighbors' window maxima on their valid
+(288 flops), ring write data on valid
+as above, time-peak stages in four          -2.7           45.61       445,313    62.4%        269.7
+entries loaded in turn (288 flops at 1/4)
+history in two lines of spans (800 flops    -6.9           44.09       453,409    63.5%        263.7
+at 1/2, 320 two-way selections)
+history and time-peak stages in two         -8.0           41.60       455,000    63.7%        253.7
+banks (1,568 flops at 1/2)
+history and time-peak stages in four        -12.0          37.93       464,400    65.0%        239.0
+banks (1,568 flops at 1/4, 392 four-way
+selections)
+==========================================  =============  ==========  =========  ===========  ==========
+
+Only the four-bank history reaches 250 mW. Its selections sit in front of
+the multipliers, and synthesis rebuilds the multiply-add around them, so
+the tile grows by 23,000 um2, three times the selections' own cells. It
+would stand at 65.0% at the floorplan and 73% placed, against 62.5% and
+70%. The two-bank and span forms miss 250 mW as well as the outline. We
+therefore cut the history back first, as the measure that saves least
+power for its area that fits, and release 3.0 carries the gates for enable
+muxes, the neighbor maxima and ring write data gates, and the time-peak
+stages in four entries. Its region is estimated at 270 mW. The
+configurations hold the specification's 250 mW as the region's goal and
+40.5 mW as the tile's share of it, so both runs will show the miss.
+
+Function
+~~~~~~~~
+
+Every new gate is an ``rtu_clock_gate`` with its test enable on
+``scan_en``, and its enable is a register, a tile input or a marker, ORed
+with the reset so that the latch is defined from reset on.
+
+* Time-peak stages. Each lane keeps four entries of Et and rise, and entry
+  i loads only when a four-cycle ring ``turn`` stands at i. The ring runs
+  freely from reset and never follows the markers, so the entry that loads
+  next always holds what the fourth stage of release 1.3's line holds,
+  drain and relock included.
+* Enable muxes. ``row_head`` of the window sum, ``head`` and the held hit
+  beats of the window comparator load on their markers through gates.
+* Neighbor window maxima load only while their valid input is high, since
+  they are read only then.
+* The ring's write data load only while the tile's ring beat is valid,
+  since a memory takes them only then.
+
+No register keeps a value of an old lock that release 1.3 would have
+cleared. The filter history and the crossing pipelines run on the free
+clock as before, and the gated registers load exactly in the cycles in
+which release 1.3 loads a value that is later read.
+
+Clock tree
+~~~~~~~~~~
+
+The tile has 72 gates: the 32 WIN gates of release 1.0, 32 for the
+time-peak entries and eight for the comparator and window sum. Each drives
+up to 26 flops of its own lane or register group and stands beside them.
+The tree builder treats each gate as a sink of the free tree and builds a
+tree below it, so a gated flop sees one gate and one or two leaf
+inverters more than a free one. We expect the tile's skew to stay under
+0.2 ns (0.137 ns in release 1.3) and the flat skew over every flop and
+memory under 0.5 ns (0.402 ns), well inside the 0.7 ns limit.
+
+Flow and parasitics
+~~~~~~~~~~~~~~~~~~~
+
+Sign-off extracts each corner with the kit's extraction rules, with cut
+resistances of its own (20 ohms on Via1 to Via4, ten times the platform's)
+and all capacitance scaled by 1.12 at the slow corner and 0.88 at the fast
+one. The platform's layer values came from other designs: against sign-off's
+typical extraction of release 1.3's layouts they give 0.91 of the tile's
+wire capacitance and 1.59 of its resistance at global route. Release 3.0's
+flow estimates and extracts from the same rules, scaled for the slow
+corner, with sign-off's cut resistances (``flow/common/layer_rc.tcl``).
+Both levels then read 1.00 of sign-off's capacitance and 0.98 to 1.00 of
+its resistance. The region's flow times the tiles by their views from
+sign-off's extraction, as release 2.1's does, and keeps no timing
+exception of its own: release 2.1's hold false path on the tile outputs
+is gone. The region's hold stage reads sign-off's fast parasitics.
+``make LEVEL=rtu_region_lp correlation`` tabulates the flow's slack
+against sign-off's, by class of path, after global and detailed routing.

@@ -14,7 +14,7 @@ handoff:
 	$(handoff_make) LEVEL=rtu_region extract
 	$(handoff_make) LEVEL=rtu_region handoff-files
 
-ifneq ($(filter rtu_region rtu_region_160,$(LEVEL)),)
+ifneq ($(filter rtu_region rtu_region_160 rtu_region_lp,$(LEVEL)),)
 
 # INPUTS
 handoff_spef_slow := slow_1p08V_125C

@@ -1,0 +1,25 @@
+# The region of release 3.0 is built with the region's rules, on release
+# 3.0's tile and from the patched copy of the RTL that make
+# low-power-source writes.
+TILE_RESULTS := $(ROOT)/build/rtu_tile_lp/orfs/results/$(PLATFORM)/rtu_tile/base
+TILE_NETLIST := $(TILE_RESULTS)/6_final.v
+include flow/rtu_region/rules.mk
+RTL_LIST := flow/rtu_region_lp/rtl_files.txt
+$(STAMPS)/synth: $(ROOT)/build/rtu_lp/src/done
+
+# The tile's sign-off views are timed in the flow, so they must be made first.
+$(STAMPS)/synth $(STAMPS)/floorplan: $(foreach c,slow typ fast,$(TILE_SIGNOFF_VIEWS)/rtu_tile_$(c).lib)
+$(TILE_SIGNOFF_VIEWS)/%.lib:
+	@echo "$@ is missing: make LEVEL=rtu_tile_lp signoff-views"; exit 1
+
+# The estimates follow the slow corner's extraction rules, and their
+# settings are inputs of every stage that times.
+export PNR_RULES_FILE = $(RULES_DIR)/rcx_slow.rules
+STAGE_FILES_place = flow/common/layer_rc.tcl tools/estimates.tcl $(PNR_RULES_FILE)
+$(STAMPS)/floorplan: $(PNR_RULES_FILE)
+
+# HAND-OFF
+# Release 3.0's hand-off is made by make low-power-handoff, into its own
+# folder.
+LEVEL_GOALS := finish eco equivalence scan-check
+HANDOFF_TILE_EXTRACTION := $(ROOT)/build/rtu_tile_lp/extraction
