@@ -118,6 +118,7 @@ $(RESULTS)/7_eco.odb: $(STAMPS)/eco $(RESULTS)/6_final.gds $(ECO_SPEF)
 	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_DELAY_CELL=$(ECO_DELAY_CELL) ECO_OUT=$(RESULTS)/7_eco PLATFORM_DIR=$(PLATFORM_DIR) \
 	  $(PNR_BATCH) $(ROOT)/flow/rtu_region/eco_hold.tcl > $(ECO_LOG) 2>&1 || { tail $(ECO_LOG); exit 1; }
 	@grep -E "^hold endpoints|^worst slack" $(ECO_LOG)
+	$(ECO_DEF_FIX)
 
 $(RESULTS)/7_eco.def $(RESULTS)/7_eco.v $(RESULTS)/7_eco.spef: $(RESULTS)/7_eco.odb ;
 

@@ -23,3 +23,19 @@ $(STAMPS)/floorplan: $(PNR_RULES_FILE)
 # folder.
 LEVEL_GOALS := finish eco equivalence scan-check
 HANDOFF_TILE_EXTRACTION := $(ROOT)/build/rtu_tile_lp/extraction
+
+# SPLIT NETS
+# The router can leave a branch of a net listed ahead of the segment that
+# leads to its start. Sign-off's extraction then finds the net partly
+# without parasitics, although its metal is whole. Each net that sign-off's
+# extraction of the routed layout shows split is written again in the
+# final DEF with its paths in the order in which they join, the shapes
+# unchanged.
+ECO_DEF_FIX = $(PYTHON) flow/common/spef_splits.py $(ECO_SPEF) > $(BUILD)/split_nets.txt && \
+  $(PYTHON) flow/common/def_wire_order.py --nets $(BUILD)/split_nets.txt $(RESULTS)/7_eco.def $(RESULTS)/7_eco.def.tmp && \
+  mv $(RESULTS)/7_eco.def.tmp $(RESULTS)/7_eco.def
+ECO_VARS += ECO_DEF_FIX
+
+# The hold stage keeps the goal's 0.05 ns and 10 ps for the rest of the
+# extraction's spread.
+ECO_HOLD_MARGIN := 0.06
