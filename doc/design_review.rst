@@ -362,3 +362,77 @@ changed the rest of the plan.
      - The run record Lock phase fix (release 1.3), section ECO: cells added, removed and
        moved against the estimate, the ``[frozen]`` goals, and the
        equivalence of the ECO netlist with the patched RTL.
+   * - PW-1
+     - A case that release 1.3 never ran fails there, for example a PED
+       write during a drain with ``run`` clear that the feeder's read
+       loses. If release 3.0 carried the fix, a later PED read would
+       return the new word where release 1.3 returns the old one, and the
+       differential simulation against release 1.3 would fail, as would
+       the rule that no output changes. The plan also said both that the
+       locked bench judges release 3.0 and that release 3.0's bench adds
+       cases.
+     - serious
+     - A fix for a case that fails on release 1.3 is a patch of its own in
+       eco/lock_phase_fix, applied before the low-power patch and on the
+       reference side of the differential simulation. The interface and
+       the release notes mark the changed behaviour. The locked bench
+       judges, with cases added and none removed or loosened.
+     - The new drain cases (test ``drain``) run once on release 1.3's RTL,
+       with their results in the run record Low-power base (release 3.0);
+       the differential simulation against that reference.
+   * - PW-2
+     - Lock A ends with tower T at Et 200 in its last crossing. After a
+       relock, crossing F has Et 150 and F + 1 has Et 100. Release 1.3's
+       time-peak stages load zeros through the drain, so T keeps 150 and
+       an unmasked window of T alone with an L0 threshold of 120 fires. A
+       time-peak stage gated on beat and valid still holds 200, so
+       150 > 200 fails, the kept Et is 0, L0 is lost and the ring stores
+       0, although the filter history is zero as the plan asks.
+     - serious
+     - Every register that a new lock reads before it writes (filter
+       history, time-peak stages, Et store, held hit bits) is clocked
+       through the drain as in release 1.3, and a gate from the valid line
+       closes only after the drain. Release 3.0's time-peak entries load in
+       turn from a free-running ring, never from the markers, and hold
+       what release 1.3's line holds in every cycle.
+     - The bench's lock cases at every relock interval, the new drain
+       cases, and the differential simulation over every bench run.
+   * - PW-3
+     - At 2,268 um the tile holds about 446,200 um2 of cells at 62.5%,
+       against 440,783 um2 released, so about 5,400 um2 of room. A history
+       held in place adds about 128 clock gates and 320 four-way beat
+       selections a tile, which the shift line did not need.
+     - minor
+     - Each measure's area is estimated beside its power before the RTL
+       changes. If the tile does not fit, the measure that saves least
+       power for its area is cut back first.
+     - The plan's section Release 3.0, with six candidates synthesized and
+       laid out; the first synthesis of release 3.0's tile (445,313 um2,
+       62.37% in 2,268 um) and the floorplan check.
+   * - PW-4
+     - Balancing only the tile's port registers does not bound the flat
+       skew, which covers every flop and memory. Release 1.3 uses 0.402 ns
+       of the 0.7 ns, so an unbalanced gate delay on a few hundred sinks
+       could use the rest.
+     - minor
+     - The tree balances through the gates, and the expected flat skew is
+       stated in the plan before the tree is built.
+     - The flat check of release 3.0 (insertion delay and skew at the slow
+       corner).
+   * - PW-5
+     - The hold margin of +0.050 ns was stated at the fast corner only,
+       while hold into the memories binds at the slow corner (hold times
+       of 0.85 to 1.1 ns).
+     - minor
+     - Hold at least +0.050 ns at every corner and mode, as the goal on
+       ``hold_slack_ns``, which is the least over all of them.
+     - The sign-off hold figures of ``rtu_tile_lp`` and ``rtu_region_lp``.
+   * - PW-6
+     - Thresholds, masks, coefficients and the register block are gated
+       since release 1.0, so an estimate that credits gating them again
+       overstates the saving.
+     - minor
+     - The estimate counts only flops on the free clock (3,501 of the
+       tile's 4,333).
+     - The analysis table in the plan's section Release 3.0 and the run
+       record Low-power base (release 3.0), estimate against measured.

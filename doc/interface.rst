@@ -68,6 +68,11 @@ port                 dir    width     clock    use
 ``scan_en`` high every clock gate is open, so the gated registers (WIN,
 LATENCY, COEF, SHIFT and the readout's read data flops) load their data
 inputs in every cycle, and their contents are not defined afterwards.
+Release 3.0 gates further registers inside the tiles and the ring (the
+time-peak stages, the window sums' first rows, the window comparator's
+held hit beats and first rows, the neighbors' window maxima and the ring's
+write data), and the same holds for them. Release 3.0 changes no value at
+any port in any cycle.
 
 Lock and crossing time
 ----------------------
