@@ -364,10 +364,10 @@ check:
 # SIGN-OFF
 # Every level from its RTL to GDS, the region's hold ECO, the tower mask ECO
 # of release 1.1, the timing ECO of release 1.2, the lock phase ECO of
-# release 1.3 and both levels of the 160 MHz grade included, then the
-# hand-off of each release, the sign-off command on each of the eight
-# configurations, each tile before its region because the region reads its
-# run, and the project's own checks of each release. The hand-offs are
+# release 1.3, both levels of the 160 MHz grade and both levels of release
+# 3.0 included, then the hand-off of each release, the sign-off command on
+# each of the ten configurations, each tile before its region because the
+# region reads its run, and the project's own checks of each release. The hand-offs are
 # written before the sign-off record changes runs/, so that each manifest
 # names the clean commit that was checked out. The sign-off figures are
 # recorded in runs/signoff.csv, and make release then holds every
@@ -375,20 +375,22 @@ check:
 SIGNOFF_FLAGS ?= --record
 SIGNOFF_CONFIGS := signoff/rtu_tile.toml signoff/rtu_region.toml signoff/rtu_region_tower_mask.toml \
   signoff/rtu_region_timing_eco.toml signoff/rtu_tile_lock_phase.toml signoff/rtu_region_lock_phase.toml \
-  signoff/rtu_tile_160.toml signoff/rtu_region_160.toml
+  signoff/rtu_tile_160.toml signoff/rtu_region_160.toml signoff/rtu_tile_lp.toml signoff/rtu_region_lp.toml
 HANDOFF_MANIFESTS := build/handoff/MANIFEST build/handoff_tower_mask/MANIFEST build/handoff_timing_eco/MANIFEST \
-  build/handoff_lock_phase/MANIFEST build/handoff_160/MANIFEST
+  build/handoff_lock_phase/MANIFEST build/handoff_160/MANIFEST build/handoff_lp/MANIFEST
 .PHONY: signoff release readme-picture handoff-commit
 signoff: all
 	$(MAKE) --no-print-directory tower-mask
 	$(MAKE) --no-print-directory timing-eco
 	$(MAKE) --no-print-directory lock-phase
 	$(MAKE) --no-print-directory grade
+	$(MAKE) --no-print-directory low-power
 	$(MAKE) --no-print-directory handoff
 	$(MAKE) --no-print-directory tower-mask-handoff
 	$(MAKE) --no-print-directory timing-eco-handoff
 	$(MAKE) --no-print-directory lock-phase-handoff
 	$(MAKE) --no-print-directory grade-handoff
+	$(MAKE) --no-print-directory low-power-handoff
 	$(MAKE) --no-print-directory handoff-commit
 	$(foreach config,$(SIGNOFF_CONFIGS),signoff run $(config) $(SIGNOFF_FLAGS) &&) true
 	$(MAKE) --no-print-directory LEVEL=rtu_region check-floorplan
@@ -413,6 +415,12 @@ signoff: all
 	$(MAKE) --no-print-directory grade-equivalence
 	$(MAKE) --no-print-directory grade-checks
 	$(MAKE) --no-print-directory grade-lef
+	$(MAKE) --no-print-directory low-power-floorplan
+	$(MAKE) --no-print-directory low-power-equivalence
+	$(MAKE) --no-print-directory low-power-checks
+	$(MAKE) --no-print-directory low-power-lef
+	$(MAKE) --no-print-directory low-power-diff
+	$(MAKE) --no-print-directory low-power-power
 
 # Each hand-off must name one commit with nothing changed in the checkout.
 handoff-commit:

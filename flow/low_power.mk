@@ -100,8 +100,33 @@ low-power-diff: low-power-source
 	REF=$(LOW_POWER_REF)/rtl CAND=$(LOW_POWER_SRC)/rtl TB=$(LOW_POWER_SRC)/tb BUILD_DIR=$(ROOT)/build/diff \
 	  bash tests/run_diff.sh
 
-# PICTURE
+# PICTURES
+# The region's final layout, and the tile's registers coloured by the
+# clock gate that clocks them (grey: the free clock; black: the gates).
 .PHONY: low-power-picture
 low-power-picture:
 	$(PYTHON) flow/common/gds_picture.py $(LOW_POWER_REGION_RESULTS)/7_eco.gds doc/images/rtu_region_lp.png \
 	  --width 240 --height 720
+	$(PYTHON) flow/common/gate_picture.py $(LOW_POWER_TILE_RESULTS)/6_final.def $(LOW_POWER_TILE_RESULTS)/6_final.v \
+	  doc/images/rtu_tile_lp_gates.png --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef --width 300 --height 1400 \
+	  --legend $(LOW_POWER_TILE)/gate_groups.txt
+
+# IDLE POWER
+# Both clocks running and no lock, over the idle stretch of the bench's
+# workload run, for release 1.3 and release 3.0. Release 1.3's final
+# netlists run on the reference tree's bench, which holds the same stretch.
+# Each region counts its tiles at their own idle figure.
+LOW_POWER_IDLE := $(ROOT)/build/idle_power
+idle_power = $(PYTHON) flow/common/idle_power.py
+.PHONY: low-power-power
+low-power-power: low-power-source
+	rm -rf $(LOW_POWER_IDLE) && mkdir -p $(LOW_POWER_IDLE)
+	tile_old=$$($(idle_power) signoff/rtu_tile_lock_phase.toml $(LOW_POWER_IDLE)/tile_1p3 \
+	    --bench-tree build/rtu_region_lock_phase/src build/rtu_lp/ref) && \
+	  region_old=$$($(idle_power) signoff/rtu_region_lock_phase.toml $(LOW_POWER_IDLE)/region_1p3 \
+	    --bench-tree build/rtu_region_lock_phase/src build/rtu_lp/ref --tile-mw $$tile_old) && \
+	  tile_new=$$($(idle_power) signoff/rtu_tile_lp.toml $(LOW_POWER_IDLE)/tile_3p0) && \
+	  region_new=$$($(idle_power) signoff/rtu_region_lp.toml $(LOW_POWER_IDLE)/region_3p0 --tile-mw $$tile_new) && \
+	  printf 'release tile_mw region_mw\n1.3 %s %s\n3.0 %s %s\n' $$tile_old $$region_old $$tile_new $$region_new \
+	    > $(LOW_POWER_IDLE)/idle.txt
+	@cat $(LOW_POWER_IDLE)/idle.txt

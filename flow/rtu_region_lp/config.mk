@@ -45,7 +45,7 @@ export MAX_ROUTING_LAYER = Metal5
 
 # PLACEMENT
 export PLACE_DENSITY = 0.60
-export POST_GLOBAL_PLACE_TCL = $(RTU_ROOT)/flow/rtu_region_160/global_place.tcl
+export POST_GLOBAL_PLACE_TCL = $(RTU_ROOT)/flow/rtu_region_lp/global_place.tcl
 export POST_RESIZE_TCL = $(RTU_ROOT)/flow/common/place_repair.tcl
 
 # CLOCK TREE
