@@ -62,7 +62,7 @@
       "+test=random +seed=2",
       "+test=gaps +seed=3",
       "+test=neighbor+east_lock +seed=4",
-      "+test=readout +seed=5",
+      "+test=readout+drain +seed=5",
       "+test=apb +seed=6",
       "+test=resets +seed=7",
       "+test=pedreset +seed=8",

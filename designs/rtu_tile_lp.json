@@ -57,7 +57,7 @@
       "+test=pedreset +seed=8",
       "+test=phase +seed=9",
       "+test=vectors",
-      "+test=lock_phase +seed=12",
+      "+test=lock_phase+drain +seed=12",
       "+test=east_lock +seed=13"
     ]
   },
