@@ -84,6 +84,7 @@ lines = open(args.def_in).read().split("\n")
 output = []
 in_nets = False
 changed = []
+seen = set()
 index = 0
 while index < len(lines):
     line = lines[index]
@@ -99,6 +100,7 @@ while index < len(lines):
         text = "\n".join(statement)
         match = re.search(r"\+ ROUTED (.*?)(\s*;\s*)$", text, re.S)
         name = statement[0].split()[1].replace("\\", "")
+        seen.add(name)
         wanted = selected is None or name in selected
         if wanted and match and " NEW " in " ".join(match.group(1).split()):
             body = match.group(1)
@@ -118,8 +120,8 @@ while index < len(lines):
         output.append(line)
     index += 1
 
-if selected is not None and set(changed) != selected:
-    sys.exit(f"def_wire_order: nets not found or already in order: {' '.join(sorted(selected - set(changed)))}")
+if selected is not None and not selected <= seen:
+    sys.exit(f"def_wire_order: nets not in the DEF: {' '.join(sorted(selected - seen))}")
 with open(args.def_out, "w") as out:
     out.write("\n".join(output))
 print(f"def_wire_order: {len(changed)} nets reordered", file=sys.stderr)

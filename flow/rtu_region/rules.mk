@@ -112,9 +112,10 @@ $(ECO_SPEF): $(RESULTS)/6_final.gds
 $(STAMPS)/eco: $(STAMPS)/finish FORCE
 	@$(STAMP) $@ --file $< --file flow/rtu_region/eco_hold.tcl --file $(FLOW_SDC) $(call settings,$(ECO_VARS))
 
-$(RESULTS)/7_eco.odb: $(STAMPS)/eco $(RESULTS)/6_final.gds $(ECO_SPEF)
+ECO_DB_IN ?= $(RESULTS)/6_final.odb
+$(RESULTS)/7_eco.odb: $(STAMPS)/eco $(RESULTS)/6_final.gds $(ECO_SPEF) $(ECO_DB_IN)
 	mkdir -p $(dir $(ECO_LOG))
-	DB_IN=$(RESULTS)/6_final.odb ECO_LIBS="$(lib_fast)" ECO_SDC=$(abspath $(FLOW_SDC)) ECO_SPEF=$(ECO_SPEF) \
+	DB_IN=$(ECO_DB_IN) ECO_LIBS="$(lib_fast)" ECO_SDC=$(abspath $(FLOW_SDC)) ECO_SPEF=$(ECO_SPEF) \
 	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_DELAY_CELL=$(ECO_DELAY_CELL) ECO_OUT=$(RESULTS)/7_eco PLATFORM_DIR=$(PLATFORM_DIR) \
 	  $(PNR_BATCH) $(ROOT)/flow/rtu_region/eco_hold.tcl > $(ECO_LOG) 2>&1 || { tail $(ECO_LOG); exit 1; }
 	@grep -E "^hold endpoints|^worst slack" $(ECO_LOG)

@@ -16,7 +16,8 @@ foreach port [all_inputs -no_clocks] {
     continue
   }
   set loads [$net getITerms]
-  if {[llength $loads] == 1 && [regexp {^sg13g2_(buf|inv)_} [[[lindex $loads 0] getInst] getMaster] getName]]} {
+  set master [[[lindex $loads 0] getInst] getMaster]
+  if {[llength $loads] == 1 && [regexp {^sg13g2_(buf|inv)_} [$master getName]]} {
     continue
   }
   set pin [[lindex [$bterm getBPins] 0] getBBox]
@@ -28,3 +29,11 @@ foreach port [all_inputs -no_clocks] {
   incr restored
 }
 utl::info FLW 408 "input buffers put back on $restored ports"
+
+# LONG WIRES
+# The APB decode and read-back nets cross the region over the tiles and
+# memories, where sign-off's extraction finds more capacitance than the
+# estimates do, and one such net of 0.67 pF behind a buf_8 left the
+# read-back 0.07 ns short after routing. Every signal wire is cut into
+# pieces of at most 600 um by repeaters before timing repair.
+repair_design -max_wire_length 600

@@ -3,6 +3,7 @@
 # low-power-source writes.
 TILE_RESULTS := $(ROOT)/build/rtu_tile_lp/orfs/results/$(PLATFORM)/rtu_tile/base
 TILE_NETLIST := $(TILE_RESULTS)/6_final.v
+ECO_DB_IN := $(RESULTS)/6_2_setup.odb
 include flow/rtu_region/rules.mk
 RTL_LIST := flow/rtu_region_lp/rtl_files.txt
 $(STAMPS)/synth: $(ROOT)/build/rtu_lp/src/done
@@ -39,3 +40,18 @@ ECO_VARS += ECO_DEF_FIX
 # The hold stage keeps the goal's 0.05 ns and 10 ps for the rest of the
 # extraction's spread.
 ECO_HOLD_MARGIN := 0.06
+
+# SETUP STAGE
+# Before the hold stage, paths under the margin on sign-off's slow-corner
+# parasitics of the routed layout are repaired by sizing and buffering, and
+# the nets that changed are routed again.
+ECO_SETUP_MARGIN := 0.15
+ECO_SETUP_LOG = $(ORFS_HOME)/logs/$(PLATFORM)/$(DESIGN_NAME)/base/6_2_setup.log
+$(RESULTS)/6_2_setup.odb: $(STAMPS)/eco $(RESULTS)/6_final.gds $(ECO_SPEF) flow/rtu_region_lp/eco_setup.tcl
+	DB_IN=$(RESULTS)/6_final.odb ECO_LIBS="$(lib_slow)" ECO_SDC=$(abspath $(FLOW_SDC)) \
+	  ECO_SPEF=$(ECO_SIGNOFF)/parasitics/slow_1p08V_125C.spef ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+	  MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) FILL_CELLS="$(FILL_CELLS)" \
+	  ECO_OUT=$@ PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(PNR_BATCH) $(ROOT)/flow/rtu_region_lp/eco_setup.tcl > $(ECO_SETUP_LOG) 2>&1 || { tail $(ECO_SETUP_LOG); exit 1; }
+	@grep -E "^setup endpoints|^setup stage|^worst slack" $(ECO_SETUP_LOG)
+ECO_VARS += ECO_SETUP_MARGIN
