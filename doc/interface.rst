@@ -101,7 +101,8 @@ follows the sample input frames its beats by a beat 0 marker that travels
 with them, so the marker stream must be well formed: markers exactly four
 cycles apart, or none.
 
-- After a core reset no marker is sent until the first lock.
+- After a core reset no marker is sent until the first lock. A core reset
+  during a drain ends it.
 - While the lock is held, beat 0 of every crossing is marked.
 - When the lock ends, a drain of 8 crossings follows in the lock's phase.
   If e is the last locked crossing (pin cycles 4e to 4e + 3), the drain

@@ -373,5 +373,8 @@ Not run
 - The kit's whole DRC deck on the GDS of releases 1.3 and 2.1.
 - The differential simulation of the search, which compared every relock
   with the same train locked alone, is a scratch bench outside the project
-  and is not committed. The project's bench covers its cases by the lock
-  cases above.
+  and is not committed. The project's bench runs relocks at every interval
+  (test ``lock_phase``) against its own checker, but it was not shown that
+  these reach each case of the scratch simulation. The differential
+  simulation that release 3.0 commits compares two RTL versions run by the
+  same bench, not a relock with the same train locked alone.

@@ -47,6 +47,9 @@ step two-copies tests/run_two_copies.sh
 step tower-mask-source make tower-mask-source
 # Release 1.3's patched RTL, which its layout and the 160 MHz grade read
 step lock-phase-source make lock-phase-source
+# Release 3.0's RTL and bench, and the reference of its differential
+# simulation
+step low-power-source make low-power-source
 # The memory views that the layouts of both grades read, made before they
 # start side by side
 step sram-views make LEVEL=rtu_region sram-views
@@ -62,6 +65,9 @@ benches() {
   step lock-phase-bench signoff_step build/check/lock_phase_bench.txt run signoff/rtu_region_lock_phase.toml -j 6 --only lock,design,bench,coverage,mutants --out build/check/lock_phase_bench
   step lock-phase-model python3 build/rtu_region_lock_phase/src/tests/test_model.py
   step grade-bench signoff_step build/check/grade_bench.txt run signoff/rtu_region_160.toml -j 6 --only design,bench --out build/check/grade_bench
+  step low-power-bench signoff_step build/check/low_power_bench.txt run signoff/rtu_region_lp.toml -j 6 --only lock,design,bench,coverage,mutants --out build/check/low_power_bench
+  step low-power-diff make low-power-diff
+  step two-copies-lock tests/run_two_copies_lock.sh
 }
 benches > build/check/benches.out 2>&1 &
 benches_pid=$!
@@ -83,6 +89,21 @@ grade() {
 }
 grade > build/check/grade.out 2>&1 &
 grade_pid=$!
+
+# RELEASE 3.0
+# Both levels of the low-power base, beside the other layout steps, as the
+# grade's are checked.
+low_power() {
+  step low-power-tile make LEVEL=rtu_tile_lp place level-goals
+  step low-power-early-tile signoff_step build/check/low_power_early_tile.txt run signoff/rtu_tile_lp.toml --early build/rtu_tile_lp/orfs/results/ihp-sg13g2/rtu_tile/base/3_place.def --out build/check/low_power_early_tile
+  step low-power-routed-tile signoff_step build/check/low_power_routed_tile.txt run signoff/rtu_tile_lp.toml --only $grade_routed --out build/check/low_power_routed_tile
+  step low-power-region make LEVEL=rtu_region_lp place level-goals
+  step low-power-early-region signoff_step build/check/low_power_early_region.txt run signoff/rtu_region_lp.toml --early build/rtu_region_lp/orfs/results/ihp-sg13g2/rtu_region/base/3_place.def --out build/check/low_power_early_region
+  step low-power-routed-region signoff_step build/check/low_power_routed_region.txt run signoff/rtu_region_lp.toml --only $grade_routed --out build/check/low_power_routed_region
+  step low-power-equivalence make low-power-equivalence
+}
+low_power > build/check/low_power.out 2>&1 &
+low_power_pid=$!
 
 # LAYOUT AT FULL SIZE
 # Both levels to GDS, the tile first, since the region reads its views.
@@ -146,11 +167,14 @@ cat build/check/grade.out
 wait $lock_phase_pid
 echo "=== release 1.3, run beside the timing ECO's checks:"
 cat build/check/lock_phase.out
+wait $low_power_pid
+echo "=== release 3.0, run beside the layout steps:"
+cat build/check/low_power.out
 
 echo "build/ now holds $(du -sh build/ | cut -f1)"
 
 # A step that left no verdict counts as failed.
-expected=41
+expected=52
 passed=$(grep -c '^PASS ' "$results")
 failed=$(grep -c '^FAIL ' "$results")
 echo "failed: $(grep '^FAIL ' "$results" | cut -d' ' -f2 | tr '\n' ' ')"
