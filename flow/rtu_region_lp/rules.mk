@@ -16,7 +16,8 @@ $(TILE_SIGNOFF_VIEWS)/%.lib:
 # The estimates follow the slow corner's extraction rules, and their
 # settings are inputs of every stage that times.
 export PNR_RULES_FILE = $(RULES_DIR)/rcx_slow.rules
-STAGE_FILES_place = flow/common/layer_rc.tcl tools/estimates.tcl $(PNR_RULES_FILE)
+STAGE_FILES_place = flow/common/layer_rc.tcl tools/estimates.tcl $(PNR_RULES_FILE) flow/rtu_region_lp/global_place.tcl
+STAGE_FILES_cts = flow/rtu_region_lp/cts.tcl
 $(STAMPS)/floorplan: $(PNR_RULES_FILE)
 
 # HAND-OFF
