@@ -121,12 +121,19 @@ idle_power = $(PYTHON) flow/common/idle_power.py
 .PHONY: low-power-power
 low-power-power: low-power-source
 	rm -rf $(LOW_POWER_IDLE) && mkdir -p $(LOW_POWER_IDLE)
-	tile_old=$$($(idle_power) signoff/rtu_tile_lock_phase.toml $(LOW_POWER_IDLE)/tile_1p3 \
-	    --bench-tree build/rtu_region_lock_phase/src build/rtu_lp/ref) && \
-	  region_old=$$($(idle_power) signoff/rtu_region_lock_phase.toml $(LOW_POWER_IDLE)/region_1p3 \
-	    --bench-tree build/rtu_region_lock_phase/src build/rtu_lp/ref --tile-mw $$tile_old) && \
-	  tile_new=$$($(idle_power) signoff/rtu_tile_lp.toml $(LOW_POWER_IDLE)/tile_3p0) && \
-	  region_new=$$($(idle_power) signoff/rtu_region_lp.toml $(LOW_POWER_IDLE)/region_3p0 --tile-mw $$tile_new) && \
-	  printf 'release tile_mw region_mw\n1.3 %s %s\n3.0 %s %s\n' $$tile_old $$region_old $$tile_new $$region_new \
-	    > $(LOW_POWER_IDLE)/idle.txt
+	$(idle_power) signoff/rtu_tile_lock_phase.toml $(LOW_POWER_IDLE)/tile_1p3 \
+	  --bench-tree build/rtu_region_lock_phase/src build/rtu_lp/ref > $(LOW_POWER_IDLE)/tile_1p3.mw & \
+	  $(idle_power) signoff/rtu_tile_lp.toml $(LOW_POWER_IDLE)/tile_3p0 > $(LOW_POWER_IDLE)/tile_3p0.mw & \
+	  wait
+	$(idle_power) signoff/rtu_region_lock_phase.toml $(LOW_POWER_IDLE)/region_1p3 \
+	  --bench-tree build/rtu_region_lock_phase/src build/rtu_lp/ref --tile-mw $$(cat $(LOW_POWER_IDLE)/tile_1p3.mw) \
+	  > $(LOW_POWER_IDLE)/region_1p3.mw & \
+	  $(idle_power) signoff/rtu_region_lp.toml $(LOW_POWER_IDLE)/region_3p0 --tile-mw $$(cat $(LOW_POWER_IDLE)/tile_3p0.mw) \
+	  > $(LOW_POWER_IDLE)/region_3p0.mw & \
+	  wait
+	for name in tile_1p3 tile_3p0 region_1p3 region_3p0; do \
+	  test -s $(LOW_POWER_IDLE)/$$name.mw || { echo "no idle power for $$name"; exit 1; }; done
+	printf 'release tile_mw region_mw\n1.3 %s %s\n3.0 %s %s\n' $$(cat $(LOW_POWER_IDLE)/tile_1p3.mw) \
+	  $$(cat $(LOW_POWER_IDLE)/region_1p3.mw) $$(cat $(LOW_POWER_IDLE)/tile_3p0.mw) $$(cat $(LOW_POWER_IDLE)/region_3p0.mw) \
+	  > $(LOW_POWER_IDLE)/idle.txt
 	@cat $(LOW_POWER_IDLE)/idle.txt

@@ -76,7 +76,7 @@ open(copy, "w").write("\n".join(lines) + "\n")
 if "power" not in tomllib.loads(open(copy).read()):
     sys.exit("idle_power: the configuration has no [power] table")
 
-subprocess.run(["signoff", "validate", copy], check=True)
+subprocess.run(["signoff", "validate", copy], check=True, stdout=sys.stderr)
 log = open(f"{args.out}/run.log", "w")
 run = subprocess.run(["signoff", "run", copy, "--only", "power", "-j", str(args.threads), "--out", f"{args.out}/run"],
                      stdout=log, stderr=subprocess.STDOUT)
