@@ -50,6 +50,25 @@ rtu_region_lock_phase,setup_slack_ns,0.184115
 rtu_region_lock_phase,synth_cells,7322
 rtu_region_lock_phase,timed_endpoints,24345
 rtu_region_lock_phase,wire_length_um,2.69875e+06
+rtu_region_lp,bench_cycles_per_crossing,4
+rtu_region_lp,bench_idle_from_ns,62887.5
+rtu_region_lp,bench_idle_to_ns,68220.3
+rtu_region_lp,bench_traffic_from_ns,68380.3
+rtu_region_lp,bench_traffic_to_ns,81712.3
+rtu_region_lp,bench_trigger_latency_cycles,27
+rtu_region_lp,cell_area_um2,339382
+rtu_region_lp,core_area_um2,6.18043e+06
+rtu_region_lp,die_area_um2,6.2208e+06
+rtu_region_lp,excepted_endpoints,7010
+rtu_region_lp,exceptions,12
+rtu_region_lp,hold_slack_ns,0.066734
+rtu_region_lp,max_delays_ns,26.666
+rtu_region_lp,period_ns,6.666
+rtu_region_lp,power_mw,270.324
+rtu_region_lp,setup_slack_ns,0.227518
+rtu_region_lp,synth_cells,7308
+rtu_region_lp,timed_endpoints,24354
+rtu_region_lp,wire_length_um,2.71538e+06
 rtu_region_timing_eco,bench_cycles_per_crossing,4
 rtu_region_timing_eco,bench_traffic_from_ns,62967.5
 rtu_region_timing_eco,bench_traffic_to_ns,76299.5
@@ -135,3 +154,22 @@ rtu_tile_lock_phase,setup_slack_ns,0.153679
 rtu_tile_lock_phase,synth_cells,20926
 rtu_tile_lock_phase,timed_endpoints,27078
 rtu_tile_lock_phase,wire_length_um,1.49815e+06
+rtu_tile_lp,bench_cycles_per_crossing,4
+rtu_tile_lp,bench_idle_from_ns,62087.6
+rtu_tile_lp,bench_idle_to_ns,67420.4
+rtu_tile_lp,bench_traffic_from_ns,67580.4
+rtu_tile_lp,bench_traffic_to_ns,80912.4
+rtu_tile_lp,bench_trigger_latency_cycles,27
+rtu_tile_lp,cell_area_um2,498815
+rtu_tile_lp,core_area_um2,713937
+rtu_tile_lp,die_area_um2,725760
+rtu_tile_lp,excepted_endpoints,260
+rtu_tile_lp,exceptions,3
+rtu_tile_lp,hold_slack_ns,0.057066
+rtu_tile_lp,max_delays_ns,11.6462
+rtu_tile_lp,period_ns,6.666
+rtu_tile_lp,power_mw,45.6075
+rtu_tile_lp,setup_slack_ns,0.179649
+rtu_tile_lp,synth_cells,21228
+rtu_tile_lp,timed_endpoints,27182
+rtu_tile_lp,wire_length_um,1.51293e+06
