@@ -3,10 +3,98 @@ Region trigger unit release notes
 
 The region trigger unit is released as the hard macro ``rtu_region`` in
 IHP SG13G2, with four instances of the hardened tile ``rtu_tile`` and
-twelve 256x64 SRAMs in an outline of 1,440 x 4,320 um. Releases 1.0 to 1.2
-run at 150 MHz and share one tile. Releases 1.1 and 1.2 are ECOs on the
+twelve 256x64 SRAMs in an outline of 1,440 x 4,320 um. Releases 1.0 to 1.3
+run at 150 MHz and share one tile, and release 3.0 has a tile of its own. Releases 1.1 and 1.2 are ECOs on the
 final database of the release before them, so the ports, pins and outline
 stay as in release 1.0.
+
+Release 3.0
+-----------
+
+Release 3.0 is the low-power base of the next tape-out: both levels laid
+out again at 150 MHz from release 1.3's function, with clock gates where
+the tile's area allows. Every output that the interface defines is release
+1.3's in every cycle, and the ports, pins, outline, layers, obstructions
+and supply pins are release 1.3's. The patches stand in eco/low_power and
+apply after those of eco/tower_mask and eco/lock_phase. Its record is the
+run record Low-power base (release 3.0).
+
+**Release 3.0 is not signed off.** Its power at the workload is
+270.3 mW against the specification's 250 mW, and both configurations end
+with SIGNOFF OPEN on their power goals. Every other item of the sign-off
+command and every project check passes. The plan's section Release 3.0
+gives the three banked histories that were built and measured: the only
+one that reaches 250 mW needs 65% of the tile's core, where 62.5% is the
+most that the tile may hold in 320 x 2,268 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.3
+     - release 3.0
+   * - power, typical, workload: tile; region
+     - 48.1 mW; 279.5 mW
+     - 45.6 mW; 270.3 mW (goals 40.5 mW and 250 mW, open)
+   * - power, typical, idle (both clocks, no lock): tile; region
+     - 28.3 mW; 137.6 mW
+     - 25.1 mW; 122.8 mW
+   * - setup, slow corner: tile; region ``func`` / ``shift``
+     - +0.154 ns; +0.184 / +0.320 ns
+     - +0.180 ns; +0.228 / +0.268 ns
+   * - hold, every corner and mode: tile; region
+     - +0.054 ns; +0.075 ns
+     - +0.057 ns; +0.067 ns
+   * - clock slew at typical: tile; region
+     - 97 ps; 107 ps
+     - 116 ps; 93 ps
+   * - flat check, setup slow / hold fast; latency and skew at slow
+     - +0.182 / +0.077 ns; 2.47 to 2.87 ns, 0.402 ns
+     - +0.226 / +0.067 ns; 1.84 to 2.23 ns, 0.399 ns
+   * - views, slow / typical / fast (loaded)
+     - 13.4 / 7.9 / 5.0 ps (13.7 / 8.2 / 4.6)
+     - 8.8 / 6.7 / 4.4 ps (8.5 / 6.4 / 4.2)
+   * - two copies, slow setup / hold, fast setup / hold
+     - +2.52 / +1.56, +4.98 / +0.53 ns
+     - +1.98 / +1.88, +4.82 / +0.65 ns
+   * - tile utilization at the floorplan, placed, routed
+     - 61.74%, 66.67%, 68.71%
+     - 62.25%, 67.41%, 69.87%
+   * - IR drop: tile; region
+     - 0.074%; 0.327%
+     - 0.068%; 0.310%
+   * - coverage and mutants: tile; region
+     - 100%, 100%, 27 of 30, 20 of 20; 100%, 100%, 29 of 30, 20 of 20
+     - 100%, 100%, 27 of 30, 20 of 20; 100%, 100%, 29 of 30, 20 of 20
+
+Inside the tile, each lane's time-peak stages become four entries loaded in
+turn from a free-running ring, and the window sum's first rows, the window
+comparator's first rows and held hit beats, the neighbors' window maxima
+and the ring's write data load through clock gates. The tile has 72 gates,
+40 of them new, in front of 1,612 of its 4,341 flops. The region's flow
+estimates and extracts from the kit's rules as sign-off does, reads the
+tiles by their sign-off views, cuts wires at 600 um, and repairs the last
+setup misses and the hold misses on sign-off's own parasitics of the
+routed layout.
+
+.. image:: images/rtu_tile_lp_gates.png
+   :alt: release 3.0's tile, registers coloured by their clock gate
+   :width: 120px
+
+The picture is release 3.0's tile with each register coloured by the gate
+that clocks it, grey for the free clock and black for the gates (``make
+low-power-picture``). The bench patch adds the test ``drain``, whose cases
+release 1.3 passes, so release 3.0 needs no fix of release 1.3's function.
+The differential simulation compares release 3.0's RTL with release 1.3's
+on every bench run, 815,336 cycles with no mismatch (``make
+low-power-diff``).
+
+The abstract equals release 1.3's in outline, pins, layers, obstructions
+and supply pins (``make low-power-lef``). The antenna figures of 749 of its
+768 pins differ, because they come from release 3.0's own port wiring, and
+the chip reads them from release 3.0's LEF (Region trigger unit
+integration notes, section Release 3.0). ``make low-power-handoff`` writes
+the hand-off to ``build/handoff_lp``.
 
 Release 2.1
 -----------

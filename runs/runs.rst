@@ -308,3 +308,63 @@ this file.
      - 0
      - 339,928; power 298.9 mW; flat +0.238 / +0.037
      - grade_160.rst
+   * - low-power tile T1
+     - rtu_tile_lp
+     - sign-off, routed
+     - +0.180
+     - 0
+     - +0.057 fast
+     - 
+     - 0
+     - 498,815; power 45.6 mW (goal 40.5, open)
+     - low_power.rst
+   * - low-power region R1
+     - rtu_region_lp
+     - sign-off, routed and hold stage
+     - +0.129
+     - 0
+     - +0.060 fast
+     - 
+     - 0
+     - power 268.9 mW; one net without parasitics, port buffer, clock slew 170 ps
+     - low_power.rst
+   * - low-power region R2
+     - rtu_region_lp
+     - sign-off, routed and hold stage
+     - -0.068
+     - -0.068
+     - 
+     - 
+     - 
+     - APB read-back short
+     - low_power.rst
+   * - low-power region R5
+     - rtu_region_lp
+     - sign-off, setup and hold stages
+     - +0.163
+     - 0
+     - +0.060 fast
+     - 
+     - 0
+     - one repeater at 603 fF of 600
+     - low_power.rst
+   * - low-power region R6
+     - rtu_region_lp
+     - flat check
+     - +0.072
+     - 0
+     - -0.033 fast
+     - 
+     - 0
+     - flat skew 0.867 ns over 0.7 ns
+     - low_power.rst
+   * - low-power region R7
+     - rtu_region_lp
+     - sign-off, setup and hold stages
+     - +0.228
+     - 0
+     - +0.067 fast
+     - 
+     - 0
+     - 339,382; power 270.3 mW (goal 250, open); flat +0.226 / +0.067, skew 0.399
+     - low_power.rst
