@@ -317,3 +317,55 @@ Project checks in the same run
 Not run here: the kit's DRC deck with its extra rules on the region
 (drc_extra.rst), the typical corner in flat timing, and any timing of more
 than two abutted copies.
+
+Release 3.0
+-----------
+
+Both configurations of release 3.0 ran with ``--record`` in the
+development tree on the layouts of the tile's run T1 and the region's run
+R7 (run record Low-power base (release 3.0)), recorded in ``b4b3c13``.
+The verdict lines and the region's open items:
+
+::
+
+  SIGNOFF OPEN rtu_tile_lp (not signed off): 27 passed; open: goals; not applicable: frozen, macros, rebuilt, le
+  OPEN  levels       0 of 1 items passed, 0 s
+          fail rtu_tile: build/signoff/rtu_tile_lp/report.json says OPEN [open: listed at the block's level]
+  OPEN  goals        5 of 6 items passed, 0 s
+          fail power_mw: 270.32 (at most 250) [open: the region's power at the workload stays over ...]
+  SIGNOFF OPEN rtu_region_lp (not signed off): 28 passed; open: levels, goals; not applicable: frozen, rebuilt, faults, record
+
+Every other item passed at both levels, DRC, LVS, the router's check,
+slack at every corner and mode, clocks, IR drop, bench, coverage, mutants
+and gate-level simulation included. The project's checks of the same
+layouts:
+
+::
+
+  mode   corner  setup WNS      TNS  hold WNS      TNS  latency min    max   skew  sinks
+  func   slow        0.226    0.000     0.226    0.000        1.835  2.234  0.399  20416
+  func   fast        1.956    0.000     0.067    0.000        0.814  1.006  0.192  20416
+  shift  slow        0.268    0.000     0.226    0.000        1.835  2.234  0.399  20416
+  shift  fast        3.913    0.000     0.067    0.000        0.814  1.006  0.192  20416
+  flat timing: PASS, 4 runs, limits 5.1 ns insertion, 0.7 ns skew
+  3044 port figures compared with the flat design's paths at an input transition of 0 ps, worst 8.8 ps, 0 over the limit
+  3044 port figures compared with the flat design's paths at an input transition of 0 ps, worst 6.7 ps, 0 over the limit
+  3044 port figures compared with the flat design's paths at an input transition of 0 ps, worst 4.4 ps, 0 over the limit
+  abutment slow: setup_wns_ns 1.9765, hold_wns_ns 1.8773 (98 bus pins)
+  abutment fast: setup_wns_ns 4.8154, hold_wns_ns 0.6487 (98 bus pins)
+  TopMetal2 spacing: PASS, 0 places closer than 5 um beside a line wider than 5 um over more than 50 um
+  xprop: 527 checks over 400 clk cycles, 0 with an unknown control output
+  5 passed, 0 failed
+
+  utilization at floorplan 62.25% (444403 um2 of cells, 2_floorplan.def), target 61.5 to 62.5%
+  utilization placed 67.41% (481261 um2, 3_place.def), bound 70%
+  utilization routed 69.87% (498815 um2 without fill, 6_final.def)
+  chains 0 to 7: 542 to 543 flops, spread 1 against at most 1           (tile)
+  chains 0 to 7: 2550 to 2554 flops, spread 4 against at most 26       (region)
+  check_floorplan: all targets held
+  SCAN SHIFT PASS: 4337 flops in 8 chains of 542 to 543
+  SCAN SHIFT PASS: 20496 flops in 8 chains of 2550 to 2554 on clk and 92 on pclk
+  lef_compare: 768 pins in .../handoff_lock_phase/rtu_region.lef, 768 in .../handoff_lp/rtu_region.lef;
+    0 differences outside the antenna figures; antenna figures differ on 749 pins
+  eqcheck exit 0 (tile and region, final netlists)
+  DIFF 18 runs, 815336 cycles compared, 0 mismatches
