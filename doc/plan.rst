@@ -718,8 +718,9 @@ Clock tree
 ~~~~~~~~~~
 
 The tile has 72 gates: the 32 WIN gates of release 1.0, 32 for the
-time-peak entries and eight for the comparator and window sum. Each drives
-up to 26 flops of its own lane or register group and stands beside them.
+time-peak entries and eight for the comparator and window sum. Each stands
+beside its register group, from 9 flops (one lane's time-peak entry) to
+112 (the comparator's first rows with held hit beat 3).
 The tree builder treats each gate as a sink of the free tree and builds a
 tree below it, so a gated flop sees one gate and one or two leaf
 inverters more than a free one. We expect the tile's skew to stay under
@@ -737,8 +738,10 @@ typical extraction of release 1.3's layouts they give 0.91 of the tile's
 wire capacitance and 1.59 of its resistance at global route. Release 3.0's
 flow estimates and extracts from the same rules, scaled for the slow
 corner, with sign-off's cut resistances (``flow/common/layer_rc.tcl``).
-Both levels then read 1.00 of sign-off's capacitance and 0.98 to 1.00 of
-its resistance. The region's flow times the tiles by their views from
+At global route the estimates then read 1.04 and 1.00 of sign-off's
+typical wire capacitance and 0.95 and 0.98 of its resistance (release
+1.0's tile and region), and the flow's extraction with the slow corner's
+copy reads 1.00 of sign-off's slow capacitance and resistance on the tile. The region's flow times the tiles by their views from
 sign-off's extraction, as release 2.1's does, and keeps no timing
 exception of its own: release 2.1's hold false path on the tile outputs
 is gone. The region's hold stage reads sign-off's fast parasitics.
