@@ -96,6 +96,11 @@ the chip reads them from release 3.0's LEF (Region trigger unit
 integration notes, section Release 3.0). ``make low-power-handoff`` writes
 the hand-off to ``build/handoff_lp``.
 
+``make release`` on the record's commit ``b4b3c13`` gave SIGNOFF FAIL
+with ``--release`` for both configurations of release 3.0 (28 and 29
+checks passed), on the power goals alone, and SIGNOFF PASS for the eight
+configurations of releases 1.0 to 2.1 with their records unchanged.
+
 Release 2.1
 -----------
 
