@@ -367,5 +367,5 @@ layouts:
   SCAN SHIFT PASS: 20496 flops in 8 chains of 2550 to 2554 on clk and 92 on pclk
   lef_compare: 768 pins in .../handoff_lock_phase/rtu_region.lef, 768 in .../handoff_lp/rtu_region.lef;
     0 differences outside the antenna figures; antenna figures differ on 749 pins
-  eqcheck exit 0 (tile and region, final netlists)
+  equivalence of the final netlists with the patched RTL: EQUIVALENT at both levels
   DIFF 18 runs, 815336 cycles compared, 0 mismatches
