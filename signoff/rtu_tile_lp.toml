@@ -1,4 +1,4 @@
-include = "signoff/rtu_tile.limits.toml"
+include = "signoff/rtu_tile_lp.limits.toml"
 design = "designs/rtu_tile_lp.json"
 
 # The tile of release 3.0: release 1.3's function with the clock gates of
