@@ -747,3 +747,75 @@ exception of its own: release 2.1's hold false path on the tile outputs
 is gone. The region's hold stage reads sign-off's fast parasitics.
 ``make LEVEL=rtu_region_lp correlation`` tabulates the flow's slack
 against sign-off's, by class of path, after global and detailed routing.
+
+Release 3.0, second round: four banks on a taller tile
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first round ended at 270.3 mW. Of the forms measured in trial layouts
+only the four-bank history reached 250 mW (37.9 mW a tile, about 239.6 mW
+for the region with its 87.9 mW of memories and own logic). The two-bank
+and span forms miss by their power (41.6 and 44.1 mW a tile, 254.3 and
+264.3 mW), whatever the outline. The four-bank form was stopped by a
+2,268 um ceiling on the tile that did not need to be there: the north band
+and the ring band are set by the memories, and the south band below the
+ring memories (0 to 435 um) is what is left. The tile may therefore grow
+into it, up to 634 rows (2,396.52 um, a die area of 766,900 um2), while the
+region's outline, pins and grid stay.
+
+The second round carries the first round's gates for the enable
+multiplexers, the neighbor window maxima and the ring write data, and puts
+the filter history and the time-peak stages into four banks. Bank b of a
+lane holds four history entries, the energy and the rise, and loads only
+when the free-running turn stands at b, so that each bank is written once
+in four cycles. Taps 1 and 4 and the time-peak stage read the bank that
+loads next, before it loads, and taps 2 and 3 the bank that loaded last.
+Latency, throughput, reset behaviour and the register map do not change.
+
+Estimates
+^^^^^^^^^
+
+These were made from the first round's netlist and the cells' areas before
+the RTL was changed.
+
+* Area. The selection is 392 bits of four-way choice on the one-hot turn
+  (four taps of 10 bits, the energy and the rise, in eight lanes). As two
+  ``a22oi`` and a ``nand2`` a bit it takes about 11,400 um2. One gate for
+  each bank and lane pair (16) replaces the 32 time-peak entry gates
+  (-490 um2), and the flop count stays. We expect about 11,000 um2 over the
+  first round's tile, against the 23,000 um2 (19,500 at synthesis) that the
+  trial's netlist added, in which synthesis had spread the choice into the
+  products. That gives about 456,000 um2 at the floorplan.
+* Outline. At 320 um and 61.5% to 62.0%, 456,000 um2 needs 2,340 to
+  2,357 um (618 to 622 rows). The first round grew by 8.3% from the
+  floorplan to placement (62.25% to 67.41%) and the trial by 7.8% (65.05% to
+  70.1%; its 73% was the routed figure), so a tile at 62% stands at about
+  67.2% placed and 69.5% routed.
+* South band. A tile that grows by h moves the ring band down by h, so
+  2,340 to 2,357 um leaves 346 to 363 um, over the 307 um that the plan
+  allows. The first round's south band held 32,800 um2 of cells at
+  placement in 619,000 um2 of rows (5.3%), which the shorter band would
+  hold at about 6.8%.
+* Skew. Each bank gate drives the 98 flops of two lanes, so the tree below
+  it has two levels of inverters, one more than below a time-peak entry
+  gate of 9 flops. We expect the tile's skew under 0.25 ns (0.160 ns in
+  the first round) and the flat skew over every flop and memory under
+  0.5 ns (0.399 ns), inside the 0.7 ns limit.
+* Power. The trial's 37.9 mW a tile came from per-lane gates (32) and the
+  spread netlist. Half the gates and a smaller selection should give 37 to
+  39 mW, and 236 to 244 mW for the region.
+
+Selection and gates
+^^^^^^^^^^^^^^^^^^^
+
+Each tap is a four-way AND-OR on the one-hot turn (``turn`` for taps 1
+and 4, the time-peak energy and rise, ``last_turn`` for taps 2 and 3). The
+four tap words carry a ``keep`` attribute, so that synthesis has to build
+each as a word that the multiply-add reads. Without it, synthesis spread
+the choice into the partial products (no tap word survived in the netlist)
+and the tile grew by 5,300 um2 more. No setting of the synthesis script is
+needed for this.
+
+One gate for each bank serves the two lanes of a row, one in each of the
+tile's columns (lanes q and q + 4), whose engines the first round's
+placement put side by side. The tile then has 56 gates: the 32 WIN gates,
+the eight of the comparator and window sum, and the 16 bank gates.
