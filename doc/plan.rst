@@ -811,8 +811,9 @@ Each tap is a four-way AND-OR on the one-hot turn (``turn`` for taps 1
 and 4, the time-peak energy and rise, ``last_turn`` for taps 2 and 3). The
 four tap words carry a ``keep`` attribute, so that synthesis has to build
 each as a word that the multiply-add reads. Without it, synthesis spread
-the choice into the partial products (no tap word survived in the netlist)
-and the tile grew by 5,300 um2 more. No setting of the synthesis script is
+the choice into the partial products (no tap word survived in the netlist),
+and the trial's form synthesized 4,600 um2 larger than the same form with
+the attribute. No setting of the synthesis script is
 needed for this.
 
 One gate for each bank serves the two lanes of a row, one in each of the
