@@ -8,32 +8,67 @@
    input  logic                      smp_valid,
    input  logic                      smp_first,
    input  logic [TILE_SMP_W-1:0]     smp_data,
-@@ -62,16 +63,34 @@
+@@ -62,35 +63,132 @@
    assign kept_valid = frame_valid[FRAME_DEPTH-1];
    assign kept_first = frame_first[FRAME_DEPTH-1];
  
-+  // BEAT TURN
-+  // The time-peak stages hold one entry for each of four cycles in turn,
-+  // and entry i loads only in the cycles in which turn[i] is high. The turn
-+  // runs freely from reset and never follows the beat markers, so entry i
-+  // holds exactly what the fourth stage of a line shifted in every cycle
-+  // would hold when turn[i] comes round again, whatever the framing.
-+  logic [3:0] turn;
++  // BANK TURN
++  // The filter history and the time-peak stages are kept in four banks,
++  // and bank b loads only in the cycles in which turn[b] is high. The turn
++  // runs freely from reset and never follows the beat markers, so each bank
++  // holds exactly what every fourth stage of a line shifted in every cycle
++  // would hold, whatever the framing, drain and relock included. Taps 1
++  // and 4 and the time-peak stage read the bank that loads next, before it
++  // loads (turn), and taps 2 and 3 the bank that loaded last (last_turn).
++  localparam int BANKS = 4;
++  localparam int ENTRIES = HIST_DEPTH / BANKS;
++  localparam int PAIRS = TILE_LANES / 2;
++
++  logic [BANKS-1:0] turn;
++  logic [BANKS-1:0] last_turn;
 +
 +  always_ff @(posedge clk or negedge rst_n) begin
 +    if (!rst_n) begin
 +      turn <= 4'b0001;
++      last_turn <= 4'b1000;
 +    end else begin
 +      turn <= {turn[2:0], turn[3]};
++      last_turn <= turn;
++    end
++  end
++
++  // BANK GATES
++  // One gate for each bank serves the two lanes of a row, one in each
++  // column of the tile, whose engines are placed side by side. Each gate is
++  // opened during reset so that the reset also loads where a simulation
++  // starts with the reset already low.
++  logic [BANKS-1:0] bank_clk [PAIRS];
++
++  for (genvar pair = 0; pair < PAIRS; pair++) begin : g_pair
++    for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
++      rtu_clock_gate u_gate (
++        .clk    (clk),
++        .enable (turn[bank] || !rst_n),
++        .scan_en(scan_en),
++        .gclk   (bank_clk[pair][bank])
++      );
 +    end
 +  end
 +
    // ENGINES
    for (genvar lane = 0; lane < TILE_LANES; lane++) begin : g_lane
      logic [SAMPLE_W-1:0] sample;
-     logic [SAMPLE_W-1:0] history [HIST_DEPTH];
-+    logic [ET_W-1:0]     energy_entry [4];
-+    logic                rise_entry [4];
+-    logic [SAMPLE_W-1:0] history [HIST_DEPTH];
++    logic [SAMPLE_W-1:0] near_entry [BANKS];    // 4 beats back, before the load
++    logic [SAMPLE_W-1:0] second_entry [BANKS];  // 9 beats back, after the load
++    logic [SAMPLE_W-1:0] third_entry [BANKS];   // 13 beats back, after the load
++    logic [SAMPLE_W-1:0] far_entry [BANKS];     // 16 beats back, before the load
++    logic [ET_W-1:0]     energy_entry [BANKS];  // one crossing back, before the load
++    logic                rise_entry [BANKS];
++    (* keep *) logic [SAMPLE_W-1:0] tap1_data;
++    (* keep *) logic [SAMPLE_W-1:0] tap2_data;
++    (* keep *) logic [SAMPLE_W-1:0] tap3_data;
++    (* keep *) logic [SAMPLE_W-1:0] tap4_data;
      logic [EARLY_W-1:0]  early_sum;
      logic [FIR_W-1:0]    fir_sum;
      logic [FIR_W-1:0]    shifted;
@@ -45,53 +80,95 @@
      logic                rise;
      logic                peak;
      logic [ET_W-1:0]     kept;
-@@ -93,6 +112,45 @@
-       end
-     end
  
-+    // TIME-PEAK ENTRIES
-+    // Each gate is opened during reset so that the reset also loads where a
-+    // simulation starts with the reset already low.
-+    for (genvar entry = 0; entry < 4; entry++) begin : g_entry
-+      logic            entry_clk;
-+      logic [ET_W-1:0] energy_held;
-+      logic            rise_held;
+-    // Each history stage holds the lane one beat older, so every fourth
+-    // stage is the same tower one crossing back.
+     always_ff @(posedge clk or negedge rst_n) begin
+       if (!rst_n) begin
+         sample <= '0;
+-        for (int i = 0; i < HIST_DEPTH; i++) begin
+-          history[i] <= '0;
+-        end
+       end else begin
+         sample <= smp_data[lane*SAMPLE_W +: SAMPLE_W];
+-        history[0] <= sample;
+-        for (int i = 1; i < HIST_DEPTH; i++) begin
+-          history[i] <= history[i-1];
++      end
++    end
 +
-+      rtu_clock_gate u_gate (
-+        .clk    (clk),
-+        .enable (turn[entry] || !rst_n),
-+        .scan_en(scan_en),
-+        .gclk   (entry_clk)
-+      );
++    // BANKS
++    // Entry i of bank b holds the lane 4 * i beats older than its entry 0.
++    for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
++      logic [SAMPLE_W-1:0] history [ENTRIES];
++      logic [ET_W-1:0]     energy_held;
++      logic                rise_held;
 +
-+      always_ff @(posedge entry_clk or negedge rst_n) begin
++      always_ff @(posedge bank_clk[lane % PAIRS][bank] or negedge rst_n) begin
 +        if (!rst_n) begin
++          for (int i = 0; i < ENTRIES; i++) begin
++            history[i] <= '0;
++          end
 +          energy_held <= '0;
 +          rise_held <= 1'b0;
 +        end else begin
++          history[0] <= sample;
++          for (int i = 1; i < ENTRIES; i++) begin
++            history[i] <= history[i-1];
++          end
 +          energy_held <= energy;
 +          rise_held <= rise;
-+        end
-+      end
+         end
+       end
 +
-+      assign energy_entry[entry] = energy_held;
-+      assign rise_entry[entry] = rise_held;
++      assign near_entry[bank] = history[0];
++      assign second_entry[bank] = history[2];
++      assign third_entry[bank] = history[3];
++      assign far_entry[bank] = history[ENTRIES-1];
++      assign energy_entry[bank] = energy_held;
++      assign rise_entry[bank] = rise_held;
 +    end
 +
-+    // The entry that loads next holds the same tower one crossing back.
++    // TAPS
++    // Each tap is a four-way selection of its own, on the one-hot turn. The
++    // keep attribute holds each selected tap as a word that the multiply-add
++    // reads, so that synthesis builds the selection in front of the products
++    // and does not spread it into them.
 +    always_comb begin
++      tap1_data = '0;
++      tap2_data = '0;
++      tap3_data = '0;
++      tap4_data = '0;
 +      energy_before = '0;
 +      rise_before = 1'b0;
-+      for (int i = 0; i < 4; i++) begin
-+        energy_before |= energy_entry[i] & {ET_W{turn[i]}};
-+        rise_before |= rise_entry[i] & turn[i];
++      for (int b = 0; b < BANKS; b++) begin
++        tap1_data |= near_entry[b] & {SAMPLE_W{turn[b]}};
++        tap4_data |= far_entry[b] & {SAMPLE_W{turn[b]}};
++        tap2_data |= second_entry[b] & {SAMPLE_W{last_turn[b]}};
++        tap3_data |= third_entry[b] & {SAMPLE_W{last_turn[b]}};
++        energy_before |= energy_entry[b] & {ET_W{turn[b]}};
++        rise_before |= rise_entry[b] & turn[b];
 +      end
-+    end
-+
+     end
+ 
      // MULTIPLY AND ADD
-     logic [EARLY_W-1:0] early_next;
+@@ -98,11 +196,10 @@
      logic [FIR_W-1:0]   fir_next;
-@@ -121,23 +179,14 @@
+ 
+     // Taps 0, 1 and 4 are summed in the first cycle and taps 2 and 3 in the
+-    // second, one history stage further down. Tap 4 goes first so that the
+-    // history ends at 16 stages.
+-    assign early_next = EARLY_W'(tap(0, sample)) + EARLY_W'(tap(1, history[3]))
+-                      + EARLY_W'(tap(4, history[15]));
+-    assign fir_next = FIR_W'(early_sum) + FIR_W'(tap(2, history[8])) + FIR_W'(tap(3, history[12]));
++    // second, one beat further back.
++    assign early_next = EARLY_W'(tap(0, sample)) + EARLY_W'(tap(1, tap1_data))
++                      + EARLY_W'(tap(4, tap4_data));
++    assign fir_next = FIR_W'(early_sum) + FIR_W'(tap(2, tap2_data)) + FIR_W'(tap(3, tap3_data));
+ 
+     always_ff @(posedge clk or negedge rst_n) begin
+       if (!rst_n) begin
+@@ -121,23 +218,14 @@
      // TIME PEAK
      // The rise against the crossing before is taken when a crossing's energy
      // is formed, so only one crossing of energy waits for the next.
