@@ -11,8 +11,8 @@ export CORNERS = slow fast
 export LAYER_PARASITICS_FILE = $(RTU_ROOT)/flow/common/layer_rc.tcl
 
 # FLOORPLAN
-export DIE_AREA = 0 0 320 2268.00
-export CORE_AREA = 1.92 3.78 317.76 2264.22
+export DIE_AREA = 0 0 320 2358.72
+export CORE_AREA = 1.92 3.78 317.76 2354.94
 export MAKE_TRACKS = $(RTU_ROOT)/flow/common/make_tracks.tcl
 export POST_FLOORPLAN_TCL = $(RTU_ROOT)/flow/common/scan_swap.tcl
 export IO_CONSTRAINTS = $(RTU_ROOT)/flow/rtu_tile/pins.tcl
