@@ -392,7 +392,11 @@ signoff: all
 	$(MAKE) --no-print-directory grade-handoff
 	$(MAKE) --no-print-directory low-power-handoff
 	$(MAKE) --no-print-directory handoff-commit
-	$(foreach config,$(SIGNOFF_CONFIGS),signoff run $(config) $(SIGNOFF_FLAGS) &&) true
+	rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS)
+	$(MAKE) --no-print-directory -j $(SIGNOFF_JOBS) signoff-tiles
+	$(MAKE) --no-print-directory -j $(SIGNOFF_JOBS) signoff-regions
+	$(PYTHON) flow/common/record_check.py runs/signoff.csv \
+	  $(foreach config,$(SIGNOFF_CONFIGS),$(basename $(notdir $(config)))=build/signoff/$(basename $(notdir $(config)))/report.json)
 	$(MAKE) --no-print-directory LEVEL=rtu_region check-floorplan
 	$(MAKE) --no-print-directory LEVEL=rtu_tile scan-check
 	$(MAKE) --no-print-directory LEVEL=rtu_region scan-check
@@ -421,6 +425,30 @@ signoff: all
 	$(MAKE) --no-print-directory low-power-lef
 	$(MAKE) --no-print-directory low-power-diff
 	$(MAKE) --no-print-directory low-power-power
+	@$(call verdicts,$(SIGNOFF_LOGS))
+
+# Sign-off runs go side by side, SIGNOFF_JOBS at a time with SIGNOFF_CORES
+# each, the tiles first because each region reads its tile's run. Each run
+# rewrites its rows of the record, so the record is compared with every
+# run's report afterwards. The project checks run whatever the verdicts,
+# which are listed at the end.
+SIGNOFF_JOBS ?= 3
+SIGNOFF_CORES ?= 5
+SIGNOFF_LOGS := $(ROOT)/build/signoff_logs
+signoff_tiles := $(filter signoff/rtu_tile%,$(SIGNOFF_CONFIGS))
+signoff_regions := $(filter-out $(signoff_tiles),$(SIGNOFF_CONFIGS))
+verdicts = status=0; for config in $(SIGNOFF_CONFIGS); do \
+	  name=$$(basename $$config .toml); \
+	  verdict=$$(tail -1 $(1)/$$name.log); \
+	  echo "$$name: $$verdict"; \
+	  case "$$verdict" in "SIGNOFF PASS"*) ;; *) status=1 ;; esac; \
+	done; exit $$status
+.PHONY: signoff-tiles signoff-regions
+signoff-tiles: $(addprefix $(SIGNOFF_LOGS)/,$(addsuffix .log,$(basename $(notdir $(signoff_tiles)))))
+signoff-regions: $(addprefix $(SIGNOFF_LOGS)/,$(addsuffix .log,$(basename $(notdir $(signoff_regions)))))
+
+$(SIGNOFF_LOGS)/%.log:
+	-signoff run signoff/$*.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) > $@ 2>&1
 
 # Each hand-off must name one commit with nothing changed in the checkout.
 handoff-commit:
@@ -440,12 +468,7 @@ release:
 	rm -rf $(RELEASE_LOGS) && mkdir -p $(RELEASE_LOGS)
 	$(MAKE) --no-print-directory -j $(RELEASE_JOBS) release-tiles
 	$(MAKE) --no-print-directory -j $(RELEASE_JOBS) release-regions
-	@status=0; for config in $(SIGNOFF_CONFIGS); do \
-	  name=$$(basename $$config .toml); \
-	  verdict=$$(tail -1 $(RELEASE_LOGS)/$$name.log); \
-	  echo "$$name: $$verdict"; \
-	  case "$$verdict" in "SIGNOFF PASS"*) ;; *) status=1 ;; esac; \
-	done; exit $$status
+	@$(call verdicts,$(RELEASE_LOGS))
 
 release-tiles: $(addprefix $(RELEASE_LOGS)/,$(addsuffix .log,$(basename $(notdir $(release_tiles)))))
 release-regions: $(addprefix $(RELEASE_LOGS)/,$(addsuffix .log,$(basename $(notdir $(release_regions)))))
