@@ -436,3 +436,50 @@ changed the rest of the plan.
        tile's 4,333).
      - The analysis table in the plan's section Release 3.0 and the run
        record Low-power base (release 3.0), estimate against measured.
+
+Release 3.0, second round
+-------------------------
+
+The second round's plan was reviewed once against the requirements, the
+whole plan and the first round's measured figures, for the budgets and for
+the change's effect in operation, at limits and at mode changes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - test or run that covers it
+   * - P2-1
+     - The two-bank form gives 48.05 - 6.45 = 41.60 mW a tile and
+       87.89 + 4 x 41.60 = 254.3 mW, and the span form 264.3 mW, so both
+       miss 250 mW at any height. Only the four-bank form reaches it, and
+       its 37.9 mW came from a netlist in which synthesis had spread the
+       selection into the products.
+     - serious
+     - The plan states that only the four-bank form was measured within
+       250 mW. The form as written is laid out first as a tile alone in
+       its derived outline, and its power is measured before the region is
+       built on it.
+     - The tile trial with the power item, in the plan's section Release
+       3.0, second round, and the release's sign-off power figures.
+   * - P2-2
+     - The trial went from 65.05% at the floorplan to 73% routed. At the
+       trial's growth a tile derived at 62.5% would stand at about 70%
+       placed, at the bound.
+     - minor
+     - The height is derived at 61.5% to 62.0%, with the placed estimate
+       beside it.
+     - The floorplan and chain check's placed and routed figures.
+   * - P2-3
+     - A 2,400 um tile is 634.9 rows of 3.78 um, so no outline built on
+       whole rows has 768,000 um2, and at 2,400 um the trial's netlist
+       would stand at 61.46%, under the window.
+     - minor
+     - The ceiling is 634 rows (2,396.52 um), a die area of at most
+       766,900 um2 in the tile's limits. The floorplan check's 62% within
+       half a point fixes the outline under it.
+     - Sign-off's die area of ``rtu_tile_lp`` and the floorplan check.
