@@ -40,6 +40,47 @@ foreach inst [get_cells *] {
 }
 puts "drivers near their load limit: [llength $doubled]"
 
+# WEAK DRIVERS
+# On paths under the margin, sign-off's parasitics show single-drive gates
+# and small inverters on 100 to 370 fF of wire (an a22oi_1 of the APB
+# read-back at 146 fF and 1.9 ns of slew), which the estimates had read far
+# lighter. Sizing the gates ahead of them gained much less than the repair
+# expected. Each driver on such a path gets 50 fF of load for each unit of
+# drive: a buffer or inverter is sized up, and any other cell gets a buffer
+# beside it.
+proc drive_for {load} {
+  foreach size {2 4 8 16} {
+    if {$load <= 50e-15 * $size} {
+      return $size
+    }
+  }
+  return 16
+}
+
+set upsized {}
+set buffered {}
+foreach path $paths {
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] ne "output"} {
+      continue
+    }
+    set net [get_nets -of_objects $pin]
+    set load [$net capacitance [sta::cmd_scene] max]
+    set inst [get_cells -of_objects $pin]
+    set master [get_property [get_lib_cells -of_objects $inst] name]
+    if {![regexp {_(\d+)$} $master -> drive] || $load <= 50e-15 * $drive} {
+      continue
+    }
+    if {[regexp {^sg13g2_(buf|inv)_\d+$} $master -> kind]} {
+      dict set upsized [get_full_name $inst] [list $inst sg13g2_${kind}_[drive_for $load]]
+    } else {
+      dict set buffered [get_full_name $net] [list $net $inst sg13g2_buf_[drive_for $load]]
+    }
+  }
+}
+puts "weak drivers: [dict size $upsized] sized up, [dict size $buffered] buffered"
+
 set masters [dict create]
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
@@ -50,6 +91,18 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 global_route -start_incremental
 foreach change $doubled {
   replace_cell {*}$change
+}
+dict for {name change} $upsized {
+  replace_cell {*}$change
+}
+set count 0
+dict for {name driver} $buffered {
+  lassign $driver net inst cell
+  set box [[sta::sta_to_db_inst $inst] getBBox]
+  insert_buffer -buffer_cell $cell -net $net \
+    -location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]] \
+    -buffer_name setup_buffer_$count -net_name setup_net_$count
+  incr count
 }
 repair_timing -setup -setup_margin $margin -skip_gate_cloning
 detailed_placement
