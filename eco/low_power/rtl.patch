@@ -8,7 +8,7 @@
    input  logic                      smp_valid,
    input  logic                      smp_first,
    input  logic [TILE_SMP_W-1:0]     smp_data,
-@@ -62,35 +63,132 @@
+@@ -62,35 +63,135 @@
    assign kept_valid = frame_valid[FRAME_DEPTH-1];
    assign kept_first = frame_first[FRAME_DEPTH-1];
  
@@ -27,12 +27,15 @@
 +  logic [BANKS-1:0] turn;
 +  logic [BANKS-1:0] last_turn;
 +
++  // A scan shift can leave the ring with no bit or several bits set. The
++  // ring then takes a one in its first bit only after three zeros, so that
++  // it is one-hot again within three cycles without a reset.
 +  always_ff @(posedge clk or negedge rst_n) begin
 +    if (!rst_n) begin
 +      turn <= 4'b0001;
 +      last_turn <= 4'b1000;
 +    end else begin
-+      turn <= {turn[2:0], turn[3]};
++      turn <= {turn[2:0], ~|turn[2:0]};
 +      last_turn <= turn;
 +    end
 +  end
@@ -152,7 +155,7 @@
      end
  
      // MULTIPLY AND ADD
-@@ -98,11 +196,10 @@
+@@ -98,11 +199,10 @@
      logic [FIR_W-1:0]   fir_next;
  
      // Taps 0, 1 and 4 are summed in the first cycle and taps 2 and 3 in the
@@ -168,7 +171,7 @@
  
      always_ff @(posedge clk or negedge rst_n) begin
        if (!rst_n) begin
-@@ -121,23 +218,14 @@
+@@ -121,23 +221,14 @@
      // TIME PEAK
      // The rise against the crossing before is taken when a crossing's energy
      // is formed, so only one crossing of energy waits for the next.
