@@ -6,7 +6,7 @@ cd "$root"
 self_test=0
 for arg in "$@"; do
   case $arg in
-    REF=* | CAND=* | TB=* | BUILD_DIR=* | DESIGNS=* | FAULT=*) export "${arg?}" ;;
+    REF=* | CAND=* | TB=* | BUILD_DIR=* | DESIGNS=* | FAULT=* | FAULT_TREE=*) export "${arg?}" ;;
     --self-test) self_test=1 ;;
     *) echo "run_diff: unknown argument $arg"; exit 2 ;;
   esac
@@ -45,15 +45,22 @@ for dir in "$ref" "$cand" "$tb"; do
 done
 
 # SELF-TEST
-# The fault goes into a copy of the reference, and the comparison of the two
-# must end in mismatches. A build that fails or a clean result fails the test.
+# The fault goes into a copy of the reference or of the candidate
+# (FAULT_TREE=ref or cand), and the comparison of that copy with the
+# reference must end in mismatches. A build that fails or a clean result
+# fails the test.
 if [ $self_test -eq 1 ]; then
   fault=$build/self_test/fault
   rm -rf "$fault" && mkdir -p "$fault"
   patch_file=${FAULT:-tests/cases/diff_fault.patch}
-  cp "$ref"/*.sv "$fault"/
+  case ${FAULT_TREE:-ref} in
+    ref) faulty=$ref ;;
+    cand) faulty=$cand ;;
+    *) echo "DIFF SELF-TEST FAIL: FAULT_TREE must be ref or cand, not $FAULT_TREE"; exit 2 ;;
+  esac
+  cp "$faulty"/*.sv "$fault"/
   if ! patch -d "$fault" -p1 -s --no-backup-if-mismatch < "$patch_file"; then
-    echo "DIFF SELF-TEST FAIL: $patch_file does not apply to $ref"
+    echo "DIFF SELF-TEST FAIL: $patch_file does not apply to $faulty"
     exit 1
   fi
   "$root/tests/run_diff.sh" REF="$ref" CAND="$fault" TB="$tb" BUILD_DIR="$build/self_test" DESIGNS="$designs" | tee "$build/self_test/diff.out"

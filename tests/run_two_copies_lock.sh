@@ -2,16 +2,18 @@
 set -euo pipefail
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
-# Release 1.3's sources and checker, from the tree that make lock-phase-source builds.
-# Arguments go to the simulation: +wrong_east_frame must make it fail.
-design=designs/rtu_region_lock_phase.json
+# Release 3.0's sources and checker by default, from the tree that make
+# low-power-source builds; DESIGN=designs/rtu_region_lock_phase.json runs
+# release 1.3's. Arguments go to the simulation: +wrong_east_frame must make
+# it fail.
+design=${DESIGN:-designs/rtu_region_lp.json}
 build=${BUILD_DIR:-build/bench/two_copies_lock}
 memories=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 
 rtl=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $design)
 checker=$(python3 -c 'import json, sys; print(" ".join(f for f in json.load(open(sys.argv[1]))["bench"]["files"] if f.endswith("_check.sv")))' $design)
 for file in $rtl $checker; do
-  [ -f "$file" ] || { echo "two copies lock: $file is missing, run make lock-phase-source"; exit 1; }
+  [ -f "$file" ] || { echo "two copies lock: $file is missing, run make low-power-source or lock-phase-source"; exit 1; }
 done
 
 mkdir -p "$build"
