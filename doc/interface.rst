@@ -69,9 +69,12 @@ port                 dir    width     clock    use
 LATENCY, COEF, SHIFT and the readout's read data flops) load their data
 inputs in every cycle, and their contents are not defined afterwards.
 Release 3.0 gates further registers inside the tiles and the ring (the
-time-peak stages, the window sums' first rows, the window comparator's
-held hit beats and first rows, the neighbors' window maxima and the ring's
-write data), and the same holds for them. Release 3.0 changes no value at
+filter history and time-peak stages, the window sums' first rows, the
+window comparator's held hit beats and first rows, the neighbors' window
+maxima and the ring's write data), and the same holds for them. The
+filter's bank turn is one-hot again within three cycles after a scan
+shift, and its history is rewritten within 16 more, as release 1.3's line
+is, so no core reset is needed for that. Release 3.0 changes no value at
 any port in any cycle.
 
 Lock and crossing time
