@@ -195,8 +195,13 @@ def read_def(path, cells_only=False):
     return design
 
 
+# Flow folder of each level whose config.mk holds its settings, by default
+# flow/LEVEL, or another release's with --config
+CONFIG_DIRS = {}
+
+
 def config_value(level, name):
-    path = os.path.join(ROOT, "flow", level, "config.mk")
+    path = os.path.join(ROOT, CONFIG_DIRS.get(level, os.path.join("flow", level)), "config.mk")
     with open(path) as handle:
         for line in handle:
             match = re.match(rf"\s*export\s+{name}\s*:?=\s*(.*?)\s*$", line)
@@ -703,7 +708,11 @@ def main():
     parser.add_argument("--lef", action="append", default=[], help="cell and macro LEF")
     parser.add_argument("--floorplan", action="append", default=[], help="DEF of a level after floorplanning")
     parser.add_argument("--final", action="append", default=[], help="DEF of a level after routing")
+    parser.add_argument("--config", action="append", default=[], help="LEVEL=FOLDER of the level's config.mk")
     args = parser.parse_args()
+    for entry in args.config:
+        level, _, folder = entry.partition("=")
+        CONFIG_DIRS[level] = folder
 
     macros = {}
     for path in args.lef + args.defs + args.floorplan + args.final:

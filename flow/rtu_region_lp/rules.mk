@@ -56,3 +56,7 @@ $(RESULTS)/6_2_setup.odb: $(STAMPS)/eco $(RESULTS)/6_final.gds $(ECO_SPEF) flow/
 	  $(PNR_BATCH) $(ROOT)/flow/rtu_region_lp/eco_setup.tcl > $(ECO_SETUP_LOG) 2>&1 || { tail $(ECO_SETUP_LOG); exit 1; }
 	@grep -E "^setup endpoints|^setup stage|^worst slack" $(ECO_SETUP_LOG)
 ECO_VARS += ECO_SETUP_MARGIN
+
+# FLOORPLAN CHECK
+# The tile of release 3.0 has an outline of its own.
+FLOORPLAN_CHECK_OPTIONS += --config rtu_tile=flow/rtu_tile_lp --config rtu_region=flow/rtu_region_lp
