@@ -425,6 +425,8 @@ signoff: all
 	$(MAKE) --no-print-directory low-power-lef
 	$(MAKE) --no-print-directory low-power-diff
 	$(MAKE) --no-print-directory low-power-power
+	tests/run_two_copies_lock.sh
+	tests/run_ring_recovery.sh
 	@$(call verdicts,$(SIGNOFF_LOGS))
 
 # Sign-off runs go side by side, SIGNOFF_JOBS at a time with SIGNOFF_CORES

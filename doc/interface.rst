@@ -73,8 +73,9 @@ filter history and time-peak stages, the window sums' first rows, the
 window comparator's held hit beats and first rows, the neighbors' window
 maxima and the ring's write data), and the same holds for them. The
 filter's bank turn is one-hot again within three cycles after a scan
-shift, and its history is rewritten within 16 more, as release 1.3's line
-is, so no core reset is needed for that. Release 3.0 changes no value at
+shift, and its outputs equal release 1.3's again within 30 cycles, once
+the history and the pipeline behind it have been rewritten, so no core
+reset is needed for that. Release 3.0 changes no value at
 any port in any cycle.
 
 Lock and crossing time

@@ -68,6 +68,7 @@ benches() {
   step low-power-bench signoff_step build/check/low_power_bench.txt run signoff/rtu_region_lp.toml -j 6 --only lock,design,bench,coverage,mutants --out build/check/low_power_bench
   step low-power-diff make low-power-diff
   step two-copies-lock tests/run_two_copies_lock.sh
+  step ring-recovery tests/run_ring_recovery.sh
 }
 benches > build/check/benches.out 2>&1 &
 benches_pid=$!
