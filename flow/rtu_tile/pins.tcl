@@ -87,8 +87,15 @@ set rows [concat \
   [bus_rows [bus_bits win_w_out_valid] [bus_bits win_e_in_valid] win_w_out_data win_e_in_data] \
   [bus_rows [bus_bits win_w_in_valid] [bus_bits win_e_out_valid] win_w_in_data win_e_out_data]]
 
+# A tile taller than the one that set the region's neighbor pins keeps its
+# side pins at the same distance from its north edge, since the tiles hang
+# from the north band and the region's pins face them.
 set row_pitch 3.36
-set start [snap [expr {($height + ([llength $rows] - 1) * $row_pitch) / 2.0}] 0.42]
+set pin_height $height
+if {[info exists ::env(TILE_PIN_HEIGHT)]} {
+  set pin_height $::env(TILE_PIN_HEIGHT)
+}
+set start [expr {[snap [expr {($pin_height + ([llength $rows] - 1) * $row_pitch) / 2.0}] 0.42] + $height - $pin_height}]
 set index 0
 foreach row $rows {
   set y [expr {$start - $index * $row_pitch}]

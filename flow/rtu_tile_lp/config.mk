@@ -16,6 +16,9 @@ export CORE_AREA = 1.92 3.78 317.76 2354.94
 export MAKE_TRACKS = $(RTU_ROOT)/flow/common/make_tracks.tcl
 export POST_FLOORPLAN_TCL = $(RTU_ROOT)/flow/common/scan_swap.tcl
 export IO_CONSTRAINTS = $(RTU_ROOT)/flow/rtu_tile/pins.tcl
+# The side pins stand where those of the base's 2,268 um tile stand, from
+# the north edge, so that the region's pins stay release 1.3's.
+export TILE_PIN_HEIGHT = 2268
 export PDN_TCL = $(RTU_ROOT)/flow/rtu_tile/pdn.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal4
