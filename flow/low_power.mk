@@ -54,8 +54,10 @@ low-power-handoff: $(LOW_POWER_SRC)/done
 
 # ABSTRACT
 # Release 3.0 keeps release 1.3's outline, pins, layers, obstructions and
-# supply pins, statement for statement. The antenna figures of each pin come
-# from release 3.0's own wires and buffers and are listed pin by pin.
+# supply pins, statement for statement, but for the lines listed with their
+# reason in flow/rtu_region_lp/abstract_allowed.tsv. The antenna figures of
+# each pin come from release 3.0's own wires and buffers and are listed pin
+# by pin.
 LOW_POWER_ABSTRACT := $(LOW_POWER_REGION)/abstract
 lp_lef_compare = $(PYTHON) flow/common/lef_compare.py $(LOCK_PHASE_HANDOFF)/rtu_region.lef
 
@@ -63,7 +65,8 @@ lp_lef_compare = $(PYTHON) flow/common/lef_compare.py $(LOCK_PHASE_HANDOFF)/rtu_
 low-power-lef:
 	$(low_power_make) lock-phase-handoff low-power-handoff
 	mkdir -p $(LOW_POWER_ABSTRACT)
-	$(lp_lef_compare) $(LOW_POWER_HANDOFF)/rtu_region.lef --antenna-list $(LOW_POWER_ABSTRACT)/antenna_differences.csv
+	$(lp_lef_compare) $(LOW_POWER_HANDOFF)/rtu_region.lef --antenna-list $(LOW_POWER_ABSTRACT)/antenna_differences.csv \
+	  --allow flow/rtu_region_lp/abstract_allowed.tsv
 	@echo "antenna figures by pin: $(LOW_POWER_ABSTRACT)/antenna_differences.csv"
 
 # EQUIVALENCE

@@ -81,6 +81,7 @@ parser = argparse.ArgumentParser()
 parser.add_argument("reference")
 parser.add_argument("new")
 parser.add_argument("--antenna-list", help="CSV of every antenna figure that differs, by pin")
+parser.add_argument("--allow", help="TSV of block, reference line, new line and reason, for each line that may differ")
 options = parser.parse_args()
 
 old_geometry, old_antennas, old_order = read_lef(options.reference)
@@ -88,7 +89,28 @@ new_geometry, new_antennas, new_order = read_lef(options.new)
 if not old_order:
     sys.exit(f"lef_compare: no pins in {options.reference}")
 
-misses = geometry_misses(old_geometry, new_geometry)
+# ALLOWED DIFFERENCES
+# Each allowed line of the reference is replaced by its new form before the
+# comparison, so that the rest of its block is still compared. An allowance
+# that matches no line of the reference is a miss.
+unused = []
+if options.allow:
+    with open(options.allow) as handle:
+        for number, text in enumerate(handle, 1):
+            if not text.strip() or text.startswith("#"):
+                continue
+            fields = text.rstrip("\n").split("\t")
+            if len(fields) != 4:
+                sys.exit(f"lef_compare: {options.allow}:{number} has {len(fields)} fields, not 4")
+            block, before, after, reason = fields
+            spot = next((index for index, entry in enumerate(old_geometry) if entry == (block, before)), None)
+            if spot is None:
+                unused.append(f"{block}: allowed line '{before}' is not in the reference")
+                continue
+            old_geometry[spot] = (block, after)
+            print(f"ALLOWED {block}: '{before}' as '{after}' ({reason})")
+
+misses = unused + geometry_misses(old_geometry, new_geometry)
 for miss in misses[:20]:
     print(f"MISS {miss}")
 
