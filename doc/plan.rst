@@ -820,3 +820,43 @@ One gate for each bank serves the two lanes of a row, one in each of the
 tile's columns (lanes q and q + 4), whose engines the first round's
 placement put side by side. The tile then has 56 gates: the 32 WIN gates,
 the eight of the comparator and window sum, and the 16 bank gates.
+
+Tile trial and outline
+^^^^^^^^^^^^^^^^^^^^^^
+
+The form as written synthesizes to 396,836 um2, 14,800 um2 over the first
+round's tile (11,000 estimated) and 4,600 um2 under the trial's. The
+outline is derived from it at 320 um and 622 rows (2,358.72 um), and the
+tile was laid out alone in it and run through sign-off before the region
+was built on it (``rtu_tile_lp``).
+
+===========================  =============  ===============  ==============
+figure                       estimate       trial (first     second round
+                                            round)
+===========================  =============  ===============  ==============
+cells at the floorplan       456,000 um2    464,400 um2      459,976 um2
+height, rows                 2,340 to       2,268 um         2,358.72 um,
+                             2,357 um                        622 rows
+floorplan, placed, routed    62%, 67.2%,    65.05%, 70.1%,   61.94%, 67.03%,
+                             69.5%          72.5%            69.00%
+tile skew, slow              < 0.25 ns      n/a              0.176 ns
+power, workload              37 to 39 mW    37.93 mW         37.90 mW
+south band                   346 to 363 um  n/a              344.4 um
+===========================  =============  ===============  ==============
+
+The trial (run T2 of the run record) met its 40.5 mW share with 2.6 mW to
+spare, so the region was built on it. Two changes followed before the
+release, each laid out again: the bank turn corrects itself after a scan
+shift (T3), and the tile's side pins stand as far from its north edge as
+in the 2,268 um tile, so that the region's neighbor pins stay release
+1.3's (T4). The released tile (T4) stands at 61.98% at the floorplan,
+66.67% placed and 69.92% routed, with 0.060 ns of skew at slow and
+39.40 mW at the workload. Its deeper clock tree takes 1.5 mW more than
+the trial's.
+
+The south band is 344.4 um tall, and its cells fill 2.0% of its rows at
+placement and 5.4% in the final layout, where the repeaters of the long
+wires stand. One supply pin moves with the ring band: the segment of the
+west edge strip's VDD TopMetal1 strap that meets the Metal5 straps beside
+the ring memories stands 100.8 um lower than release 1.3's. Every other
+line of the abstract but the antenna figures is release 1.3's.
