@@ -11,7 +11,7 @@ rtu_region,exceptions,12
 rtu_region,hold_slack_ns,0.032551
 rtu_region,max_delays_ns,26.666
 rtu_region,period_ns,6.666
-rtu_region,power_mw,278.513
+rtu_region,power_mw,278.396
 rtu_region,setup_slack_ns,0.211995
 rtu_region,synth_cells,6121
 rtu_region,timed_endpoints,23356
@@ -56,19 +56,19 @@ rtu_region_lp,bench_idle_to_ns,68220.3
 rtu_region_lp,bench_traffic_from_ns,68380.3
 rtu_region_lp,bench_traffic_to_ns,81712.3
 rtu_region_lp,bench_trigger_latency_cycles,27
-rtu_region_lp,cell_area_um2,339382
+rtu_region_lp,cell_area_um2,340991
 rtu_region_lp,core_area_um2,6.18043e+06
 rtu_region_lp,die_area_um2,6.2208e+06
 rtu_region_lp,excepted_endpoints,7010
 rtu_region_lp,exceptions,12
-rtu_region_lp,hold_slack_ns,0.066734
+rtu_region_lp,hold_slack_ns,0.060302
 rtu_region_lp,max_delays_ns,26.666
 rtu_region_lp,period_ns,6.666
-rtu_region_lp,power_mw,270.324
-rtu_region_lp,setup_slack_ns,0.227518
-rtu_region_lp,synth_cells,7308
+rtu_region_lp,power_mw,246.78
+rtu_region_lp,setup_slack_ns,0.528401
+rtu_region_lp,synth_cells,7294
 rtu_region_lp,timed_endpoints,24354
-rtu_region_lp,wire_length_um,2.71538e+06
+rtu_region_lp,wire_length_um,2.72871e+06
 rtu_region_timing_eco,bench_cycles_per_crossing,4
 rtu_region_timing_eco,bench_traffic_from_ns,62967.5
 rtu_region_timing_eco,bench_traffic_to_ns,76299.5
@@ -81,7 +81,7 @@ rtu_region_timing_eco,exceptions,12
 rtu_region_timing_eco,hold_slack_ns,0.076927
 rtu_region_timing_eco,max_delays_ns,26.666
 rtu_region_timing_eco,period_ns,6.666
-rtu_region_timing_eco,power_mw,279.221
+rtu_region_timing_eco,power_mw,279.104
 rtu_region_timing_eco,setup_slack_ns,0.179659
 rtu_region_timing_eco,synth_cells,7259
 rtu_region_timing_eco,timed_endpoints,24315
@@ -98,7 +98,7 @@ rtu_region_tower_mask,exceptions,12
 rtu_region_tower_mask,hold_slack_ns,0.033317
 rtu_region_tower_mask,max_delays_ns,26.666
 rtu_region_tower_mask,period_ns,6.666
-rtu_region_tower_mask,power_mw,279.201
+rtu_region_tower_mask,power_mw,279.085
 rtu_region_tower_mask,setup_slack_ns,0.021
 rtu_region_tower_mask,synth_cells,7259
 rtu_region_tower_mask,timed_endpoints,24315
@@ -160,16 +160,16 @@ rtu_tile_lp,bench_idle_to_ns,67420.4
 rtu_tile_lp,bench_traffic_from_ns,67580.4
 rtu_tile_lp,bench_traffic_to_ns,80912.4
 rtu_tile_lp,bench_trigger_latency_cycles,27
-rtu_tile_lp,cell_area_um2,498815
-rtu_tile_lp,core_area_um2,713937
-rtu_tile_lp,die_area_um2,725760
+rtu_tile_lp,cell_area_um2,519245
+rtu_tile_lp,core_area_um2,742590
+rtu_tile_lp,die_area_um2,754790
 rtu_tile_lp,excepted_endpoints,260
 rtu_tile_lp,exceptions,3
-rtu_tile_lp,hold_slack_ns,0.057066
-rtu_tile_lp,max_delays_ns,11.6462
+rtu_tile_lp,hold_slack_ns,0.075193
+rtu_tile_lp,max_delays_ns,11.985
 rtu_tile_lp,period_ns,6.666
-rtu_tile_lp,power_mw,45.6075
-rtu_tile_lp,setup_slack_ns,0.179649
-rtu_tile_lp,synth_cells,21228
-rtu_tile_lp,timed_endpoints,27182
-rtu_tile_lp,wire_length_um,1.51293e+06
+rtu_tile_lp,power_mw,39.3954
+rtu_tile_lp,setup_slack_ns,0.142057
+rtu_tile_lp,synth_cells,23277
+rtu_tile_lp,timed_endpoints,27174
+rtu_tile_lp,wire_length_um,1.67565e+06
