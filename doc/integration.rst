@@ -268,25 +268,32 @@ Release 3.0
 -----------
 
 Release 3.0 has release 1.3's function, clocks, budgets, ports, pins,
-outline, layers and supply pins, so a chip floorplan made for release 1.3
-takes it unchanged. ``make low-power-handoff`` writes its files to
+outline and layers, so a chip floorplan made for release 1.3 takes it
+unchanged. ``make low-power-handoff`` writes its files to
 ``build/handoff_lp`` with the same names and a ``MANIFEST`` of their own.
 What differs for the chip:
 
-- Power. The region draws 270.3 mW at the bench's workload and 122.8 mW
+- Power. The region draws 246.8 mW at the bench's workload and 103.1 mW
   with both clocks running and no lock (typical corner), against 279.5 mW
-  and 137.6 mW for release 1.3. The IR drop is 0.310%.
+  and 137.6 mW for release 1.3. The IR drop is 0.248%.
+- Supply pins. One segment of the VDD TopMetal1 strap in the west edge
+  strip, beside the ring memories, spans 292.48 to 1,151.48 um where
+  release 1.3's spans 393.28 to 1,252.28 um, because the ring band stands
+  lower. Every other supply pin is release 1.3's.
 - Views. Every timing view is release 3.0's own, written from its final
-  layout with sign-off's extraction of each corner. The neighbor bus
-  between two abutted copies keeps +1.98 ns of setup and +1.88 ns of hold at
-  the slow corner and +4.82 ns and +0.65 ns at the fast one.
+  layout with sign-off's extraction of each corner. The tile's LEF and
+  views change with its taller outline, while the region's abstract does
+  not. The neighbor bus between two abutted copies keeps +1.88 ns of setup
+  and +1.95 ns of hold at the slow corner and +4.73 ns and +0.69 ns at the
+  fast one.
 - Antenna figures. They come from release 3.0's own wires and buffers
-  between each pin and its first cell and differ from release 1.3's on 749
+  between each pin and its first cell and differ from release 1.3's on 741
   of the 768 pins. The chip's antenna check must read them from release
   3.0's LEF (``build/handoff_lp/rtu_region.lef``). ``make low-power-lef``
   lists each figure that differs, pin by pin, in
   ``build/rtu_region_lp/abstract/antenna_differences.csv``.
-- Clock tree. The flat check gives 1.84 to 2.23 ns of latency and 0.399 ns
+- Clock tree. The flat check gives 2.09 to 2.37 ns of latency and 0.276 ns
   of skew at the slow corner over every flop and memory.
 - Scan. With ``scan_en`` high the new gated registers load in every cycle,
-  as the interface note says for the others.
+  as the interface note says for the others. The filter's bank turn needs
+  no core reset after a scan shift.

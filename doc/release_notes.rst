@@ -12,20 +12,15 @@ Release 3.0
 -----------
 
 Release 3.0 is the low-power base of the next tape-out: both levels laid
-out again at 150 MHz from release 1.3's function, with clock gates where
-the tile's area allows. Every output that the interface defines is release
-1.3's in every cycle, and the ports, pins, outline, layers, obstructions
-and supply pins are release 1.3's. The patches stand in eco/low_power and
-apply after those of eco/tower_mask and eco/lock_phase. Its record is the
-run record Low-power base (release 3.0).
-
-**Release 3.0 is not signed off.** Its power at the workload is
-270.3 mW against the specification's 250 mW, and both configurations end
-with SIGNOFF OPEN on their power goals. Every other item of the sign-off
-command and every project check passes. The plan's section Release 3.0
-gives the three banked histories that were built and measured: the only
-one that reaches 250 mW needs 65% of the tile's core, where 62.5% is the
-most that the tile may hold in 320 x 2,268 um.
+out again at 150 MHz from release 1.3's function, with the filter history
+in four banks and clock gates elsewhere in the tile. Every output that the
+interface defines is release 1.3's in every cycle, and the region's
+ports, pins, outline, layers, obstructions and supply pins are release
+1.3's but for one supply pin segment (see below). The tile is taller (320
+x 2,358.72 um, 622 rows) and the region's ring band stands 90.72 um lower.
+The patches stand in eco/low_power and apply after those of eco/tower_mask
+and eco/lock_phase. Its record is the run record Low-power base (release
+3.0), whose second round is the release.
 
 .. list-table::
    :header-rows: 1
@@ -35,47 +30,47 @@ most that the tile may hold in 320 x 2,268 um.
      - release 3.0
    * - power, typical, workload: tile; region
      - 48.1 mW; 279.5 mW
-     - 45.6 mW; 270.3 mW (goals 40.5 mW and 250 mW, open)
+     - 39.4 mW; 246.8 mW (goals 40.5 mW and 250 mW)
    * - power, typical, idle (both clocks, no lock): tile; region
      - 28.3 mW; 137.6 mW
-     - 25.1 mW; 122.8 mW
-   * - setup, slow corner: tile; region ``func`` / ``shift``
-     - +0.154 ns; +0.184 / +0.320 ns
-     - +0.180 ns; +0.228 / +0.268 ns
+     - 19.9 mW; 103.1 mW
+   * - setup, slow corner: tile; region
+     - +0.154 ns; +0.184 ns
+     - +0.142 ns; +0.528 ns
    * - hold, every corner and mode: tile; region
      - +0.054 ns; +0.075 ns
-     - +0.057 ns; +0.067 ns
+     - +0.075 ns; +0.060 ns
    * - clock slew at typical: tile; region
      - 97 ps; 107 ps
-     - 116 ps; 93 ps
+     - 137 ps; 101 ps
    * - flat check, setup slow / hold fast; latency and skew at slow
      - +0.182 / +0.077 ns; 2.47 to 2.87 ns, 0.402 ns
-     - +0.226 / +0.067 ns; 1.84 to 2.23 ns, 0.399 ns
+     - +0.260 / +0.060 ns; 2.09 to 2.37 ns, 0.276 ns
    * - views, slow / typical / fast (loaded)
      - 13.4 / 7.9 / 5.0 ps (13.7 / 8.2 / 4.6)
-     - 8.8 / 6.7 / 4.4 ps (8.5 / 6.4 / 4.2)
+     - 12.7 / 6.7 / 5.1 ps (11.0 / 6.8 / 5.1)
    * - two copies, slow setup / hold, fast setup / hold
      - +2.52 / +1.56, +4.98 / +0.53 ns
-     - +1.98 / +1.88, +4.82 / +0.65 ns
-   * - tile utilization at the floorplan, placed, routed
-     - 61.74%, 66.67%, 68.71%
-     - 62.25%, 67.41%, 69.87%
+     - +1.88 / +1.95, +4.73 / +0.69 ns
+   * - tile outline; utilization at the floorplan, placed, routed
+     - 320 x 2,268 um; 61.74%, 66.67%, 68.71%
+     - 320 x 2,358.72 um; 61.98%, 66.67%, 69.92%
    * - IR drop: tile; region
      - 0.074%; 0.327%
-     - 0.068%; 0.310%
+     - 0.069%; 0.248%
    * - coverage and mutants: tile; region
      - 100%, 100%, 27 of 30, 20 of 20; 100%, 100%, 29 of 30, 20 of 20
-     - 100%, 100%, 27 of 30, 20 of 20; 100%, 100%, 29 of 30, 20 of 20
+     - 100%, 100%, 29 of 30, 20 of 20; 100%, 100%, 29 of 30, 20 of 20
 
-Inside the tile, each lane's time-peak stages become four entries loaded in
-turn from a free-running ring, and the window sum's first rows, the window
-comparator's first rows and held hit beats, the neighbors' window maxima
-and the ring's write data load through clock gates. The tile has 72 gates,
-40 of them new, in front of 1,612 of its 4,341 flops. The region's flow
-estimates and extracts from the kit's rules as sign-off does, reads the
-tiles by their sign-off views, cuts wires at 600 um, and repairs the last
-setup misses and the hold misses on sign-off's own parasitics of the
-routed layout.
+Inside the tile, each lane's filter history and time-peak stages are kept
+in four banks, each loaded once in four cycles when a free-running turn
+stands at it, behind one gate for each bank and lane pair. The taps read
+their bank through a four-way selection in front of the multiply-add. The
+window sum's first rows, the window comparator's first rows and held hit
+beats, the neighbors' window maxima and the ring's write data load
+through gates as in the first round. The tile has 56 gates in front of
+2,892 of its 4,341 flops. The turn corrects itself within three cycles
+after a scan shift, so no core reset is needed for it.
 
 .. image:: images/rtu_tile_lp_gates.png
    :alt: release 3.0's tile, registers coloured by their clock gate
@@ -83,23 +78,24 @@ routed layout.
 
 The picture is release 3.0's tile with each register coloured by the gate
 that clocks it, grey for the free clock and black for the gates (``make
-low-power-picture``). The bench patch adds the test ``drain``, whose cases
-release 1.3 passes, so release 3.0 needs no fix of release 1.3's function.
-The differential simulation compares release 3.0's RTL with release 1.3's
-on every bench run, 815,336 cycles with no mismatch (``make
-low-power-diff``).
+low-power-picture``). The differential simulation compares release 3.0's
+RTL with release 1.3's on every bench run, 815,336 cycles with no mismatch
+(``make low-power-diff``).
 
-The abstract equals release 1.3's in outline, pins, layers, obstructions
-and supply pins (``make low-power-lef``). The antenna figures of 749 of its
-768 pins differ, because they come from release 3.0's own port wiring, and
-the chip reads them from release 3.0's LEF (Region trigger unit
-integration notes, section Release 3.0). ``make low-power-handoff`` writes
-the hand-off to ``build/handoff_lp``.
+The abstract equals release 1.3's in outline, pins, layers and
+obstructions (``make low-power-lef``). One supply pin line differs: the
+segment of the west edge strip's VDD TopMetal1 strap that meets the
+Metal5 straps beside the ring memories moves 100.8 um down with the ring
+band. The antenna figures of 741 of its 768 pins differ, because they
+come from release 3.0's own port wiring, and the chip reads them from
+release 3.0's LEF (Region trigger unit integration notes, section Release
+3.0). ``make low-power-handoff`` writes the hand-off to
+``build/handoff_lp``.
 
-``make release`` on the record's commit ``b4b3c13`` gave SIGNOFF FAIL
-with ``--release`` for both configurations of release 3.0 (28 and 29
-checks passed), on the power goals alone, and SIGNOFF PASS for the eight
-configurations of releases 1.0 to 2.1 with their records unchanged.
+``make signoff`` on a clean checkout of ``20452e4`` gave **SIGNOFF
+PASS** with ``--record`` for both configurations of release 3.0 (28 and 30
+checks passed), as for the eight of releases 1.0 to 2.1, and every project
+check passed. The record is ``f75e452``.
 
 Release 2.1
 -----------

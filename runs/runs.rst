@@ -368,3 +368,73 @@ this file.
      - 0
      - 339,382; power 270.3 mW (goal 250, open); flat +0.226 / +0.067, skew 0.399
      - low_power.rst
+   * - low-power tile T2
+     - rtu_tile_lp
+     - sign-off, routed
+     - +0.102
+     - 0
+     - +0.069 fast
+     - 
+     - 0
+     - 512,414; four banks, 320 x 2,358.72 um; power 37.90 mW
+     - low_power.rst
+   * - low-power tile T3
+     - rtu_tile_lp
+     - sign-off, routed
+     - +0.121
+     - 0
+     - +0.061 fast
+     - 
+     - 0
+     - 517,627; turn that corrects itself; power 38.57 mW
+     - low_power.rst
+   * - low-power tile T4
+     - rtu_tile_lp
+     - sign-off, routed
+     - +0.142
+     - 0
+     - +0.075 fast
+     - 
+     - 0
+     - 519,245; side pins from the north edge; power 39.40 mW
+     - low_power.rst
+   * - low-power region R8
+     - rtu_region_lp
+     - slack, setup and hold stages
+     - -0.017
+     - -0.017
+     - +0.065 fast
+     - 
+     - 
+     - APB read-back, a22oi_1 on 146 fF
+     - low_power.rst
+   * - low-power region R9
+     - rtu_region_lp
+     - slack, setup and hold stages
+     - +0.192
+     - 0
+     - +0.065 fast
+     - 
+     - 
+     - weak drivers sized or buffered
+     - low_power.rst
+   * - low-power region R10
+     - rtu_region_lp
+     - slack, setup and hold stages
+     - +0.223
+     - 0
+     - +0.062 fast
+     - 
+     - 
+     - neighbor pins 45.36 um off release 1.3's
+     - low_power.rst
+   * - low-power region R11
+     - rtu_region_lp
+     - sign-off, setup and hold stages
+     - +0.528
+     - 0
+     - +0.060 fast
+     - 
+     - 0
+     - power 246.8 mW; flat +0.260 / +0.060, skew 0.276
+     - low_power.rst

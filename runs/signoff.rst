@@ -1,7 +1,38 @@
 Sign-off
 ========
 
-Releases 1.3 and 2.1 were signed off with ``make signoff`` on a clean
+All ten configurations, releases 1.0 to 3.0, were signed off with ``make
+signoff`` on a clean checkout of commit ``20452e4`` (``build/`` empty),
+which rebuilt every level, ECO, the grade and release 3.0, wrote every
+hand-off (``make handoff-commit`` found each manifest naming
+``20452e4``) and ran ``signoff run ... --record`` on the ten
+configurations, three at a time, the tiles first. Every run gave SIGNOFF
+PASS, and the record's rows equal each run's report
+(``flow/common/record_check.py``):
+
+::
+
+  SIGNOFF PASS rtu_tile: 28 passed; not applicable: frozen, macros, rebuilt, levels, faults, record
+  SIGNOFF PASS rtu_region: 30 passed; not applicable: frozen, rebuilt, faults, record
+  SIGNOFF PASS rtu_region_tower_mask: 31 passed; not applicable: rebuilt, faults, record
+  SIGNOFF PASS rtu_region_timing_eco: 31 passed; not applicable: rebuilt, faults, record
+  SIGNOFF PASS rtu_tile_lock_phase: 28 passed; not applicable: frozen, macros, rebuilt, levels, faults, record
+  SIGNOFF PASS rtu_region_lock_phase: 31 passed; not applicable: rebuilt, faults, record
+  SIGNOFF PASS rtu_tile_160: 28 passed; not applicable: frozen, macros, rebuilt, levels, faults, record
+  SIGNOFF PASS rtu_region_160: 30 passed; not applicable: frozen, rebuilt, faults, record
+  SIGNOFF PASS rtu_tile_lp: 28 passed; not applicable: frozen, macros, rebuilt, levels, faults, record
+  SIGNOFF PASS rtu_region_lp: 30 passed; not applicable: frozen, rebuilt, faults, record
+  RECORD PASS 10 configurations
+
+The figures of releases 1.0 to 2.1 are unchanged but for the power of
+the regions of releases 1.0 to 1.2, which the runs now give 0.12 mW lower
+than first recorded (278.40 against 278.51 mW for release 1.0), as they
+already did in the release run of ``b4b3c13``. Every project check of every
+release passed in the same run, which took 196 minutes beside two CI runs
+and, in its last half hour, the release run (release 3.0's checks below). The
+record was committed in ``f75e452``. ``make release`` on that commit was still running when this was written.
+
+Releases 1.3 and 2.1 were first signed off with ``make signoff`` on a clean
 checkout of commit ``0e9c353`` (``build/`` empty), with a CI run beside it.
 The run rebuilt every level from its RTL, the region's hold ECO, the three
 ECOs and both levels of the 160 MHz grade, wrote the hand-off of each
@@ -321,51 +352,46 @@ than two abutted copies.
 Release 3.0
 -----------
 
-Both configurations of release 3.0 ran with ``--record`` in the
-development tree on the layouts of the tile's run T1 and the region's run
-R7 (run record Low-power base (release 3.0)), recorded in ``b4b3c13``.
-The verdict lines and the region's open items:
+The second round's layouts (runs T4 and R11 of the run record Low-power
+base (release 3.0)) in the run of ``20452e4``, with the region's goals:
 
 ::
 
-  SIGNOFF OPEN rtu_tile_lp (not signed off): 27 passed; open: goals; not applicable: frozen, macros, rebuilt, le
-  OPEN  levels       0 of 1 items passed, 0 s
-          fail rtu_tile: build/signoff/rtu_tile_lp/report.json says OPEN [open: listed at the block's level]
-  OPEN  goals        5 of 6 items passed, 0 s
-          fail power_mw: 270.32 (at most 250) [open: the region's power at the workload stays over ...]
-  SIGNOFF OPEN rtu_region_lp (not signed off): 28 passed; open: levels, goals; not applicable: frozen, rebuilt, faults, record
+  SIGNOFF PASS rtu_tile_lp: 28 passed; not applicable: frozen, macros, rebuilt, levels, faults, record
+  goals/setup_slack_ns: pass 0.5284 (at least 0.1)
+  goals/hold_slack_ns: pass 0.060302 (at least 0.05)
+  goals/power_mw: pass 246.78 (at most 250)
+  levels/rtu_tile: pass build/signoff/rtu_tile_lp/report.json says PASS
+  ir/drop/VSS: pass 0.24767 % (at most 1), 2.97 mV at u_tile1 (532.8, 2328.06)
+  clocks/slew/func/typ_1p20V_25C: pass 100.86 ps (at most 150), u_regs.rdata[18]$_DFFE_PP0P_/CLK; 0 of 3148 pins over
+  SIGNOFF PASS rtu_region_lp: 30 passed; not applicable: frozen, rebuilt, faults, record
 
-Every other item passed at both levels, DRC, LVS, the router's check,
-slack at every corner and mode, clocks, IR drop, bench, coverage, mutants
-and gate-level simulation included. The project's checks of the same
-layouts:
+The project's checks of the same layouts:
 
 ::
 
   mode   corner  setup WNS      TNS  hold WNS      TNS  latency min    max   skew  sinks
-  func   slow        0.226    0.000     0.226    0.000        1.835  2.234  0.399  20416
-  func   fast        1.956    0.000     0.067    0.000        0.814  1.006  0.192  20416
-  shift  slow        0.268    0.000     0.226    0.000        1.835  2.234  0.399  20416
-  shift  fast        3.913    0.000     0.067    0.000        0.814  1.006  0.192  20416
+  func   slow        0.260    0.000     0.223    0.000        2.093  2.369  0.276  20432
+  func   fast        1.950    0.000     0.060    0.000        0.975  1.085  0.110  20432
+  shift  slow        0.720    0.000     0.223    0.000        2.093  2.369  0.276  20432
+  shift  fast        4.312    0.000     0.060    0.000        0.975  1.085  0.110  20432
   flat timing: PASS, 4 runs, limits 5.1 ns insertion, 0.7 ns skew
-  3044 port figures compared with the flat design's paths at an input transition of 0 ps, worst 8.8 ps, 0 over the limit
+  3044 port figures compared with the flat design's paths at an input transition of 0 ps, worst 12.7 ps, 0 over the limit
   3044 port figures compared with the flat design's paths at an input transition of 0 ps, worst 6.7 ps, 0 over the limit
-  3044 port figures compared with the flat design's paths at an input transition of 0 ps, worst 4.4 ps, 0 over the limit
-  abutment slow: setup_wns_ns 1.9765, hold_wns_ns 1.8773 (98 bus pins)
-  abutment fast: setup_wns_ns 4.8154, hold_wns_ns 0.6487 (98 bus pins)
+  3044 port figures compared with the flat design's paths at an input transition of 0 ps, worst 5.1 ps, 0 over the limit
+  abutment slow: setup_wns_ns 1.8776, hold_wns_ns 1.9499
+  abutment fast: setup_wns_ns 4.7346, hold_wns_ns 0.6865
   TopMetal2 spacing: PASS, 0 places closer than 5 um beside a line wider than 5 um over more than 50 um
   xprop: 527 checks over 400 clk cycles, 0 with an unknown control output
-  5 passed, 0 failed
-
-  utilization at floorplan 62.25% (444403 um2 of cells, 2_floorplan.def), target 61.5 to 62.5%
-  utilization placed 67.41% (481261 um2, 3_place.def), bound 70%
-  utilization routed 69.87% (498815 um2 without fill, 6_final.def)
-  chains 0 to 7: 542 to 543 flops, spread 1 against at most 1           (tile)
-  chains 0 to 7: 2550 to 2554 flops, spread 4 against at most 26       (region)
+  utilization at floorplan 61.98% (460223 um2 of cells, 2_floorplan.def), target 61.5 to 62.5%
+  utilization placed 66.67% (495103 um2, 3_place.def), bound 70%
+  utilization routed 69.92% (519245 um2 without fill, 6_final.def)
   check_floorplan: all targets held
-  SCAN SHIFT PASS: 4337 flops in 8 chains of 542 to 543
-  SCAN SHIFT PASS: 20496 flops in 8 chains of 2550 to 2554 on clk and 92 on pclk
-  lef_compare: 768 pins in .../handoff_lock_phase/rtu_region.lef, 768 in .../handoff_lp/rtu_region.lef;
-    0 differences outside the antenna figures; antenna figures differ on 749 pins
+  SCAN SHIFT PASS: 4341 flops in 8 chains of 542 to 543
+  SCAN SHIFT PASS: 20512 flops in 8 chains of 2550 to 2554 on clk and 92 on pclk
+  ALLOWED pin VDD: 'RECT 13.32 393.28 17.32 1252.28 ;' as 'RECT 13.32 292.48 17.32 1151.48 ;'
+  lef_compare: 768 pins; 0 differences outside the antenna figures; antenna figures differ on 741 pins
   equivalence of the final netlists with the patched RTL: EQUIVALENT at both levels
   DIFF 18 runs, 815336 cycles compared, 0 mismatches
+  RING RECOVERY PASS: 20 upsets, 1921 cycles compared, last mismatch 26 cycles after an upset (window 29)
+  TWO COPIES LOCK PASS: ... STATUS 00000000 and 00000000, 0 errors

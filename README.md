@@ -15,9 +15,9 @@ The picture is release 1.0's final layout (`make readme-picture`). Release
 lock in releases 1.0 to 1.2, for which the release notes give an erratum.
 Release 2.1 is the 160 MHz grade (6.25 ns) with release 1.3's function,
 and it supersedes release 2.0, which was not signed off. Release 3.0 is the
-150 MHz block laid out again from release 1.3's function with clock gates
-added for power, and it is not signed off: its power is over the
-specification's 250 mW (see Status). The history of each release, its
+150 MHz block laid out again from release 1.3's function with the filter
+history in four banks and clock gates added for power, on a taller tile,
+and it meets the specification's 250 mW (246.8 mW, see Status). The history of each release, its
 hand-off files and the make targets are in the
 [release notes](doc/release_notes.rst).
 
@@ -30,86 +30,76 @@ sign-off run record), F the project's flat check, V its views check, A its
 abutment check, P the floorplan and chain check, and B the bench that the
 sign-off command runs, all in the same run. Release 2.1 is held to the
 same targets with `clk` at 6.25 ns, and its column gives the grade's tile,
-then its region. Release 3.0's column comes from the sign-off runs with
-`--record` of its two configurations in the development tree (commit
-b4b3c13), and from the project's checks of the same layouts.
+then its region. Release 3.0's column comes from the sign-off runs of `make signoff` on a clean checkout of
+`20452e4` (record `f75e452`), and from the project's checks in the same run.
 
 | target | specification | tile | region, release 1.3 | release 2.1: tile; region | release 3.0: tile; region |
 |---|---|---|---|---|---|
-| setup, slow corner, `func` and `shift` | 6.666 ns, 200 ps uncertainty, 5% OCV | +0.154 ns (S) | +0.184 ns (S) | +0.075 ns (pass-through bound), +0.221 ns registers; +0.239 ns (S) | +0.180 ns; +0.228 / +0.268 ns (S) |
-| hold, fast corner | 50 ps uncertainty | +0.054 ns (S) | +0.075 ns (S) | +0.072 ns; +0.037 ns (S) | +0.057 ns; +0.067 ns, every corner and mode (S) |
-| flat timing, both levels together, sign-off RC | setup and hold met | (in the region's check) | setup +0.182 ns slow, hold +0.077 ns fast (F) | setup +0.238 ns slow, hold +0.037 ns fast (F) | setup +0.226 ns slow, hold +0.067 ns fast (F) |
-| insertion delay, skew | at most 5.1 ns and 0.7 ns, over every flop and memory | 1.21 ns, 0.137 ns, own tree (S) | 2.47 to 2.87 ns, 0.402 ns at slow (F) | 1.28 ns, 0.160 ns own tree; 1.84 to 2.18 ns, 0.341 ns at slow (F) | 1.51 ns, 0.160 ns own tree (S); 1.84 to 2.23 ns, 0.399 ns at slow (F) |
-| clock slew at typical | at most 150 ps | 97 ps (S) | 107 ps (S) | 102 ps; 129 ps (S) | 116 ps; 93 ps (S) |
+| setup, slow corner, `func` and `shift` | 6.666 ns, 200 ps uncertainty, 5% OCV | +0.154 ns (S) | +0.184 ns (S) | +0.075 ns (pass-through bound), +0.221 ns registers; +0.239 ns (S) | +0.142 ns; +0.528 ns (S) |
+| hold, fast corner | 50 ps uncertainty | +0.054 ns (S) | +0.075 ns (S) | +0.072 ns; +0.037 ns (S) | +0.075 ns; +0.060 ns, every corner and mode (S) |
+| flat timing, both levels together, sign-off RC | setup and hold met | (in the region's check) | setup +0.182 ns slow, hold +0.077 ns fast (F) | setup +0.238 ns slow, hold +0.037 ns fast (F) | setup +0.260 ns slow, hold +0.060 ns fast (F) |
+| insertion delay, skew | at most 5.1 ns and 0.7 ns, over every flop and memory | 1.21 ns, 0.137 ns, own tree (S) | 2.47 to 2.87 ns, 0.402 ns at slow (F) | 1.28 ns, 0.160 ns own tree; 1.84 to 2.18 ns, 0.341 ns at slow (F) | 1.80 to 1.86 ns, 0.060 ns own tree (flow); 2.09 to 2.37 ns, 0.276 ns at slow (F) |
+| clock slew at typical | at most 150 ps | 97 ps (S) | 107 ps (S) | 102 ps; 129 ps (S) | 137 ps; 101 ps (S) |
 | port budgets | as the locked limits | derived budgets met (S) | met (S) | tile budgets scaled to 6.25 ns, met; met (S) | met; met (S) |
-| tile utilization | 62% | 61.7% at the floorplan, 66.7% placed, 68.7% routed (P; standard cells over the core, as defined in the plan, RTL freeze) | | 61.93% at the floorplan, 67.43% placed, 69.33% routed (P) | 62.25% at the floorplan, 67.41% placed, 69.87% routed (P) |
+| tile utilization | 62% | 61.7% at the floorplan, 66.7% placed, 68.7% routed (P; standard cells over the core, as defined in the plan, RTL freeze) | | 61.93% at the floorplan, 67.43% placed, 69.33% routed (P) | 61.98% at the floorplan, 66.67% placed, 69.92% routed, in 320 x 2,358.72 um (P) |
 | channels between tiles | at most 40 um | | 40 um (P) | 40 um (P) | 40 um (P) |
-| outline | under 7 mm2, 3:1 | 320 x 2,268 um, 725,760 um2 (S) | 1,440 x 4,320 um, 6.22 mm2 (S) | unchanged (S) | unchanged (S) |
-| static IR drop | at most 2% (1.0% a level) | 0.074% (S) | 0.327% (S) | 0.073%; 0.350% (S) | 0.068%; 0.310% (S) |
+| outline | under 7 mm2, 3:1 | 320 x 2,268 um, 725,760 um2 (S) | 1,440 x 4,320 um, 6.22 mm2 (S) | unchanged (S) | tile 320 x 2,358.72 um, 754,790 um2; region unchanged (S) |
+| static IR drop | at most 2% (1.0% a level) | 0.074% (S) | 0.327% (S) | 0.073%; 0.350% (S) | 0.069%; 0.248% (S) |
 | trigger latency | at most 32 cycles | 27 cycles (B) | 27 cycles (B) | 27 cycles (B) | 27 cycles (B) |
 | throughput | 4 cycles a crossing | 4 cycles (B) | 4 cycles (B) | 4 cycles (B) | 4 cycles (B) |
-| timing views | within 50 ps of the routed macro, slow, typical, fast | | 13.4, 7.9, 5.0 ps worst of 3,044 port figures, timed in OpenROAD; 13.7, 8.2, 4.6 ps with 150 ps on the inputs and 60 fF on the outputs (V) | 30.4, 18.6, 13.6 ps (V) | 8.8, 6.7, 4.4 ps; loaded 8.5, 6.4, 4.2 ps (V) |
-| two abutted copies | setup and hold on the neighbor bus, slow and fast | | +2.52 / +1.56 ns slow, +4.98 / +0.53 ns fast (A) | +2.47 / +1.12 ns slow, +4.71 / +0.40 ns fast, at 6.25 ns (A) | +1.98 / +1.88 ns slow, +4.82 / +0.65 ns fast (A) |
+| timing views | within 50 ps of the routed macro, slow, typical, fast | | 13.4, 7.9, 5.0 ps worst of 3,044 port figures, timed in OpenROAD; 13.7, 8.2, 4.6 ps with 150 ps on the inputs and 60 fF on the outputs (V) | 30.4, 18.6, 13.6 ps (V) | 12.7, 6.7, 5.1 ps; loaded 11.0, 6.8, 5.1 ps (V) |
+| two abutted copies | setup and hold on the neighbor bus, slow and fast | | +2.52 / +1.56 ns slow, +4.98 / +0.53 ns fast (A) | +2.47 / +1.12 ns slow, +4.71 / +0.40 ns fast, at 6.25 ns (A) | +1.88 / +1.95 ns slow, +4.73 / +0.69 ns fast (A) |
 | scan | full scan, chains balanced, none mixing clocks | 8 chains of 541 to 542 (P) | 8 chains of 2,546 to 2,550 on `clk`, 1 of 92 on `pclk` (P) | 8 chains of 541 to 542; 8 of 2,546 to 2,550 and 1 of 92 (P) | 8 chains of 542 to 543; 8 of 2,550 to 2,554 and 1 of 92 (P) |
 | DRC, LVS, router | clean | 0, pass, 0 (S) | 0, pass, 0 (S; kit's whole deck open for memory pins and density, see Status) | 0, pass, 0; 0, pass, 0 (S) | 0, pass, 0; 0, pass, 0 (S) |
-| coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 100%, 100%; 27 of 30, 20 of 20 (S) | 100%, 100%; 29 of 30, 20 of 20 (S, patched RTL and bench) | 100%, 100%, 27 of 30, 20 of 20; 100%, 100%, 29 of 30, 20 of 20 (S) | 100%, 100%, 27 of 30, 20 of 20; 100%, 100%, 29 of 30, 20 of 20 (S) |
-| cells | about 128,000 placed | 26,637 (S) | 18,016 own; 124,564 with four tiles (S) | 26,874; 17,887 own, 125,383 with four tiles (S) | 27,261; 17,779 own (S) |
+| coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 100%, 100%; 27 of 30, 20 of 20 (S) | 100%, 100%; 29 of 30, 20 of 20 (S, patched RTL and bench) | 100%, 100%, 27 of 30, 20 of 20; 100%, 100%, 29 of 30, 20 of 20 (S) | 100%, 100%, 29 of 30, 20 of 20; 100%, 100%, 29 of 30, 20 of 20 (S) |
+| cells | about 128,000 placed | 26,637 (S) | 18,016 own; 124,564 with four tiles (S) | 26,874; 17,887 own, 125,383 with four tiles (S) | 22,464 (size item); 7,014 own, buffers and ties aside (S) |
 
 Power at the bench's workload (typical corner) is 48.1 mW in the tile and
 279.5 mW in the region of release 1.3 with its four tiles (S), 51.4 mW
 and 298.9 mW in release 2.1 at 160 MHz, against its goal of 310 mW (S),
-and 45.6 mW and 270.3 mW in release 3.0, against the specification's
-250 mW (S, open). With both clocks running and no lock the region of
-release 1.3 draws 137.6 mW and that of release 3.0 122.8 mW.
+and 39.4 mW and 246.8 mW in release 3.0, against the specification's
+250 mW (S). With both clocks running and no lock the region of release
+1.3 draws 137.6 mW and that of release 3.0 103.1 mW.
 The region of each release, from its own sign-off run:
 
 | figure | 1.0 | 1.1 | 1.2 | 1.3 | 2.0 | 2.1 | 3.0 |
 |---|---|---|---|---|---|---|---|
-| change | first release | tower mask ECO | timing ECO | lock phase ECO | 160 MHz grade | grade on 1.3 | low-power base |
-| setup, slow corner | +0.212 ns | +0.021 ns | +0.180 ns | +0.184 ns | +0.255 ns | +0.239 ns | +0.228 ns |
-| hold, fast corner | +0.033 ns | +0.033 ns | +0.077 ns | +0.075 ns | +0.030 ns | +0.037 ns | +0.067 ns |
-| power (typical, bench workload) | 278.5 mW | 279.2 mW | 279.2 mW | 279.5 mW | 298.4 mW | 298.9 mW | 270.3 mW |
-| `make signoff`, clean checkout | `286dc3d` | `e8211bb` | `62b6e9a`, `10e0316` | `0e9c353` | `d714a58`, OPEN | `0e9c353` | not run, see Status |
-| `make release` | with 1.1 and 1.2 | `af2995a` | `fabb5af`, `749a671`, `e8e995a` | `1e6da86` | failed, open items | `1e6da86` | failed, open power goals (`b4b3c13`) |
+| change | first release | tower mask ECO | timing ECO | lock phase ECO | 160 MHz grade | grade on 1.3 | low-power base, four banks |
+| setup, slow corner | +0.212 ns | +0.021 ns | +0.180 ns | +0.184 ns | +0.255 ns | +0.239 ns | +0.528 ns |
+| hold, fast corner | +0.033 ns | +0.033 ns | +0.077 ns | +0.075 ns | +0.030 ns | +0.037 ns | +0.060 ns |
+| power (typical, bench workload) | 278.5 mW | 279.2 mW | 279.2 mW | 279.5 mW | 298.4 mW | 298.9 mW | 246.8 mW |
+| `make signoff`, clean checkout | `286dc3d` | `e8211bb` | `62b6e9a`, `10e0316` | `0e9c353` | `d714a58`, OPEN | `0e9c353` | `20452e4` |
+| `make release` | with 1.1 and 1.2 | `af2995a` | `fabb5af`, `749a671`, `e8e995a` | `1e6da86` | failed, open items | `1e6da86` | `f75e452`, running |
 
 ## Status
 
-Releases 1.3 and 2.1 are signed off. `make signoff` on a clean checkout of
-`0e9c353` (133 minutes) rebuilt every level, the three ECOs and both levels
-of the grade, and the sign-off command gave **SIGNOFF PASS** with
-`--record` for all eight configurations: the tile and the region of
-releases 1.0 to 1.2 with their recorded figures unchanged, release 1.3's
-tile and region, and release 2.1's tile and region. Every project check of
-every release passed in the same run. `make release` on the record's commit
-`1e6da86` (43 minutes, the configurations side by side) gave SIGNOFF PASS
-with `--release` for all eight (29, 31, 32, 32, 29, 32, 29 and 31 checks
-passed), with nothing open.
+Releases 1.3, 2.1 and 3.0 are signed off. `make signoff` on a clean
+checkout of `20452e4` (196 minutes) rebuilt every level, the three
+ECOs, both levels of the grade and both levels of release 3.0, and the
+sign-off command gave **SIGNOFF PASS** with `--record` for all ten
+configurations: the tile and the region of releases 1.0 to 1.2 with their
+recorded figures unchanged (but for 0.12 mW less power in their regions,
+which their runs already gave before), release 1.3's and release 2.1's
+tile and region, and release 3.0's tile and region. Every project check of
+every release passed in the same run. `make release` on the record's commit `f75e452` was still running when this was written; its tiles all gave SIGNOFF PASS with `--release`.
 
-**Release 3.0 is not signed off.** Both its configurations end with
-SIGNOFF OPEN, on their power goals alone: the region draws 270.3 mW at the
-workload against the specification's 250 mW, and the tile 45.6 mW against
-its share of 40.5 mW. Every other item of the sign-off command (27 in the
-tile, 28 in the region) and every project check passes. The plan's
-section Release 3.0 and the run record Low-power base (release 3.0) give
-the three banked histories that were built and measured: the one that
-reaches 250 mW (239 mW) needs 65% of the tile's core, where 62.5% is the
-most that the tile may hold in 320 x 2,268 um, so the history was cut
-back. The figures of release 3.0 come from its two configurations run
-with `--record` in the development tree (b4b3c13); `make signoff`, which
-rebuilds all ten configurations from a clean checkout, was not run for
-this release. `make release` on the record's commit `b4b3c13` (89 minutes, beside CI)
-gave SIGNOFF PASS with `--release` for the eight configurations of
-releases 1.0 to 2.1 (29, 31, 32, 32, 29, 32, 29 and 31 checks passed), and
-SIGNOFF FAIL for release 3.0's two (28 and 29 passed) on the power goals,
-which a release may not carry open.
+Release 3.0 draws 246.8 mW at the workload against the specification's
+250 mW (39.4 mW a tile against its share of 40.5 mW). Its filter history
+is kept in four banks on a tile of 320 x 2,358.72 um, 90.72 um taller than
+release 1.3's, and its region keeps release 1.3's outline, pins and
+abstract but for one supply pin segment (below). The run record Low-power
+base (release 3.0) gives both rounds, and the plan's section Release 3.0,
+second round, the estimates and the tile trial.
 
 Closed: every target of the specification above, at both levels, and the
 acceptance run of two abutted copies through their views.
 
 Open, and listed in `signoff/pending` where a check stands behind it:
 
-- Release 3.0's power, as above (`rtu_tile_lp:goals:power_mw`,
-  `rtu_region_lp:goals:power_mw`).
+- Release 3.0's abstract differs from release 1.3's in one supply pin
+  line: the segment of the west edge strip's VDD TopMetal1 strap beside
+  the ring memories stands 100.8 um lower, with the ring band. The
+  abstract check lists it as allowed, with its reason.
 - Releases 1.0 to 1.2 carry the lock phase fault, as the erratum in the
   release notes describes. They stay buildable and signed off as released.
 - The kit's whole DRC deck, run outside the sign-off command, marks the
@@ -121,11 +111,13 @@ Open, and listed in `signoff/pending` where a check stands behind it:
 - Releases 1.0 to 2.1 build the region against the tile's views with the
   flow's nominal RC, up to 0.22 ns optimistic through the tiles. Release
   3.0's flow estimates from the kit's extraction rules scaled as sign-off
-  scales them; its slack after detailed routing lies within 53 ps of
-  sign-off's on every class of path, and within 188 ps at global route.
+  scales them; its slack after detailed routing lies within 96 ps of
+  sign-off's on every class of path, and within 159 ps at global route.
 - Hold margins at the fast corner are small: +0.054 ns in the tile,
   +0.075 ns in release 1.3's region, +0.037 ns in release 2.1's, and
-  +0.057 ns and +0.067 ns in release 3.0's tile and region.
+  +0.075 ns and +0.060 ns in release 3.0's tile and region. Release 3.0's
+  tile meets its 40.5 mW share with 1.1 mW to spare and its region the
+  250 mW target with 3.2 mW.
 - Release 2.1's clock tree misses its own slew aim of 0.15 ns in the flow,
   and its views differ from the flat design by up to 30.4 ps (8.1 ps in
   release 2.0), within the 50 ps bound.
@@ -145,12 +137,16 @@ It lints and simulates both levels and the patched RTL of releases 1.1,
 1.3 and 3.0, runs release 3.0's differential simulation against release
 1.3, builds both levels, the three ECOs and both levels of the 160 MHz
 grade and of release 3.0 at full size, checks each layout and proves each
-netlist equal to its RTL. It ends with a line `N passed, N failed, of 52
+netlist equal to its RTL. It ends with a line `N passed, N failed, of 53
 steps`, and passes only with every step passed. On a clean clone of
-`15df364` it took 44 minutes, beside the sign-off runs of release 3.0 and a
-release run on the same machine (31.5 minutes for the 41 steps before
-release 3.0). It writes 19 GB under `build/`, and CI stops at once with
-less than 24 GB free there.
+`fd345c3` it took 52 minutes beside the sign-off runs of a clean `make
+signoff` (45 minutes for `20452e4` beside that run's builds). Its two
+longest groups run side by side: the benches (bench, coverage and mutants
+of five configurations, the differential simulation and the two RTL checks
+of release 3.0, 52 minutes of steps in that run) and the layouts at full
+size (51 minutes). It was not timed on an idle machine this time. It
+writes 19 GB under `build/`, and CI stops at once with less than 24 GB
+free there.
 `make signoff` rebuilds every result from a clean checkout and signs it off
 with `--record`, and `make release` then runs the configurations with
 `--release` against that record, four at a time, the tiles first.
