@@ -134,10 +134,9 @@ with the ECO's extraction and hand-off of run 1) passed: flat timing, the
 views in OpenROAD (worst 13.4, 7.9 and 5.0 ps at slow, typical and fast),
 two abutted copies (+2.517 / +1.562 ns at slow, +4.976 / +0.526 ns at
 fast), TopMetal2 spacing and the four-state simulation. The hand-off
-abstract equals release 1.1's byte for byte (``cmp``), and ``eqcheck``
-proved the ECO's netlist equal to release 1.1's patched RTL::
-
-  [eqcheck] Verdict: EQUIVALENT (exit 0)
+abstract equals release 1.1's byte for byte (``cmp``), and the
+equivalence check proved the ECO's netlist equal to release 1.1's patched
+RTL (verdict EQUIVALENT, exit 0).
 
 Before and after
 ----------------
@@ -182,7 +181,7 @@ fixes, the DEF and every figure above were the same as in run 1. The
 sign-off command gave SIGNOFF PASS (31 passed, goals included), and the
 project's checks of the release passed: the floorplan and chain check
 (chains of 2,545 to 2,550 on ``clk`` and 92 on ``pclk``), the scan shift
-through all nine chains, ``eqcheck``, the byte for byte abstract, and the
+through all nine chains, the equivalence check, the byte for byte abstract, and the
 five sign-off checks with the figures above. Each hand-off manifest names
 ``62b6e9a``.
 

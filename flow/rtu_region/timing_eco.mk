@@ -169,7 +169,7 @@ timing-eco-checks: timing-eco-handoff
 # synthesis of release 1.1 as the checker's guide.
 timing-eco-equivalence: timing-eco
 	$(tower_mask_level) BUILD_NAME=rtu_region_timing_eco SYNTH_DIR=$(TOWER_MASK)/synth RTL_LIST=$(TOWER_MASK_RTL) \
-	  EQ_NETLIST=$(TIMING_ECO)/eco/timing_eco.v eqcheck
+	  EQ_NETLIST=$(TIMING_ECO)/eco/timing_eco.v equivalence
 
 # PICTURE
 # The README's picture of the ECO: its buffers and delay cells over the

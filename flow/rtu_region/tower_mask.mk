@@ -245,7 +245,7 @@ tower-mask-checks: tower-mask-handoff
 .PHONY: tower-mask-equivalence
 tower-mask-equivalence: tower-mask
 	$(tower_mask_level) BUILD_NAME=rtu_region_tower_mask RTL_LIST=$(TOWER_MASK_RTL) \
-	  EQ_NETLIST=$(TOWER_MASK)/eco/tower_mask.v eqcheck
+	  EQ_NETLIST=$(TOWER_MASK)/eco/tower_mask.v equivalence
 
 # PICTURE
 # The README's picture of the ECO: its new cells over the macros and
