@@ -95,7 +95,9 @@ release 3.0's LEF (Region trigger unit integration notes, section Release
 ``make signoff`` on a clean checkout of ``20452e4`` gave **SIGNOFF
 PASS** with ``--record`` for both configurations of release 3.0 (28 and 30
 checks passed), as for the eight of releases 1.0 to 2.1, and every project
-check passed. The record is ``f75e452``.
+check passed. The record is ``f75e452``, and ``make release`` on it gave
+SIGNOFF PASS with ``--release`` for all ten configurations (29 and 31
+checks passed for release 3.0's), with nothing open.
 
 Release 2.1
 -----------

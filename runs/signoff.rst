@@ -30,7 +30,10 @@ than first recorded (278.40 against 278.51 mW for release 1.0), as they
 already did in the release run of ``b4b3c13``. Every project check of every
 release passed in the same run, which took 196 minutes beside two CI runs
 and, in its last half hour, the release run (release 3.0's checks below). The
-record was committed in ``f75e452``. ``make release`` on that commit was still running when this was written.
+record was committed in ``f75e452``. ``make release`` on that commit, in the same checkout, ran the ten
+configurations with ``--release`` against it, four at a time, the tiles
+first, in 96 minutes, and gave SIGNOFF PASS for all ten (29, 31, 32, 32,
+29, 32, 29, 31, 29 and 31 checks passed) with nothing open.
 
 Releases 1.3 and 2.1 were first signed off with ``make signoff`` on a clean
 checkout of commit ``0e9c353`` (``build/`` empty), with a CI run beside it.

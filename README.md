@@ -69,7 +69,7 @@ The region of each release, from its own sign-off run:
 | hold, fast corner | +0.033 ns | +0.033 ns | +0.077 ns | +0.075 ns | +0.030 ns | +0.037 ns | +0.060 ns |
 | power (typical, bench workload) | 278.5 mW | 279.2 mW | 279.2 mW | 279.5 mW | 298.4 mW | 298.9 mW | 246.8 mW |
 | `make signoff`, clean checkout | `286dc3d` | `e8211bb` | `62b6e9a`, `10e0316` | `0e9c353` | `d714a58`, OPEN | `0e9c353` | `20452e4` |
-| `make release` | with 1.1 and 1.2 | `af2995a` | `fabb5af`, `749a671`, `e8e995a` | `1e6da86` | failed, open items | `1e6da86` | `f75e452`, running |
+| `make release` | with 1.1 and 1.2 | `af2995a` | `fabb5af`, `749a671`, `e8e995a` | `1e6da86` | failed, open items | `1e6da86` | `f75e452` |
 
 ## Status
 
@@ -81,7 +81,7 @@ configurations: the tile and the region of releases 1.0 to 1.2 with their
 recorded figures unchanged (but for 0.12 mW less power in their regions,
 which their runs already gave before), release 1.3's and release 2.1's
 tile and region, and release 3.0's tile and region. Every project check of
-every release passed in the same run. `make release` on the record's commit `f75e452` was still running when this was written; its tiles all gave SIGNOFF PASS with `--release`.
+every release passed in the same run. `make release` on the record's commit `f75e452` (96 minutes, in the same checkout, beside the end of `make signoff`) gave SIGNOFF PASS with `--release` for all ten (29, 31, 32, 32, 29, 32, 29, 31, 29 and 31 checks passed), with nothing open.
 
 Release 3.0 draws 246.8 mW at the workload against the specification's
 250 mW (39.4 mW a tile against its share of 40.5 mW). Its filter history
