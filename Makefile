@@ -506,6 +506,67 @@ drc-extra-run:
 	$(PYTHON) flow/common/drc_summary.py $(DRC_EXTRA)/run/rtu_region_rtu_region_full.lyrdb > $(DRC_EXTRA)/summary.txt; \
 	  status=$$?; cat $(DRC_EXTRA)/summary.txt; exit $$status
 
+# STRICTER ANTENNA CHECK
+# The kit's antenna deck takes a net as protected when any diffusion joins
+# it, even one that only a higher metal reaches, so a gate on a long
+# lower-metal wire whose driver joins above passes. antenna-strict-run
+# writes a copy of the deck in which a layer counts while no diffusion is
+# joined up to it (flow/common/antenna_strict.py) and runs it on STRICT_GDS
+# into STRICT_OUT; any marker fails. antenna-strict runs it on the hand-off
+# GDS of every release, three at a time, outside CI (about 35 minutes each
+# on four threads). antenna-strict-case shows on a small layout that the
+# kit's deck passes such a gate and the copy does not, and that the copy
+# passes the same layout with a short wire.
+STRICT_OUT ?= $(ROOT)/build/antenna_strict/run
+STRICT_GDS ?= $(ROOT)/build/handoff_lp/rtu_region.gds
+STRICT_TOP ?= rtu_region
+STRICT_THREADS ?= 4
+STRICT_HANDOFFS := handoff handoff_tower_mask handoff_timing_eco handoff_lock_phase handoff_160 handoff_lp
+KIT_ANTENNA_DECK := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/antenna.drc
+.PHONY: antenna-strict antenna-strict-run antenna-strict-case
+antenna-strict:
+	-$(MAKE) --no-print-directory -k -j 3 $(addprefix $(ROOT)/build/antenna_strict/,$(addsuffix /summary.txt,$(STRICT_HANDOFFS)))
+	@for release in $(STRICT_HANDOFFS); do \
+	  echo "== $$release"; cat build/antenna_strict/$$release/summary.txt 2>/dev/null || echo "no summary"; \
+	done
+	@for release in $(STRICT_HANDOFFS); do \
+	  grep -q "^drc: 0 markers" build/antenna_strict/$$release/summary.txt 2>/dev/null \
+	    || { echo "ANTENNA STRICT FAIL $$release"; exit 1; }; \
+	done; echo "ANTENNA STRICT PASS $(words $(STRICT_HANDOFFS)) releases"
+
+$(ROOT)/build/antenna_strict/%/summary.txt: FORCE
+	$(MAKE) --no-print-directory antenna-strict-run STRICT_GDS=$(ROOT)/build/$*/rtu_region.gds \
+	  STRICT_OUT=$(ROOT)/build/antenna_strict/$*
+
+antenna-strict-run:
+	test -s $(STRICT_GDS)
+	rm -rf $(STRICT_OUT) && mkdir -p $(STRICT_OUT)
+	sha256sum $(STRICT_GDS) > $(STRICT_OUT)/gds.sha256
+	$(PYTHON) flow/common/antenna_strict.py $(KIT_ANTENNA_DECK) $(STRICT_OUT)/strict.drc
+	klayout -b -r $(STRICT_OUT)/strict.drc -rd input=$(STRICT_GDS) -rd topcell=$(STRICT_TOP) \
+	  -rd report=$(STRICT_OUT)/antenna.lyrdb -rd threads=$(STRICT_THREADS) > $(STRICT_OUT)/antenna.log 2>&1 \
+	  || { tail $(STRICT_OUT)/antenna.log; exit 1; }
+	$(PYTHON) flow/common/drc_summary.py $(STRICT_OUT)/antenna.lyrdb > $(STRICT_OUT)/summary.txt; \
+	  status=$$?; cat $(STRICT_OUT)/summary.txt; exit $$status
+
+STRICT_CASE := $(ROOT)/build/antenna_strict/case
+antenna-strict-case:
+	rm -rf $(STRICT_CASE) && mkdir -p $(STRICT_CASE)
+	$(PYTHON) flow/common/antenna_case.py $(STRICT_CASE)/long.gds 60
+	$(PYTHON) flow/common/antenna_case.py $(STRICT_CASE)/short.gds 5
+	klayout -b -r $(KIT_ANTENNA_DECK) -rd input=$(STRICT_CASE)/long.gds -rd topcell=antenna_case \
+	  -rd report=$(STRICT_CASE)/kit_long.lyrdb -rd threads=1 > $(STRICT_CASE)/kit_long.log 2>&1
+	$(PYTHON) flow/common/drc_summary.py $(STRICT_CASE)/kit_long.lyrdb > $(STRICT_CASE)/kit_long.txt; \
+	  status=$$?; cat $(STRICT_CASE)/kit_long.txt; test $$status = 0 \
+	  || { echo "the kit's deck now finds the long wire: the case no longer shows the gap"; exit 1; }
+	-$(MAKE) --no-print-directory antenna-strict-run STRICT_GDS=$(STRICT_CASE)/long.gds STRICT_TOP=antenna_case \
+	  STRICT_OUT=$(STRICT_CASE)/strict_long STRICT_THREADS=1
+	grep -q "Ant.b_Metal2" $(STRICT_CASE)/strict_long/summary.txt \
+	  || { echo "the stricter deck passes the long wire"; exit 1; }
+	$(MAKE) --no-print-directory antenna-strict-run STRICT_GDS=$(STRICT_CASE)/short.gds STRICT_TOP=antenna_case \
+	  STRICT_OUT=$(STRICT_CASE)/strict_short STRICT_THREADS=1
+	@echo "ANTENNA CASE PASS: the kit's deck passes the long wire, the stricter copy fails it and passes the short one"
+
 # The integration notes' pin table, from the hand-off abstract
 .PHONY: pin-table
 pin-table: handoff

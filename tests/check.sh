@@ -121,6 +121,9 @@ step early-region signoff_step build/check/early_region.txt run signoff/rtu_regi
 step routed-tile signoff_step build/check/routed_tile.txt run signoff/rtu_tile.toml --only slack,routing --out build/check/routed_tile
 step routed-region signoff_step build/check/routed_region.txt run signoff/rtu_region.toml --only slack,routing --out build/check/routed_region
 step project-checks make -f signoff/checks.mk check-signoff-scripts
+# The stricter antenna deck against a small layout that the kit's deck
+# passes (the deck itself runs on the hand-off GDS outside CI)
+step antenna-case make antenna-strict-case
 
 # RELEASE 1.1
 # The tower mask ECO on release 1.0's final database (its bench is above):
@@ -175,7 +178,7 @@ cat build/check/low_power.out
 echo "build/ now holds $(du -sh build/ | cut -f1)"
 
 # A step that left no verdict counts as failed.
-expected=53
+expected=54
 passed=$(grep -c '^PASS ' "$results")
 failed=$(grep -c '^FAIL ' "$results")
 echo "failed: $(grep '^FAIL ' "$results" | cut -d' ' -f2 | tr '\n' ' ')"
