@@ -513,8 +513,8 @@ drc-extra-run:
 # writes a copy of the deck in which a layer counts while no diffusion is
 # joined up to it (flow/common/antenna_strict.py) and runs it on STRICT_GDS
 # into STRICT_OUT; any marker fails. antenna-strict runs it on the hand-off
-# GDS of every release, three at a time, outside CI (about 35 minutes each
-# on four threads). antenna-strict-case shows on a small layout that the
+# GDS of every release that has one, three at a time, outside CI (about 35
+# minutes each on four threads). antenna-strict-case shows on a small layout that the
 # kit's deck passes such a gate and the copy does not, and that the copy
 # passes the same layout with a short wire.
 STRICT_OUT ?= $(ROOT)/build/antenna_strict/run
@@ -534,7 +534,14 @@ antenna-strict:
 	    || { echo "ANTENNA STRICT FAIL $$release"; exit 1; }; \
 	done; echo "ANTENNA STRICT PASS $(words $(STRICT_HANDOFFS)) releases"
 
-$(ROOT)/build/antenna_strict/%/summary.txt: FORCE
+# A release's run is made again only when its GDS, the deck or the script
+# that derives the copy changes.
+$(ROOT)/build/antenna_strict/%.inputs: FORCE
+	@mkdir -p $(@D)
+	@$(STAMP) $@ --file $(ROOT)/build/$*/rtu_region.gds --file $(KIT_ANTENNA_DECK) \
+	  --file flow/common/antenna_strict.py --file flow/common/drc_summary.py --set 'THREADS=$(STRICT_THREADS)'
+
+$(ROOT)/build/antenna_strict/%/summary.txt: $(ROOT)/build/antenna_strict/%.inputs
 	$(MAKE) --no-print-directory antenna-strict-run STRICT_GDS=$(ROOT)/build/$*/rtu_region.gds \
 	  STRICT_OUT=$(ROOT)/build/antenna_strict/$*
 
