@@ -18,7 +18,7 @@ Runs
 
 Both runs are on the final layouts of the tile and of the region after its
 hold ECO, built from the flow of commit ``3426451`` (the same layouts as
-signed off in signoff.rst).
+signed off in the run record Sign-off).
 
 The old inputs, timed with the new check at the fast corner in ``func``,
 fail, since the ECO's 22 delay cells and the nets that it rerouted have no

@@ -61,7 +61,7 @@ the tiles::
 The hand-off views are now built on the tile's sign-off views (``make
 signoff-views LEVEL=rtu_tile``), which the same script writes from the
 tile's final database with each corner's sign-off SPEF. The region's
-sign-off reads them too (region_tile_views.rst).
+sign-off reads them too (run record Tile views at the sign-off extraction).
 
 ======  =================================  ==================================
 corner  flow's tile views, worst (ps)      sign-off tile views, worst (ps)
@@ -105,7 +105,7 @@ These figures are from the place and route tool's timer. The check now
 runs in OpenROAD, the timer of sign-off, against port figures timed on
 paths, hold and the earliest clock-to-output included. There the worst
 figure is 10.2, 6.0 and 4.0 ps at slow, typical and fast
-(views_timers.rst).
+(run record Port timing of the hand-off views in two timers).
 
 Two abutted copies
 ------------------

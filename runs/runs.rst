@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row a run that decided something. Slack is at the slow corner in
+One row a run that decided something; the last column names the run record. Slack is at the slow corner in
 ``func`` mode unless the row says otherwise. Records of the runs are beside
 this file.
 
@@ -27,7 +27,7 @@ this file.
      - 0.099 (placer)
      - not routed
      - 552,434
-     - tile_place.rst
+     - Tile through placement
    * - tile 2
      - rtu_tile
      - placement
@@ -37,7 +37,7 @@ this file.
      - not recorded
      - not routed
      - 492,740
-     - tile_place.rst
+     - Tile through placement
    * - tile 3
      - rtu_tile
      - placement
@@ -47,7 +47,7 @@ this file.
      - 0.098 (placer)
      - not routed
      - 472,575
-     - tile_place.rst
+     - Tile through placement
    * - region 1
      - rtu_region
      - placement
@@ -57,7 +57,7 @@ this file.
      - 3,860 edges (trial route)
      - not routed
      - not recorded
-     - region_place.rst
+     - Region through placement
    * - region 6
      - rtu_region
      - placement
@@ -67,7 +67,7 @@ this file.
      - none (trial route)
      - not routed
      - 275,698 own cells
-     - region_place.rst
+     - Region through placement
    * - tile E
      - rtu_tile
      - GDS, sign-off
@@ -77,7 +77,7 @@ this file.
      - none
      - 0
      - 490,576
-     - tile_route.rst, signoff.rst
+     - Tile from placement to GDS, Sign-off
    * - region routed
      - rtu_region
      - GDS
@@ -87,7 +87,7 @@ this file.
      - none
      - 0
      - 319,654 own cells
-     - region_route.rst, region_hold_eco.rst
+     - Region from placement to GDS, Region hold and antennas after routing
    * - region ECO
      - rtu_region
      - hold ECO, sign-off
@@ -97,7 +97,7 @@ this file.
      - none
      - 0
      - 319,654 own cells
-     - region_hold_eco.rst, signoff.rst
+     - Region hold and antennas after routing, Sign-off
    * - flat, sign-off RC
      - both
      - flat timing on the final layouts
@@ -107,7 +107,7 @@ this file.
      - none
      - 0
      - 20,235 clock sinks
-     - flat_extraction.rst
+     - Flat timing at the sign-off extraction
    * - release 1.0
      - both
      - make signoff from a clean checkout, sign-off
@@ -117,7 +117,7 @@ this file.
      - none
      - 0
      - 490,576 tile, 319,654 region own cells
-     - signoff.rst
+     - Sign-off
    * - DRC, extra rules
      - rtu_region
      - final GDS, kit's whole deck and sign-off DRC
@@ -127,7 +127,7 @@ this file.
      - 
      - 12,395 markers (kit deck, offgrid and density); sign-off DRC pass
      - 
-     - drc_extra.rst
+     - DRC with the kit's extra rules
    * - tower mask ECO, run 1
      - rtu_region
      - patch only (whole cones copied)
@@ -137,7 +137,7 @@ this file.
      - 
      - 
      - 1,679 cells added, 1,125 removed
-     - tower_mask_eco.rst
+     - Tower mask ECO (release 1.1)
    * - tower mask ECO, run 2
      - rtu_region
      - placed from averaged spots, repaired, routed
@@ -147,17 +147,17 @@ this file.
      - 12,764 tracks
      - 
      - 854 cells moved over 12 rows
-     - tower_mask_eco.rst
+     - Tower mask ECO (release 1.1)
    * - tower mask ECO, release run
      - rtu_region
      - ECO to GDS, hold repaired, sign-off
-     - see signoff.rst
+     - see Sign-off
      - 0
-     - see signoff.rst
+     - see Sign-off
      - none
      - 0
      - 1,511 cells added, 45 removed
-     - tower_mask_eco.rst
+     - Tower mask ECO (release 1.1)
    * - views in two timers
      - both
      - hand-off views against the flat design in OpenROAD, releases 1.0 and 1.1
@@ -167,7 +167,7 @@ this file.
      - 
      - 
      - worst view difference 13.3 ps (limit 50)
-     - views_timers.rst
+     - Port timing of the hand-off views in two timers
    * - timing ECO, run 1
      - rtu_region
      - buffers and delay cells on release 1.1, routed, sign-off
@@ -177,7 +177,7 @@ this file.
      - none
      - 0
      - 75 cells added, 0 removed, moved or resized
-     - timing_eco.rst
+     - Timing ECO (release 1.2)
    * - mutant draws, seeds 7, 11 and 13
      - both
      - bench cases for the survivors
@@ -187,7 +187,7 @@ this file.
      - 
      - 
      - survivors 30 before, 23 after
-     - mutant_draws.rst
+     - Further mutant draws
    * - timing ECO, release run
      - rtu_region
      - make signoff on a clean checkout of 62b6e9a
@@ -197,7 +197,7 @@ this file.
      - none
      - 0
      - 75 cells added; flat +0.178 / +0.077
-     - timing_eco.rst
+     - Timing ECO (release 1.2)
    * - views, loaded point
      - both
      - hand-off views against the flat design at 150 ps and 60 fF, releases 1.0 to 1.2
@@ -207,7 +207,7 @@ this file.
      - 
      - 
      - worst view difference 13.6 ps (limit 50)
-     - views_loaded.rst
+     - Timing views at a loaded point
    * - all releases, loaded views check
      - both
      - make signoff on a clean checkout of 10e0316
@@ -217,7 +217,7 @@ this file.
      - none
      - 0
      - same figures as the run on 62b6e9a
-     - views_loaded.rst
+     - Timing views at a loaded point
    * - grade tile, first route
      - rtu_tile_160
      - sign-off, routed
@@ -227,7 +227,7 @@ this file.
      - none
      - 0
      - 494,996 (69.33%)
-     - grade_160.rst
+     - The 160 MHz grade (release 2.0)
    * - grade region R1
      - rtu_region_160
      - placement and global route, base scripts
@@ -237,7 +237,7 @@ this file.
      - 
      - not routed
      - 
-     - grade_160.rst
+     - The 160 MHz grade (release 2.0)
    * - grade region R3
      - rtu_region_160
      - global route, capture flops and reset tree
@@ -247,7 +247,7 @@ this file.
      - 
      - not routed
      - 
-     - grade_160.rst
+     - The 160 MHz grade (release 2.0)
    * - grade region R4
      - rtu_region_160
      - sign-off, routed and hold stage
@@ -257,7 +257,7 @@ this file.
      - 3 gcell edges, free tracks
      - 0; extraction failed on 379 reset tree nets
      - 
-     - grade_160.rst
+     - The 160 MHz grade (release 2.0)
    * - grade region R6
      - rtu_region_160
      - sign-off, routed and hold stage
@@ -267,7 +267,7 @@ this file.
      - 3 gcell edges, free tracks
      - 0
      - 335,187; power 298.4 mW; flat +0.253 / +0.028
-     - grade_160.rst
+     - The 160 MHz grade (release 2.0)
    * - lock phase ECO, first
      - rtu_region_lock_phase
      - sign-off, routed, new logic fenced in the north band
@@ -277,7 +277,7 @@ this file.
      - 
      - 
      - 
-     - lock_phase.rst
+     - Lock phase fix (release 1.3)
    * - lock phase ECO
      - rtu_region_lock_phase
      - sign-off, routed, setup and hold stages
@@ -287,7 +287,7 @@ this file.
      - 
      - 0
      - 94 added, 24 removed; power 279.5 mW; flat +0.182 / +0.077
-     - lock_phase.rst
+     - Lock phase fix (release 1.3)
    * - grade region 2.1 R1
      - rtu_region_160
      - sign-off, routed and hold stage
@@ -297,7 +297,7 @@ this file.
      - 
      - 
      - 
-     - grade_160.rst
+     - The 160 MHz grade (release 2.0)
    * - grade region 2.1 R8
      - rtu_region_160
      - sign-off, routed and hold stage
@@ -307,7 +307,7 @@ this file.
      - 
      - 0
      - 339,928; power 298.9 mW; flat +0.238 / +0.037
-     - grade_160.rst
+     - The 160 MHz grade (release 2.0)
    * - low-power tile T1
      - rtu_tile_lp
      - sign-off, routed
@@ -317,7 +317,7 @@ this file.
      - 
      - 0
      - 498,815; power 45.6 mW (goal 40.5, open)
-     - low_power.rst
+     - Low-power base (release 3.0)
    * - low-power region R1
      - rtu_region_lp
      - sign-off, routed and hold stage
@@ -327,7 +327,7 @@ this file.
      - 
      - 0
      - power 268.9 mW; one net without parasitics, port buffer, clock slew 170 ps
-     - low_power.rst
+     - Low-power base (release 3.0)
    * - low-power region R2
      - rtu_region_lp
      - sign-off, routed and hold stage
@@ -337,7 +337,7 @@ this file.
      - 
      - 
      - APB read-back short
-     - low_power.rst
+     - Low-power base (release 3.0)
    * - low-power region R5
      - rtu_region_lp
      - sign-off, setup and hold stages
@@ -347,7 +347,7 @@ this file.
      - 
      - 0
      - one repeater at 603 fF of 600
-     - low_power.rst
+     - Low-power base (release 3.0)
    * - low-power region R6
      - rtu_region_lp
      - flat check
@@ -357,7 +357,7 @@ this file.
      - 
      - 0
      - flat skew 0.867 ns over 0.7 ns
-     - low_power.rst
+     - Low-power base (release 3.0)
    * - low-power region R7
      - rtu_region_lp
      - sign-off, setup and hold stages
@@ -367,7 +367,7 @@ this file.
      - 
      - 0
      - 339,382; power 270.3 mW (goal 250, open); flat +0.226 / +0.067, skew 0.399
-     - low_power.rst
+     - Low-power base (release 3.0)
    * - low-power tile T2
      - rtu_tile_lp
      - sign-off, routed
@@ -377,7 +377,7 @@ this file.
      - 
      - 0
      - 512,414; four banks, 320 x 2,358.72 um; power 37.90 mW
-     - low_power.rst
+     - Low-power base (release 3.0)
    * - low-power tile T3
      - rtu_tile_lp
      - sign-off, routed
@@ -387,7 +387,7 @@ this file.
      - 
      - 0
      - 517,627; turn that corrects itself; power 38.57 mW
-     - low_power.rst
+     - Low-power base (release 3.0)
    * - low-power tile T4
      - rtu_tile_lp
      - sign-off, routed
@@ -397,7 +397,7 @@ this file.
      - 
      - 0
      - 519,245; side pins from the north edge; power 39.40 mW
-     - low_power.rst
+     - Low-power base (release 3.0)
    * - low-power region R8
      - rtu_region_lp
      - slack, setup and hold stages
@@ -407,7 +407,7 @@ this file.
      - 
      - 
      - APB read-back, a22oi_1 on 146 fF
-     - low_power.rst
+     - Low-power base (release 3.0)
    * - low-power region R9
      - rtu_region_lp
      - slack, setup and hold stages
@@ -417,7 +417,7 @@ this file.
      - 
      - 
      - weak drivers sized or buffered
-     - low_power.rst
+     - Low-power base (release 3.0)
    * - low-power region R10
      - rtu_region_lp
      - slack, setup and hold stages
@@ -427,7 +427,7 @@ this file.
      - 
      - 
      - neighbor pins 45.36 um off release 1.3's
-     - low_power.rst
+     - Low-power base (release 3.0)
    * - low-power region R11
      - rtu_region_lp
      - sign-off, setup and hold stages
@@ -437,4 +437,4 @@ this file.
      - 
      - 0
      - power 246.8 mW; flat +0.260 / +0.060, skew 0.276
-     - low_power.rst
+     - Low-power base (release 3.0)

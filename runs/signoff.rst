@@ -252,7 +252,7 @@ Region
 ------
 
 The region's DRC leaves out the kit's extra rules, as a release of over
-10,000 cells does. The kit's whole deck was run apart (drc_extra.rst).
+10,000 cells does. The kit's whole deck was run apart (run record DRC with the kit's extra rules).
 
 ::
 
@@ -349,7 +349,7 @@ Project checks in the same run
   SCAN SHIFT PASS: 20315 flops in 8 chains of 2525 to 2530 on clk and 92 on pclk
 
 Not run here: the kit's DRC deck with its extra rules on the region
-(drc_extra.rst), the typical corner in flat timing, and any timing of more
+(run record DRC with the kit's extra rules), the typical corner in flat timing, and any timing of more
 than two abutted copies.
 
 Release 3.0

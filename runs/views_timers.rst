@@ -4,7 +4,7 @@ Port timing of the hand-off views in two timers
 The views check and the abutment check ran in the timer of the place and
 route tool, while sign-off times with OpenROAD. That timer was known to
 take output budgets and some register hold arcs differently from sign-off
-(handoff_views.rst), and the 50 ps target of the views had never been
+(run record Hand-off views of the region), and the 50 ps target of the views had never been
 measured with sign-off's timer. We timed the flat region with its four
 tiles and the hand-off views of both releases in both timers, at slow,
 typical and fast, and moved the two checks to OpenROAD.
