@@ -572,7 +572,10 @@ the four copies is given in the Region trigger unit integration notes.
 
 Not run for the release: the kit's antenna deck beyond the sign-off
 command's own antenna check, a timing run of the chip with four copies
-(only two are abutted), and gate-level simulation with delays.
+(only two are abutted), and gate-level simulation with delays. A stricter
+copy of the kit's antenna deck was run later on the hand-off GDS of
+releases 1.0 to 1.3, 2.1 and 3.0 and found no marker (run record Antennas
+with a stricter copy of the kit's deck).
 
 Building and checking
 ---------------------
@@ -637,6 +640,11 @@ check-signoff-scripts``.
    * - without a level
      - ``handoff``, ``drc-extra`` and ``drc-extra-timing-eco`` (the kit's
        whole deck on release 1.0's or 1.2's GDS, about three hours),
+       ``drc-extra-run`` (the same on the GDS given as ``DRC_GDS``),
+       ``antenna-strict`` (a stricter copy of the kit's antenna deck on
+       every release's hand-off GDS, about 25 minutes each),
+       ``antenna-strict-run`` (the same on ``STRICT_GDS``),
+       ``antenna-strict-case`` (its case),
        ``pin-table``, ``readme-picture``
    * - release 1.1, without a level
      - ``tower-mask-source``, ``tower-mask`` (the ECO to GDS),

@@ -123,9 +123,13 @@ Open, and listed in `signoff/pending` where a check stands behind it:
   release 2.0), within the 50 ps bound.
 - Power and IR drop are figures of one corner (typical) and one workload,
   with an ideal supply on every TopMetal1 strap.
-- Not run: the kit's antenna deck beyond the sign-off command's own check,
-  a timing run of the chip with four copies, and gate-level simulation with
-  delays.
+- A stricter copy of the kit's antenna deck, which counts a layer only
+  while a diffusion is joined up to it, finds no marker on the hand-off GDS
+  of releases 1.0 to 1.3, 2.1 and 3.0 (`make antenna-strict`, run record
+  Antennas with a stricter copy of the kit's deck). It runs outside CI;
+  its case runs in CI.
+- Not run: a timing run of the chip with four copies, and gate-level
+  simulation with delays.
 
 ## Test
 
@@ -137,14 +141,16 @@ It lints and simulates both levels and the patched RTL of releases 1.1,
 1.3 and 3.0, runs release 3.0's differential simulation against release
 1.3, builds both levels, the three ECOs and both levels of the 160 MHz
 grade and of release 3.0 at full size, checks each layout and proves each
-netlist equal to its RTL. It ends with a line `N passed, N failed, of 53
-steps`, and passes only with every step passed. On a clean clone of
-`fd345c3` it took 52 minutes beside the sign-off runs of a clean `make
-signoff` (45 minutes for `20452e4` beside that run's builds). Its two
-longest groups run side by side: the benches (bench, coverage and mutants
-of five configurations, the differential simulation and the two RTL checks
-of release 3.0, 52 minutes of steps in that run) and the layouts at full
-size (51 minutes). It was not timed on an idle machine this time. It
+netlist equal to its RTL, and runs the stricter antenna check's case. It
+ends with a line `N passed, N failed, of 54 steps`, and passes only with
+every step passed. On a clean clone of `8357ca6` (53 steps, before the
+antenna case) it took 52 minutes beside DRC and antenna runs of six to
+twelve threads, as it did for `fd345c3` beside the sign-off runs of a
+clean `make signoff`. Its two longest groups run side by side: the
+benches (bench, coverage and mutants of five configurations, the
+differential simulation and the two RTL checks of release 3.0, 52 minutes
+of steps in the run of `fd345c3`) and the layouts at full size (51
+minutes). It was not timed on an idle machine. It
 writes 19 GB under `build/`, and CI stops at once with less than 24 GB
 free there.
 `make signoff` rebuilds every result from a clean checkout and signs it off
