@@ -125,3 +125,31 @@ same 13 rules::
 Three density windows more than release 1.2 fail (two of ``M4Fil.h``, one
 of ``M1Fil.h``), and no other rule appears, so the two pending rows of the
 memory pins and of fill cover the grade too.
+
+Release 3.0
+-----------
+
+``make drc-extra-run`` ran the same deck on release 3.0's hand-off GDS
+(``build/handoff_lp``, SHA-256 ``b84d1ce0…``, the development tree's
+hand-off, whose final DEF equals byte for byte the one that CI built from a
+clean checkout of ``8357ca6``). It took 2 h 2 min (7,323 s) beside other
+runs and found the same 13 rules::
+
+     12288  metal1_pin_Offgrid
+        30  M5Fil.h
+        27  M2Fil.h
+        27  M3Fil.h
+         5  M4Fil.h
+         4  M1Fil.h
+         1  AFil.g
+         1  M1.j
+         1  M2.j
+         1  M3.j
+         1  M4.j
+         1  M5.j
+         1  TM2.c
+  drc: 12388 markers in 13 rules
+
+Seven density windows fewer than release 1.0 fail (six of ``M4Fil.h``,
+one of ``M1Fil.h``), and no other rule appears: the two pending rows of the memory pins and of
+fill cover release 3.0 too.
