@@ -113,7 +113,11 @@ Excerpt of ``make antenna-strict`` after the six runs::
 No net of any release breaks the stricter rules, so no allowance above 200
 was needed.
 
-Not run: the kit's antenna deck as shipped on these GDS (the copy is
-stricter on every net whose ratios it counts, and the sign-off command's
-own antenna check passed on each level); release 2.0's GDS, which was not
-kept.
+The kit's deck as shipped, run the same way on release 3.0's hand-off GDS
+(``klayout -b -r`` on the kit's ``antenna.drc`` with ``-rd threads=4``,
+outside make), also found no marker, in 47 minutes beside CI. Beyond the
+copy it can mark only nets with a diffusion joined whose ratios reach the
+protected limits (20,000 for metal, 500 for vias).
+
+Not run: the kit's deck as shipped on the GDS of releases 1.0 to 2.1, and
+release 2.0's GDS, which was not kept.
