@@ -438,3 +438,23 @@ this file.
      - 0
      - power 246.8 mW; flat +0.260 / +0.060, skew 0.276
      - Low-power base (release 3.0)
+   * - DRC, extra rules, release 3.0
+     - rtu_region_lp
+     - hand-off GDS, kit's whole deck
+     - 
+     - 
+     - 
+     - 
+     - 12,388 markers (offgrid and density)
+     - 
+     - DRC with the kit's extra rules
+   * - antenna, stricter deck
+     - rtu_region, six releases
+     - hand-off GDS, copy of the kit's antenna deck
+     - 
+     - 
+     - 
+     - 
+     - 0 markers in each (kit's deck on 3.0: 0)
+     - 
+     - Antennas with a stricter copy of the kit's deck
