@@ -143,16 +143,16 @@ It lints and simulates both levels and the patched RTL of releases 1.1,
 grade and of release 3.0 at full size, checks each layout and proves each
 netlist equal to its RTL, and runs the stricter antenna check's case. It
 ends with a line `N passed, N failed, of 54 steps`, and passes only with
-every step passed. On a clean clone of `8357ca6` (53 steps, before the
-antenna case) it took 52 minutes beside DRC and antenna runs of six to
-twelve threads, as it did for `fd345c3` beside the sign-off runs of a
-clean `make signoff`. Its two longest groups run side by side: the
-benches (bench, coverage and mutants of five configurations, the
-differential simulation and the two RTL checks of release 3.0, 52 minutes
-of steps in the run of `fd345c3`) and the layouts at full size (51
-minutes). It was not timed on an idle machine. It
-writes 19 GB under `build/`, and CI stops at once with less than 24 GB
-free there.
+every step passed. On a clean clone of `741c85c` it took 46 minutes
+beside two runs of the kit's DRC deck (64 minutes for `a14b046` beside
+three of them and one of the antenna deck). Its groups run side by side,
+and in the run of `741c85c` their steps took 45 minutes for the benches
+(bench, coverage and mutants of five configurations, the differential
+simulation and the two RTL checks of release 3.0), 36 minutes for the
+other steps (lint, the layouts at full size, releases 1.1 and 1.2), 17 minutes for the 160 MHz
+grade, 18 minutes for release 3.0's layouts and 7 minutes for release
+1.3's. It was not timed on an otherwise idle machine. It writes 19 GB
+under `build/`, and CI stops at once with less than 24 GB free there.
 `make signoff` rebuilds every result from a clean checkout and signs it off
 with `--record`, and `make release` then runs the configurations with
 `--release` against that record, four at a time, the tiles first.
