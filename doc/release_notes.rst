@@ -99,6 +99,12 @@ check passed. The record is ``f75e452``, and ``make release`` on it gave
 SIGNOFF PASS with ``--release`` for all ten configurations (29 and 31
 checks passed for release 3.0's), with nothing open.
 
+Outside the sign-off command, the kit's whole DRC deck gives release 3.0's
+hand-off GDS the same two open groups as every earlier release (memory pins
+off grid, density without fill), and a stricter copy of the kit's antenna
+deck finds no marker (run records DRC with the kit's extra rules and
+Antennas with a stricter copy of the kit's deck).
+
 Release 2.1
 -----------
 

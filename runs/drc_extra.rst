@@ -126,6 +126,36 @@ Three density windows more than release 1.2 fail (two of ``M4Fil.h``, one
 of ``M1Fil.h``), and no other rule appears, so the two pending rows of the
 memory pins and of fill cover the grade too.
 
+Releases 1.3 and 2.1
+--------------------
+
+``make drc-extra-run`` ran the same deck on the hand-off GDS of release 1.3
+(``build/handoff_lock_phase``, SHA-256 ``b0f31bd1…``) and of release 2.1
+(``build/handoff_160``, SHA-256 ``a189c2c5…``), side by side and beside
+other runs, in 3 h 27 min (12,419 s) and 3 h 24 min (12,219 s). Both are the
+development tree's hand-offs; the final DEF of release 2.1 and that of
+release 1.3's ECO equal byte for byte those that CI built from a clean
+checkout of ``8357ca6``. Both found the same 13 rules and nothing else.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rule
+     - release 1.3
+     - release 2.1
+   * - ``metal1_pin_Offgrid``
+     - 12,288
+     - 12,288
+   * - ``M1Fil.h`` to ``M5Fil.h``
+     - 4, 27, 27, 10, 30
+     - 5, 27, 27, 11, 30
+   * - ``M1.j`` to ``M5.j``, ``AFil.g``, ``TM2.c``
+     - 1 each
+     - 1 each
+   * - markers in all
+     - 12,393
+     - 12,395
+
 Release 3.0
 -----------
 

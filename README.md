@@ -105,9 +105,9 @@ Open, and listed in `signoff/pending` where a check stands behind it:
 - The kit's whole DRC deck, run outside the sign-off command, marks the
   memories' own Metal1 pins as off the 5 nm grid (12,288 places, drawn so
   in the kit's memory layout) and the density rules of a layout without
-  fill (107 windows). On release 1.2's GDS it gives the same rules (12,393
-  markers), and on release 2.0's too (12,396 markers). It was not run on
-  releases 1.3 and 2.1. Fill is left to the chip.
+  fill (107 windows). On the GDS of releases 1.2, 1.3, 2.0, 2.1 and 3.0 it
+  gives the same rules and no other (12,388 to 12,396 markers). Fill is
+  left to the chip.
 - Releases 1.0 to 2.1 build the region against the tile's views with the
   flow's nominal RC, up to 0.22 ns optimistic through the tiles. Release
   3.0's flow estimates from the kit's extraction rules scaled as sign-off
