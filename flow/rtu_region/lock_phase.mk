@@ -7,7 +7,8 @@ LOCK_PHASE := $(ROOT)/build/rtu_region_lock_phase
 LOCK_PHASE_SRC := $(LOCK_PHASE)/src
 LOCK_PHASE_RTL := flow/rtu_region/lock_phase_rtl_files.txt
 LOCK_PHASE_PATCHES := $(TOWER_MASK_PATCHES) \
-  $(wildcard $(addprefix eco/lock_phase/,rtl.patch model.patch bench.patch))
+  $(wildcard $(addprefix eco/lock_phase/,rtl.patch model.patch bench.patch)) \
+  $(wildcard $(addprefix eco/coef_reset/,rtl.patch model.patch bench.patch))
 
 .PHONY: lock-phase-source
 lock-phase-source: $(LOCK_PHASE_SRC)/done
