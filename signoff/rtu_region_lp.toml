@@ -115,9 +115,10 @@ to = ["u_apb_reset.stage1", "u_apb_reset.stage2"]
 reason = "the APB reset pin, asserted at once and released by its synchronizer"
 
 [[crossing]]
-scheme = "reset"
+scheme = "synchroniser"
 from = ["u_core_reset.stage2"]
-reason = "the released core reset clears the synchronizer that tells the pclk side the core is ready, so a transfer ends at once when the core enters reset"
+to = ["u_core_ready_sync.stage1"]
+reason = "the released core reset as a level into pclk, through a synchronizer that only the APB reset acts on and whose output is the front end's only view of the core's reset"
 
 [[crossing]]
 scheme = "qualified"
@@ -128,7 +129,7 @@ reason = "held in pclk from the request until the acknowledge returns, and read 
 scheme = "qualified"
 from = ["u_regs.rdata", "u_regs.err"]
 to = ["u_apb.prdata", "u_apb.pslverr"]
-reason = "held in clk from the access until the next request, and taken into pclk only after the synchronized acknowledge"
+reason = "held in clk from the answer until the next access, kept through the core reset, and taken into pclk only after the synchronized acknowledge"
 
 [[crossing]]
 scheme = "other"

@@ -116,7 +116,8 @@ reason = "the APB reset pin, asserted at once and released by its synchronizer"
 [[crossing]]
 scheme = "reset"
 from = ["u_core_reset.stage2"]
-reason = "the released core reset clears the synchronizer that tells the pclk side the core is ready, so a transfer ends at once when the core enters reset"
+to = ["u_core_ready_sync.stage1", "u_core_ready_sync.q"]
+reason = "the released core reset clears the pclk synchronizer that tells the front end the core is ready, and the front end takes its output into its state and answer flops with no further stage, a fault that the erratum of releases 1.0 to 1.2 names"
 
 [[crossing]]
 scheme = "qualified"
@@ -127,7 +128,7 @@ reason = "held in pclk from the request until the acknowledge returns, and read 
 scheme = "qualified"
 from = ["u_regs.rdata", "u_regs.err"]
 to = ["u_apb.prdata", "u_apb.pslverr"]
-reason = "held in clk from the access until the next request, and taken into pclk only after the synchronized acknowledge"
+reason = "held in clk from the answer until the next access and taken into pclk only after the synchronized acknowledge, but cleared by the core reset at any time, a fault that the erratum of releases 1.0 to 1.2 names"
 
 [[crossing]]
 scheme = "other"
