@@ -1,7 +1,7 @@
 # RELEASE 3.0: THE LOW-POWER BASE
 # Both levels laid out anew at 150 MHz from release 1.3's RTL with the
 # patches of eco/lock_phase_fix and eco/low_power applied after those of
-# eco/tower_mask and eco/lock_phase. The reference tree of the differential
+# eco/tower_mask, eco/lock_phase and eco/coef_reset. The reference tree of the differential
 # simulation takes the same patches but the low-power RTL patch. Each level
 # is made in a make of its own, without the settings that this make exports
 # for its own level.

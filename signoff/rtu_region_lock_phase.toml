@@ -149,16 +149,19 @@ extra_rules = false
 [frozen]
 start = "build/rtu_region_timing_eco/eco/timing_eco.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-reason = "the cells listed in rtu_region_lock_phase.frozen.toml drove only what the patch replaced: the data inputs of the sample input stage's changed registers (the lock, the beat and crossing counts, the slot and start) and of the sticky frame error flag, and a hold buffer on a scan link that the chains, cut again, no longer use"
+reason = "the cells listed in rtu_region_lock_phase.frozen.toml drove only what the patch replaced: the data inputs of the sample input stage's changed registers (the lock, the beat and crossing counts, the slot and start) and of the sticky frame error flag, and the selection of the held APB answer (u_regs.rdata and u_regs.err), whose gates, fanout buffers and tower mask read-path buffers the patch makes again for flops without the core reset"
 
 # GOALS
-# Set before the first sign-off run of the ECO. The plan's estimate is 30 to
-# 80 cells: the drain count and own_valid flops, the cones of about 22
-# changed registers of the sample input stage made again, taps, chain joins
-# and clock leaves. The net from tile 3's west valid to the frame check
-# runs about 2.5 mm to the south band and may take up to 20 repeaters, so
-# at most 100 cells are added. The cones that the patch replaces go, at
-# most 100 cells. No released cell moves or changes size. Slack and power
+# Set before the first sign-off run of the lock phase fix, whose estimate
+# was 30 to 80 cells: the drain count and own_valid flops, the cones of
+# about 22 changed registers of the sample input stage made again, taps,
+# chain joins and clock leaves, up to 20 repeaters on the 2.5 mm net from
+# tile 3's west valid, and as many released cells out. Its run added 94
+# and removed 24. The COEF and reset mends add the 8 delayed COEF flops
+# with their clock leaves and taps, and make the selection of the 33 held
+# answer flops again, about 90 gates in and as many out, so the bounds
+# were raised to 200 cells added and 150 removed before the mends' first
+# sign-off run. No released cell moves or changes size. Slack and power
 # are held to release 1.2's goals.
 [[goal]]
 figure = "setup_slack_ns"
@@ -174,11 +177,11 @@ max = 282
 
 [[goal]]
 figure = "cells_added"
-max = 100
+max = 200
 
 [[goal]]
 figure = "cells_removed"
-max = 100
+max = 150
 
 [[goal]]
 figure = "cells_moved"

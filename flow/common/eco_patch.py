@@ -1324,13 +1324,19 @@ def scan_plan(old, released, places, names, position, registers, q_nets, loads, 
             here = position[nearest]
     # Each cut lies within a few flops of the equal one, at the released
     # flop nearest the chain's released last flop, so that the buffered way
-    # to its scan output stays short.
+    # to its scan output stays short. Where new registers fill the window,
+    # it widens until it holds a released flop.
     cuts = []
     for index in range(options.chains - 1):
         ideal = round((index + 1) * len(full) / options.chains)
         old_tail = places[released_chains[index][-1]]
-        window = [position_index for position_index in range(ideal - options.cut_window, ideal + options.cut_window + 1)
-                  if full[position_index - 1] not in registers and "stage1" not in full[position_index - 1]]
+        window = []
+        reach = options.cut_window
+        while not window:
+            window = [position_index
+                      for position_index in range(max(1, ideal - reach), min(len(full), ideal + reach + 1))
+                      if full[position_index - 1] not in registers and "stage1" not in full[position_index - 1]]
+            reach += 1
         cuts.append(min(window, key=lambda c: (math.dist(places[full[c - 1]], old_tail), abs(c - ideal))))
     bounds = [0] + cuts + [len(full)]
     chains = []

@@ -1,8 +1,8 @@
 # RELEASE 1.3: LOCK PHASE
 # The ECO's RTL, model and bench are release 1.1's with the patches of
-# eco/lock_phase applied after those of eco/tower_mask, in a copy of the
-# tree under its own build folder. The 160 MHz grade of release 2.1 reads
-# the same copy.
+# eco/lock_phase and eco/coef_reset applied after those of eco/tower_mask,
+# in a copy of the tree under its own build folder. The 160 MHz grade of
+# release 2.1 and release 3.0 read the same copy.
 LOCK_PHASE := $(ROOT)/build/rtu_region_lock_phase
 LOCK_PHASE_SRC := $(LOCK_PHASE)/src
 LOCK_PHASE_RTL := flow/rtu_region/lock_phase_rtl_files.txt
@@ -71,8 +71,12 @@ lock_phase_patch = PYTHONHASHSEED=0 $(PYTHON) flow/rtu_region/lock_phase_patch.p
   --released $(LOCK_PHASE_START).v --released-def $(LOCK_PHASE_START).def --patched $(LOCK_PHASE_NETLIST) \
   $(LOCK_PHASE_PATCH_OPTIONS)
 
-# The patch is made twice: the new cells of a first layout, placed but not
-# repaired or routed, give their spots to the second.
+# The patch is made three times: the new cells of a first layout, placed
+# but not repaired or routed, give their spots to a second, and the second
+# layout's to the last. The first layout's new registers sit between their
+# logic and the places that the patch first guessed for their clock leaves
+# and chain joins, and move to their logic in the second, so the leaves and
+# joins are planned once more from there.
 $(LOCK_PHASE_ECO)/first.txt: $(LOCK_PHASE_ECO)/patch.stamp
 	$(lock_phase_patch) --patch $@.tmp --report $(LOCK_PHASE_ECO)/first.rpt
 	mv $@.tmp $@
@@ -82,7 +86,15 @@ $(LOCK_PHASE_ECO)/first_placed.def: $(LOCK_PHASE_ECO)/first.txt $(LOCK_PHASE_ECO
 	ECO_STOP=placed DB_IN=$(LOCK_PHASE_START).odb ECO_PATCH=$< ECO_OUT=$(LOCK_PHASE_ECO)/first $(lock_phase_session) \
 	  > $(LOCK_PHASE_LOGS)/first.log 2>&1 || { tail $(LOCK_PHASE_LOGS)/first.log; exit 1; }
 
-$(LOCK_PHASE_ECO)/patch.txt: $(LOCK_PHASE_ECO)/first_placed.def
+$(LOCK_PHASE_ECO)/second.txt: $(LOCK_PHASE_ECO)/first_placed.def
+	$(lock_phase_patch) --placed-def $< --patch $@.tmp --report $(LOCK_PHASE_ECO)/second.rpt
+	mv $@.tmp $@
+
+$(LOCK_PHASE_ECO)/second_placed.def: $(LOCK_PHASE_ECO)/second.txt $(LOCK_PHASE_ECO)/routed.stamp
+	ECO_STOP=placed DB_IN=$(LOCK_PHASE_START).odb ECO_PATCH=$< ECO_OUT=$(LOCK_PHASE_ECO)/second $(lock_phase_session) \
+	  > $(LOCK_PHASE_LOGS)/second.log 2>&1 || { tail $(LOCK_PHASE_LOGS)/second.log; exit 1; }
+
+$(LOCK_PHASE_ECO)/patch.txt: $(LOCK_PHASE_ECO)/second_placed.def
 	$(lock_phase_patch) --placed-def $< --patch $@.tmp --report $(LOCK_PHASE_ECO)/patch.rpt \
 	  --frozen $(LOCK_PHASE_ECO)/frozen.toml --frozen-source "make lock-phase-frozen"
 	mv $@.tmp $@
@@ -124,9 +136,9 @@ $(LOCK_PHASE_ECO)/routed.def $(LOCK_PHASE_ECO)/routed.v $(LOCK_PHASE_ECO)/routed
 
 # SETUP
 # Misses on sign-off's own slow-corner parasitics of the routed ECO are
-# repaired on the ECO's own cells, by release 1.1's setup stage.
+# mended on the ECO's own cells: each one that drives a missing path takes
+# the next size of its function.
 LOCK_PHASE_SETUP_SIGNOFF := $(LOCK_PHASE)/setup_signoff
-LOCK_PHASE_FINAL_MARGIN := 0.3
 LOCK_PHASE_SETUP_SPEF := $(LOCK_PHASE_SETUP_SIGNOFF)/parasitics/slow_1p08V_125C.spef
 
 $(LOCK_PHASE_SETUP_SPEF): $(LOCK_PHASE_ECO)/routed.odb
@@ -135,13 +147,12 @@ $(LOCK_PHASE_SETUP_SPEF): $(LOCK_PHASE_ECO)/routed.odb
 	tail -2 $(LOCK_PHASE)/setup_signoff.log
 	test -s $@
 
-$(LOCK_PHASE_ECO)/setup.odb: $(LOCK_PHASE_SETUP_SPEF) flow/rtu_region/tower_mask_setup.tcl
+$(LOCK_PHASE_ECO)/setup.odb: $(LOCK_PHASE_SETUP_SPEF) flow/rtu_region/lock_phase_setup.tcl
 	DB_IN=$(LOCK_PHASE_ECO)/routed.odb ECO_ADDED=$(LOCK_PHASE_ECO)/routed.added ECO_LIBS="$(lib_slow)" \
-	  ECO_SDC=$(abspath $(FLOW_SDC)) ECO_SPEF=$< ECO_SETUP_MARGIN=$(LOCK_PHASE_FINAL_MARGIN) ECO_PERIOD=6.666 \
-	  ECO_OUT=$(LOCK_PHASE_ECO)/setup PLATFORM_DIR=$(PLATFORM_DIR) \
-	  $(PNR_BATCH) $(ROOT)/flow/rtu_region/tower_mask_setup.tcl > $(LOCK_PHASE_LOGS)/setup.log 2>&1 \
+	  ECO_SDC=$(abspath $(FLOW_SDC)) ECO_SPEF=$< ECO_OUT=$(LOCK_PHASE_ECO)/setup PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(PNR_BATCH) $(ROOT)/flow/rtu_region/lock_phase_setup.tcl > $(LOCK_PHASE_LOGS)/setup.log 2>&1 \
 	  || { tail $(LOCK_PHASE_LOGS)/setup.log; exit 1; }
-	@grep -E "FLW-0311|^worst slack|^tns" $(LOCK_PHASE_LOGS)/setup.log
+	@grep -E "FLW-0311|^sized|^worst slack|^tns" $(LOCK_PHASE_LOGS)/setup.log
 
 $(LOCK_PHASE_ECO)/setup.def: $(LOCK_PHASE_ECO)/setup.odb ;
 

@@ -1,0 +1,142 @@
+# LOAD
+foreach lib $::env(ECO_LIBS) {
+  read_liberty $lib
+}
+read_db $::env(DB_IN)
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+read_sdc $::env(ECO_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# The slow corner of sign-off's own extraction decides which paths miss.
+read_spef $::env(ECO_SPEF)
+report_worst_slack -max -digits 4
+report_tns -digits 4
+set misses [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 -slack_max 0]
+utl::info FLW 312 "lock phase setup: [llength $misses] endpoints miss on the sign-off extraction"
+
+# The ECO's own cells that drive a point of a missing path
+set added [dict create]
+set added_list [open $::env(ECO_ADDED)]
+while {[gets $added_list name] >= 0} {
+  dict set added $name 1
+}
+close $added_list
+set drivers [dict create]
+foreach path $misses {
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    set name [get_full_name $pin]
+    set slash [string last "/" $name]
+    if {$slash < 0 || [get_property $pin direction] ne "output"} {
+      continue
+    }
+    set inst [string range $name 0 [expr {$slash - 1}]]
+    if {[dict exists $added $inst]} {
+      dict set drivers $inst 1
+    }
+  }
+}
+
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  return [lsort $pins]
+}
+
+set before [dict create]
+foreach net [$block getNets] {
+  dict set before [$net getName] [net_pins $net]
+}
+
+# RELEASED CELLS
+# Released cells keep their places and sizes. The fill goes first, since a
+# locked filler stays.
+remove_fillers
+set released {}
+foreach inst [$block getInsts] {
+  if {![dict exists $added [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend released $inst
+  }
+}
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+global_route -start_incremental
+
+# REPAIR
+# The repair of release 1.1's stage found no change worth its area on this
+# ECO's paths, so each of the ECO's own cells that drives a missing path
+# takes the next size of its function instead.
+set places [dict create]
+foreach inst [$block getInsts] {
+  if {[dict exists $added [$inst getName]]} {
+    dict set places [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  }
+}
+foreach inst [lsort [dict keys $drivers]] {
+  set master [[$block findInst $inst] getMaster]
+  set base [regsub {_[0-9]+$} [$master getName] ""]
+  set drive [lindex [regexp -inline {_([0-9]+)$} [$master getName]] 1]
+  set next ""
+  set next_drive 0
+  foreach cell [get_lib_cells ${base}_*] {
+    set size [lindex [regexp -inline {_([0-9]+)$} [get_name $cell]] 1]
+    if {$size ne "" && [regsub {_[0-9]+$} [get_name $cell] ""] eq $base && $size > $drive
+        && ($next eq "" || $size < $next_drive)} {
+      set next [get_name $cell]
+      set next_drive $size
+    }
+  }
+  if {$next ne ""} {
+    replace_cell $inst $next
+    puts "sized $inst from [$master getName] to $next"
+  }
+}
+detailed_placement
+check_placement -verbose
+foreach inst $released {
+  $inst setPlacementStatus PLACED
+}
+report_worst_slack -max -digits 4
+
+# ROUTE
+# The nets of every cell that was sized or moved are routed again.
+set changed [dict create]
+dict for {name place} $places {
+  set inst [$block findInst $name]
+  if {[list [[$inst getMaster] getName] {*}[$inst getLocation]] ne $place} {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+        dict set changed [$net getName] 1
+      }
+    }
+  }
+}
+set rerouted 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {![dict exists $changed $name] && [dict exists $before $name] && [dict get $before $name] eq [net_pins $net]} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  incr rerouted
+}
+utl::info FLW 311 "lock phase setup: $rerouted nets to route"
+global_route -end_incremental
+detailed_route -droute_end_iter 64 -verbose 1
+check_antennas
+
+# FILL AND SUPPLIES
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+# RESULTS
+write_db $::env(ECO_OUT).odb
+write_def $::env(ECO_OUT).def
