@@ -55,8 +55,8 @@ step low-power-source make low-power-source
 step sram-views make LEVEL=rtu_region sram-views
 
 # The benches of both levels and of releases 1.1 and 1.3, and release 2.1's
-# at 6.25 ns, beside the layout steps. Release 1.2 changes no logic: its
-# bench is release 1.1's.
+# at 6.25 ns, beside the layout steps, then the directed tests. Release 1.2
+# changes no logic: its bench is release 1.1's.
 benches() {
   step bench-region signoff_step build/check/bench_region.txt run signoff/rtu_region.toml -j 6 --only lock,design,bench,coverage,mutants --out build/check/bench_region
   step bench-tile signoff_step build/check/bench_tile.txt run signoff/rtu_tile.toml -j 6 --only lock,design,bench,coverage,mutants --out build/check/bench_tile
@@ -69,6 +69,8 @@ benches() {
   step low-power-diff make low-power-diff
   step two-copies-lock tests/run_two_copies_lock.sh
   step ring-recovery tests/run_ring_recovery.sh
+  step coef-write tests/run_coef_write.sh
+  step core-reset tests/run_core_reset.sh
 }
 benches > build/check/benches.out 2>&1 &
 benches_pid=$!
@@ -77,8 +79,8 @@ benches_pid=$!
 # The 160 MHz grade of both levels, also beside the layout steps: each level
 # through routing, its hold stage and equivalence, sign-off before routing,
 # the routed layout's landing checks and the lock, and the final netlists
-# proved equal to the RTL. The region reads release 1.1's patched RTL.
-grade_routed="lock,slack,routing,constrained,sdc,exceptions,macros,grid"
+# proved equal to the RTL. The region reads release 1.3's patched RTL.
+grade_routed="lock,slack,routing,constrained,sdc,exceptions,macros,grid,crossings"
 grade() {
   step grade-tile make LEVEL=rtu_tile_160 place level-goals
   step grade-early-tile signoff_step build/check/grade_early_tile.txt run signoff/rtu_tile_160.toml --early build/rtu_tile_160/orfs/results/ihp-sg13g2/rtu_tile/base/3_place.def --out build/check/grade_early_tile
@@ -119,7 +121,7 @@ step early-region signoff_step build/check/early_region.txt run signoff/rtu_regi
 # Slack and the router's rules from the sign-off command, whose open items
 # stand in signoff/pending.
 step routed-tile signoff_step build/check/routed_tile.txt run signoff/rtu_tile.toml --only slack,routing --out build/check/routed_tile
-step routed-region signoff_step build/check/routed_region.txt run signoff/rtu_region.toml --only slack,routing --out build/check/routed_region
+step routed-region signoff_step build/check/routed_region.txt run signoff/rtu_region.toml --only slack,routing,crossings --out build/check/routed_region
 step project-checks make -f signoff/checks.mk check-signoff-scripts
 # The stricter antenna deck against a small layout that the kit's deck
 # passes (the deck itself runs on the hand-off GDS outside CI)
@@ -178,7 +180,7 @@ cat build/check/low_power.out
 echo "build/ now holds $(du -sh build/ | cut -f1)"
 
 # A step that left no verdict counts as failed.
-expected=54
+expected=56
 passed=$(grep -c '^PASS ' "$results")
 failed=$(grep -c '^FAIL ' "$results")
 echo "failed: $(grep '^FAIL ' "$results" | cut -d' ' -f2 | tr '\n' ' ')"

@@ -1,3 +1,15 @@
+--- a/tb/README.rst
++++ b/tb/README.rst
+@@ -336,6 +336,9 @@
+   old or the new value, and the next read decides which,
+ - a STATUS bit may lag its event by up to 10 cycles, and a clear that meets
+   an event may leave the bit set,
++- a transfer cut by ``rst_n`` may end with the core's answer up to 2
++  ``pclk`` cycles after ``rst_n`` falls, and that answer is not compared
++  with the model, which the reset has already cleared,
+ - an access within 5 ``pclk`` cycles of the release of ``rst_n`` may be
+   refused, and with a fast ``pclk`` also within 5 ``pclk`` cycles after the
+   release has had 2 ``clk`` cycles to pass the core's synchronizer,
 --- a/tb/rtu_region_check.sv
 +++ b/tb/rtu_region_check.sv
 @@ -54,6 +54,7 @@
