@@ -357,6 +357,9 @@ include flow/grade_160.mk
 # RELEASE 3.0
 include flow/low_power.mk
 
+# EDGE WINDOWS OF THE HAND-OFFS
+include flow/edge_windows.mk
+
 .PHONY: check
 check:
 	env $(foreach v,$(CONFIG_VARS),-u $(v)) bash tests/check.sh
