@@ -6,6 +6,11 @@ TILE_NETLIST := $(TILE_RESULTS)/6_final.v
 include flow/rtu_region/rules.mk
 RTL_LIST := flow/rtu_region/lock_phase_rtl_files.txt
 
+# The flat check times the ports from the mean arrival of every flop of
+# both levels, which stands up to 40 ps earlier than the region's alone, so
+# the hold stage keeps the sample inputs clear of that as well.
+ECO_HOLD_MARGIN := 0.07
+
 # The patched RTL is a copy made by the release 1.3 rules.
 $(STAMPS)/synth: $(ROOT)/build/rtu_region_lock_phase/src/done
 
