@@ -161,8 +161,8 @@ reason = "the cells listed in rtu_region_lock_phase.frozen.toml drove only what 
 # with their clock leaves and taps, and make the selection of the 33 held
 # answer flops again, about 90 gates in and as many out, so the bounds
 # were raised to 200 cells added and 150 removed before the mends' first
-# sign-off run. That run added 221: 133 cells of the patch, 84 repair
-# buffers on its nets (38 in the lock phase fix's own run) and 2 hold
+# sign-off run. That run added 221: 134 cells of the patch, 84 repair
+# buffers on its nets (38 in the lock phase fix's own run) and 3 hold
 # cells, and removed 116. The bound on cells added has been 250 since.
 # No released cell moves or changes size. Slack and power are held to
 # release 1.2's goals.
