@@ -48,7 +48,8 @@ port                 dir    width     clock    use
 ``hit_valid``        out    1         clk      hit-map beat valid
 ``hit_first``        out    1         clk      hit-map beat 0
 ``hit_data``         out    16Q       clk      {L1, L0} per window
-``pclk``             in     1                  APB clock, 50 MHz, asynchronous to clk
+``pclk``             in     1                  APB clock, at most 50 MHz, asynchronous to
+                                                   clk, may stop between transfers
 ``presetn``          in     1                  APB reset, active low
 ``paddr``            in     16        pclk     byte address
 ``psel``             in     1         pclk     APB3
@@ -59,7 +60,7 @@ port                 dir    width     clock    use
 ``pready``           out    1         pclk     APB3
 ``pslverr``          out    1         pclk     APB3
 ``scan_en``          in     1                  scan shift enable
-``test_mode``        in     1                  reset and clock-gate bypass for test
+``test_mode``        in     1                  reset synchronizer bypass for test
 ``scan_in``          in     9                  chains 0 to 7 on clk, chain 8 on pclk
 ``scan_out``         out    9                  chains 0 to 7 on clk, chain 8 on pclk
 ===================  =====  ========  =======  ============================================
@@ -114,9 +115,12 @@ cycles apart, or none.
   e + 8. Its beats enter as zero and are not valid at any output. Drain
   crossings write no ring entry, and an ``l1a`` in the drain is ignored as
   outside any lock.
-- A CTRL write that clears ``run`` and is performed in cycle c (found from
-  the pins as for TMASK, see Tower mask) makes the crossing whose beat 3
-  falls in cycle c + 1 or later the last locked crossing e.
+- A CTRL write that sets ``run`` and is performed in cycle c (found from
+  the pins as for TMASK, see Tower mask) lets a beat 0 on the pins in cycle
+  c + 1 or later take the lock.
+- A CTRL write that clears ``run`` and is performed in cycle c makes the
+  crossing whose beat 3 falls in cycle c + 1 or later the last locked
+  crossing e.
 - During the drain ``smp_valid`` and ``smp_first`` are ignored. A
   ``smp_first`` there acquires no lock and sets no error, even with ``run``
   set.
@@ -251,17 +255,18 @@ A write whose ``LATENCY`` field [6:0] lies outside 4 to 120 ends with
 ``pslverr`` and leaves the register as it was. Writes to ID and XING are
 ignored and end without ``pslverr``. XING reads the number, modulo 128, of
 the locked crossing in the sample input register, and 0 without the lock.
-``STATUS.locked`` also follows the sample input register, one cycle after
-the pins.
+``STATUS.locked`` also follows the sample input register. A read performed
+in cycle c returns both for the beat on the pins in cycle c - 1.
 
 APB transfers
 -------------
 
 ``pready`` is low while the transfer is passed to the core and back, so a
 core access takes several ``pclk`` cycles. A refused transfer ends with
-``pslverr`` high and has no effect. ``prdata`` is zero whenever ``pslverr``
-is high. The APB front end refuses some transfers at once, in the first
-access cycle, and the core refuses others after the handshake:
+``pslverr`` high and has no effect, except one in flight when ``rst_n``
+asserts (see Resets). ``prdata`` is zero whenever ``pslverr`` is high. The
+APB front end refuses some transfers at once, in the first access cycle,
+and the core refuses others after the handshake:
 
 =============================================  ====================  =============
 refused transfer                               ends                  bench run
@@ -276,18 +281,81 @@ seen in the ``pclk`` domain
 LATENCY write with L outside 4 to 120          after the handshake   apb
 PED access that reaches the core while         after the handshake   apb
 ``run`` is set
-transfer in flight when ``rst_n`` asserts      within 3 ``pclk``     resets
-                                               cycles
+transfer in flight when ``rst_n`` asserts      by the fourth         resets
+that has no answer in the ``pclk`` domain      ``pclk`` edge after
+                                               it (see Resets)
 =============================================  ====================  =============
 
 A PED access reaches the core with ``run`` set only where the front end's
-copy of ``run`` lags the core's, as right after ``presetn``, when the
-synchronized bit restarts from zero.
+copy of ``run`` lags the core's. That copy takes the value of a CTRL write
+before that write's transfer ends. After ``presetn`` it reads zero up to
+the fourth ``pclk`` edge after ``presetn`` rises, counted as in Edges
+across the clocks, so a PED access whose first access cycle begins by then
+reaches the core and, with ``run`` set, is refused after the handshake.
+Where ``pclk`` stops, the front end sees a change of ``run`` or of the
+core's reset made meanwhile only two ``pclk`` edges after it restarts.
 
 The core also holds PED accesses off while the lock is held. The lock ends at
 most 4 ``clk`` cycles after ``run`` clears, and the next transfer after the
 CTRL write needs at least 6 ``clk`` cycles to reach the core, so this guard
 never refuses a transfer that comes from the pins.
+
+Edges across the clocks
+-----------------------
+
+Where this note counts the edges of one clock after an edge of the other
+clock or of a reset pin, it counts at the pins. The clock trees delay
+``clk`` by 2 to 3 ns and ``pclk`` by under 1 ns at the slow corner, and
+the signal itself takes time to reach the receiving flop, so an event at
+time t on the pins is taken by the first receiving clock edge at or after
+t - w on the pins, with w from the table. A positive w means that a
+receiving edge up to w before the event still takes it, and a negative one
+that the event must lead the edge by at least -w. A receiving edge within
+0.1 ns of t - w may take it one edge later instead. That edge is the
+first edge after the event.
+
+.. list-table:: w in ns, release and corner
+   :header-rows: 1
+
+   * - event at the pins, and the edges counted after it
+     - 1.3 slow
+     - 1.3 fast
+     - 2.1 slow
+     - 2.1 fast
+     - 3.0 slow
+     - 3.0 fast
+   * - APB request (``pclk`` edge that raises it), ``clk`` edges
+     - +1.16
+     - +0.63
+     - +0.42
+     - +0.22
+     - +0.38
+     - +0.33
+   * - ``rst_n`` rising, ``clk`` edges
+     - +1.91
+     - +0.95
+     - +1.37
+     - +0.69
+     - +1.29
+     - +0.71
+   * - ``rst_n`` falling, ``pclk`` edges
+     - -3.20
+     - -1.21
+     - -1.69
+     - -0.61
+     - -2.67
+     - -0.97
+   * - ``presetn`` rising, ``pclk`` edges
+     - -0.26
+     - -0.09
+     - +0.06
+     - +0.12
+     - +0.24
+     - +0.15
+
+The figures are timed on sign-off's extraction of each hand-off layout,
+without derating or clock uncertainty (``make edge-windows``, run record
+COEF taps and the core reset crossing).
 
 Tower mask
 ----------
@@ -324,12 +392,15 @@ exact cycle, which is found from the pins as follows:
 - The front end raises its request to the core at the ``pclk`` edge that
   ends the first access cycle of the transfer, and the request passes a
   two-flop synchronizer. The core performs the access in the ``clk`` cycle c
-  that begins at the second rising ``clk`` edge after that ``pclk`` edge.
-  This holds where the previous transfer ended at least 4 ``clk`` and 3
+  that begins at the second rising ``clk`` edge after that ``pclk`` edge,
+  counted as in Edges across the clocks (row APB request).
+- This holds where the previous transfer ended at least 4 ``clk`` and 3
   ``pclk`` cycles before that ``pclk`` edge, since the front end raises a
-  new request only after the previous acknowledge has fallen. Where a
-  ``clk`` edge lies within 10 ps of that ``pclk`` edge, c can be one cycle
-  later.
+  new request only after the previous acknowledge has fallen. A reset of
+  either domain counts as the end of the previous transfer, and a transfer
+  refused at once does not count. After ``presetn`` the rule holds for
+  transfers whose first access cycle begins at or after the third ``pclk``
+  edge after ``presetn`` rises.
 - A TMASK write performed in cycle c applies to every beat on the sample
   pins in cycle c and later, and beats before cycle c use the old value.
   For tower (e, p) in beat b = p div Q, the first crossing that uses the new
@@ -351,18 +422,28 @@ Where requests meet
 - A TMASK write while running applies from an exact cycle, given under Tower
   mask. A TMASK access and a PED access at aliasing addresses, one after the
   other, each act only on their own register or memory word.
-- A WIN, COEF or SHIFT write while running applies from the cycle after it
-  reaches the core. Each window of the crossing in progress may use either
-  the old or the new value. The order is free, and exact results need the
-  write to be made with ``run`` clear.
-- A LATENCY write applies to accepts after it. A readout in progress keeps
-  the value that it started with.
+- A WIN, COEF or SHIFT write performed in cycle c applies to every crossing
+  whose beat 0 is on the pins after cycle c. A crossing with a beat on the
+  pins by cycle c whose last hit-map beat leaves after it may use either
+  value, per tower for COEF and SHIFT and per window for WIN, and none goes
+  back to the old value once it has used the new one. The time-peak test of
+  the first crossing on the new value compares it with the crossing before,
+  which may still use the old one. Exact results therefore need the write
+  to be made with ``run`` clear, once the last locked crossing has left the
+  hit pins. Releases 1.0 to 1.2 can form one Et from both COEF values
+  (see the release notes' erratum).
+- A LATENCY write performed in cycle c applies to every ``l1a`` on the pins
+  in cycle c and later. A readout in progress keeps the value that it
+  started with.
 - Ring writes and readout reads never meet, because each ring memory is
   written in two cycles of four and read only in the other two.
 - Pedestal reads by the filter and APB pedestal access never meet, because
   APB access needs ``run`` clear and the lock ended.
-- ``STATUS`` write-one-to-clear in the cycle that an error sets the same bit
-  leaves it set.
+- An error on the pins in cycle c (the sample beat for ``smp_phase_err``,
+  the ``nbr_e_*`` beat for ``nbr_frame_err``, the ``l1a`` for
+  ``l1a_overlap``) sets its ``STATUS`` bit in cycle c + 1, so a read
+  performed in cycle c + 2 or later returns it, and a write-one-to-clear
+  performed in cycle c + 1 leaves it set.
 
 Resets
 ------
@@ -373,26 +454,43 @@ reset        minimum length                what it does alone
 ``rst_n``    16 clk cycles and 4 pclk      clears every core register, the lock, the filter
              cycles, both clocks running   history, the pipelines and the readout. Memory
                                            contents are kept. Outputs go invalid in the first
-                                           cycle of the reset. Core APB accesses end with
-                                           ``pslverr`` at once while it lasts
+                                           cycle of the reset. Core APB accesses whose first
+                                           access cycle begins from the third ``pclk`` edge
+                                           after it asserts are refused at once while it
+                                           lasts
 ``presetn``  4 pclk cycles and 4 clk       clears the APB front end. A transfer in flight is
              cycles, both clocks running   performed by the core entirely or not at all. Core
                                            registers and traffic are not affected
 ===========  ============================  ====================================================
 
 Both resets assert asynchronously and are released through synchronizers.
-After ``rst_n`` rises, core accesses may still end with ``pslverr`` for up to
-2 ``clk`` and 4 ``pclk`` cycles while the release reaches the ``pclk``
-domain. After ``presetn`` rises, the first access is served normally, but a
-refusal in the first 2 ``pclk`` cycles may take up to 3 access cycles instead
-of one. With ``test_mode`` high both synchronizers are bypassed, and each
-domain leaves reset with its reset pin. A transfer in flight
-when ``rst_n`` asserts ends with ``pslverr`` within 3 ``pclk`` cycles, and the
-core may or may not have performed it.
+Edges after a reset pin are counted as in Edges across the clocks. The core
+leaves its reset at the second ``clk`` edge after ``rst_n`` rises, or with
+the pin in test mode. Up to that edge it ignores ``smp_*``, ``l1a`` and
+``nbr_e_*``, so a framing mismatch on ``nbr_e_*`` sets no error. The APB
+front end sees the core's reset only through a two-flop ``pclk``
+synchronizer, so after ``rst_n`` rises, an access whose first access cycle
+begins within 2 ``clk`` and 4 ``pclk`` cycles may still be refused at once.
+After ``presetn`` rises, the first access is served normally, but a refusal
+in the first 2 ``pclk`` cycles may take up to 3 access cycles instead of
+one. With ``test_mode`` high both synchronizers are bypassed, and each
+domain leaves reset with its reset pin.
 
-The core leaves its reset at the second ``clk`` edge after ``rst_n`` rises, or
-with the pin in test mode. Up to that edge it ignores ``smp_*``, ``l1a`` and
-``nbr_e_*``, so a framing mismatch on ``nbr_e_*`` sets no error.
+A transfer in flight when ``rst_n`` asserts ends exactly once:
+
+- A transfer whose final access cycle has begun (``pready`` high) ends as
+  answered before the reset.
+- A transfer whose answer reached the front end's acknowledge synchronizer
+  before the core's reset did ends with that answer, at the second or third
+  ``pclk`` edge after ``rst_n`` asserts. The core performed it.
+- Any other transfer ends with ``pslverr`` and zero ``prdata`` at the fourth
+  ``pclk`` edge after ``rst_n`` asserts, or the fifth where the synchronizer
+  resolves late. The core may or may not have performed it, so a write
+  refused this way may have taken effect, and a PED word so written
+  survives the reset.
+
+Releases 1.0 to 1.2 can end such a transfer otherwise (see the release
+notes' erratum).
 
 Each reset clears its outputs as soon as it asserts. They read as follows
 during the reset and after it:
@@ -405,8 +503,9 @@ output                                   reset    value
 ``hit_data``                             rst_n    zero in every cycle in which ``hit_valid`` is low
 ``nbr_w_first``, ``hit_first``           rst_n    low during the reset, afterwards meaningful only
                                                   while the matching valid is high (low until the
-                                                  first lock from release 1.3, and pulsing every
-                                                  fourth cycle before it in releases 1.0 to 1.2)
+                                                  first beat of the first lock from release 1.3,
+                                                  and pulsing every fourth cycle before it in
+                                                  releases 1.0 to 1.2)
 ``ro_valid``, ``ro_data``                rst_n    low and zero until the first readout beat
 ``ro_first``                             rst_n    low, and high only in beat 0 of a readout
 ``pready``, ``pslverr``, ``prdata``      presetn  low and zero, and afterwards nonzero only in
