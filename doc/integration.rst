@@ -114,7 +114,11 @@ reset        minimum length                              clears
 ===========  ==========================================  ==========================
 
 Memory contents survive both. The interface note gives what each reset does
-alone and the accesses that are refused around it.
+alone and the accesses that are refused around it. In the hand-offs of
+releases 1.3, 2.1 and 3.0 the APB front end sees the core reset only
+through a ``pclk`` synchronizer, so an APB transfer in flight when
+``rst_n`` asserts ends exactly once, and releases 1.0 to 1.2 can end it
+otherwise (release notes, erratum).
 
 Registers
 ---------
@@ -254,15 +258,15 @@ release 2.0's. ``make grade-handoff`` writes its files to
 - The antenna figures of each pin (gate and diffusion areas, partial metal
   and cut areas, and area ratios) come from the grade's own wires and
   buffers between the pin and its first cell. They differ from release
-  1.2's on 740 of the 768 pins, and they are part of the hand-off.
+  1.2's on 750 of the 768 pins, and they are part of the hand-off.
   The chip's antenna check must read them from the grade's LEF
   (``build/handoff_160/rtu_region.lef``) for every copy of the grade, even
   where the floorplan was made with release 1.2's LEF. ``make grade-lef``
   lists each figure that differs, pin by pin, in
   ``build/rtu_region_160/abstract/antenna_differences.csv``.
-- The grade's clock tree gives ``clk`` 1.97 ns of latency and 0.285 ns of
+- The grade's clock tree gives ``clk`` 2.02 ns of latency and 0.182 ns of
   skew at the slow corner in the region's own tree, and the flat check
-  1.84 to 2.18 ns over every sink.
+  1.84 to 2.11 ns over every sink.
 
 Release 3.0
 -----------
@@ -273,9 +277,9 @@ unchanged. ``make low-power-handoff`` writes its files to
 ``build/handoff_lp`` with the same names and a ``MANIFEST`` of their own.
 What differs for the chip:
 
-- Power. The region draws 246.8 mW at the bench's workload and 103.1 mW
-  with both clocks running and no lock (typical corner), against 279.5 mW
-  and 137.6 mW for release 1.3. The IR drop is 0.248%.
+- Power. The region draws 245.4 mW at the bench's workload and 102.0 mW
+  with both clocks running and no lock (typical corner), against 279.7 mW
+  and 137.8 mW for release 1.3. The IR drop is 0.248%.
 - Supply pins. One segment of the VDD TopMetal1 strap in the west edge
   strip, beside the ring memories, spans 292.48 to 1,151.48 um where
   release 1.3's spans 393.28 to 1,252.28 um, because the ring band stands
@@ -283,16 +287,16 @@ What differs for the chip:
 - Views. Every timing view is release 3.0's own, written from its final
   layout with sign-off's extraction of each corner. The tile's LEF and
   views change with its taller outline, while the region's abstract does
-  not. The neighbor bus between two abutted copies keeps +1.88 ns of setup
-  and +1.95 ns of hold at the slow corner and +4.73 ns and +0.69 ns at the
+  not. The neighbor bus between two abutted copies keeps +2.24 ns of setup
+  and +1.63 ns of hold at the slow corner and +4.89 ns and +0.59 ns at the
   fast one.
 - Antenna figures. They come from release 3.0's own wires and buffers
-  between each pin and its first cell and differ from release 1.3's on 741
+  between each pin and its first cell and differ from release 1.3's on 736
   of the 768 pins. The chip's antenna check must read them from release
   3.0's LEF (``build/handoff_lp/rtu_region.lef``). ``make low-power-lef``
   lists each figure that differs, pin by pin, in
   ``build/rtu_region_lp/abstract/antenna_differences.csv``.
-- Clock tree. The flat check gives 2.09 to 2.37 ns of latency and 0.276 ns
+- Clock tree. The flat check gives 2.01 to 2.30 ns of latency and 0.296 ns
   of skew at the slow corner over every flop and memory.
 - Scan. With ``scan_en`` high the new gated registers load in every cycle,
   as the interface note says for the others. The filter's bank turn needs

@@ -860,3 +860,27 @@ wires stand. One supply pin moves with the ring band: the segment of the
 west edge strip's VDD TopMetal1 strap that meets the Metal5 straps beside
 the ring memories stands 100.8 um lower than release 1.3's. Every other
 line of the abstract but the antenna figures is release 1.3's.
+
+COEF taps and core reset (releases 1.3, 2.1 and 3.0)
+----------------------------------------------------
+
+Two faults of the region's RTL are mended in the top alone, so that no tile
+changes and release 1.3 stays an ECO on release 1.2's database.
+
+- The FIR adds taps 2 and 3 a cycle after taps 0, 1 and 4, and each stage
+  reads the tile's copy of COEF in its own cycle, so a COEF write while
+  running could give one Et from two values. The top sends the fields of
+  taps 2 and 3 through one more register (``coef_late``, 8 flops), and the
+  late stage then uses the value that the early stage used.
+- The front end took the core's ready state from a synchronizer that the
+  core reset cleared at once, straight into its state and answer flops, and
+  the held answer was cleared by the same reset. The synchronizer now takes
+  the released core reset as data and only the APB reset acts on it, and
+  the held answer (``rdata``, ``err``) has no reset, so the front end sees
+  the core reset at one ``pclk`` edge in all of its flops.
+
+The top gains the COEF register with its clock leaf and chain joins, and
+synthesis forms the held answer's selection anew once its flops lose the
+reset (in release 1.3's ECO about 90 gates in and as many out). The
+crossing entries of the three releases change with the second mend, and
+releases 1.0 to 1.2 keep theirs with the fault as their reason.

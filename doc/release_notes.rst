@@ -8,6 +8,31 @@ run at 150 MHz and share one tile, and release 3.0 has a tile of its own. Releas
 final database of the release before them, so the ports, pins and outline
 stay as in release 1.0.
 
+COEF taps and core reset
+------------------------
+
+The hand-offs of releases 1.3, 2.1 and 3.0 carry two mends to the region,
+in the patch eco/coef_reset, which applies after eco/lock_phase:
+
+- The fields of COEF taps 2 and 3 reach the tiles one ``clk`` cycle after
+  the others, through eight flops in the region, so every Et takes all five
+  taps from one COEF value. The tiles are unchanged.
+- The APB front end sees the core's reset only through a two-flop ``pclk``
+  synchronizer that the APB reset alone acts on, and the held answer has
+  no reset. A transfer in flight when ``rst_n`` asserts ends exactly once,
+  with its answer where that answer reached the ``pclk`` domain first and
+  otherwise with ``pslverr`` by the fourth ``pclk`` edge (Region trigger
+  unit interface, section Resets).
+
+Release 1.3 takes the mends in its ECO on release 1.2's final database, so
+its ports, pins, outline, released cells and abstract stay as they were.
+Releases 2.1 and 3.0 lay out their regions again with the same flows. The
+run record COEF taps and the core reset crossing gives the faults, the
+tests and the runs. Releases 1.0 to 1.2 carry both faults (see the
+erratum below), and so do hand-offs of releases 1.3, 2.1 and 3.0 whose
+MANIFEST names a commit without eco/coef_reset, which came in with
+``80f7257``.
+
 Release 3.0
 -----------
 
@@ -29,29 +54,29 @@ and eco/lock_phase. Its record is the run record Low-power base (release
      - release 1.3
      - release 3.0
    * - power, typical, workload: tile; region
-     - 48.1 mW; 279.5 mW
-     - 39.4 mW; 246.8 mW (goals 40.5 mW and 250 mW)
+     - 48.1 mW; 279.7 mW
+     - 39.4 mW; 245.4 mW (goals 40.5 mW and 250 mW)
    * - power, typical, idle (both clocks, no lock): tile; region
-     - 28.3 mW; 137.6 mW
-     - 19.9 mW; 103.1 mW
+     - 28.3 mW; 137.8 mW
+     - 19.9 mW; 102.0 mW
    * - setup, slow corner: tile; region
-     - +0.154 ns; +0.184 ns
-     - +0.142 ns; +0.528 ns
+     - +0.154 ns; +0.149 ns
+     - +0.142 ns; +0.155 ns
    * - hold, every corner and mode: tile; region
-     - +0.054 ns; +0.075 ns
-     - +0.075 ns; +0.060 ns
+     - +0.054 ns; +0.063 ns
+     - +0.075 ns; +0.058 ns
    * - clock slew at typical: tile; region
-     - 97 ps; 107 ps
-     - 137 ps; 101 ps
+     - 97 ps; 115 ps
+     - 137 ps; 92 ps
    * - flat check, setup slow / hold fast; latency and skew at slow
-     - +0.182 / +0.077 ns; 2.47 to 2.87 ns, 0.402 ns
-     - +0.260 / +0.060 ns; 2.09 to 2.37 ns, 0.276 ns
+     - +0.188 / +0.063 ns; 2.47 to 3.05 ns, 0.582 ns
+     - +0.155 / +0.058 ns; 2.01 to 2.30 ns, 0.296 ns
    * - views, slow / typical / fast (loaded)
-     - 13.4 / 7.9 / 5.0 ps (13.7 / 8.2 / 4.6)
-     - 12.7 / 6.7 / 5.1 ps (11.0 / 6.8 / 5.1)
+     - 13.3 / 7.9 / 5.1 ps (13.6 / 8.2 / 4.5)
+     - 12.3 / 6.9 / 3.9 ps (12.8 / 7.4 / 3.8)
    * - two copies, slow setup / hold, fast setup / hold
      - +2.52 / +1.56, +4.98 / +0.53 ns
-     - +1.88 / +1.95, +4.73 / +0.69 ns
+     - +2.24 / +1.63, +4.89 / +0.59 ns
    * - tile outline; utilization at the floorplan, placed, routed
      - 320 x 2,268 um; 61.74%, 66.67%, 68.71%
      - 320 x 2,358.72 um; 61.98%, 66.67%, 69.92%
@@ -79,31 +104,30 @@ after a scan shift, so no core reset is needed for it.
 The picture is release 3.0's tile with each register coloured by the gate
 that clocks it, grey for the free clock and black for the gates (``make
 low-power-picture``). The differential simulation compares release 3.0's
-RTL with release 1.3's on every bench run, 815,336 cycles with no mismatch
+RTL with release 1.3's on every bench run, 815,496 cycles with no mismatch
 (``make low-power-diff``).
 
 The abstract equals release 1.3's in outline, pins, layers and
 obstructions (``make low-power-lef``). One supply pin line differs: the
 segment of the west edge strip's VDD TopMetal1 strap that meets the
 Metal5 straps beside the ring memories moves 100.8 um down with the ring
-band. The antenna figures of 741 of its 768 pins differ, because they
+band. The antenna figures of 736 of its 768 pins differ, because they
 come from release 3.0's own port wiring, and the chip reads them from
 release 3.0's LEF (Region trigger unit integration notes, section Release
 3.0). ``make low-power-handoff`` writes the hand-off to
 ``build/handoff_lp``.
 
-``make signoff`` on a clean checkout of ``20452e4`` gave **SIGNOFF
+``make signoff`` in the development tree at ``85305f7`` gave **SIGNOFF
 PASS** with ``--record`` for both configurations of release 3.0 (28 and 30
-checks passed), as for the eight of releases 1.0 to 2.1, and every project
-check passed. The record is ``f75e452``, and ``make release`` on it gave
-SIGNOFF PASS with ``--release`` for all ten configurations (29 and 31
-checks passed for release 3.0's), with nothing open.
+checks passed), and every project check of the release passed in the same
+run. ``make release`` was not run on this record.
 
-Outside the sign-off command, the kit's whole DRC deck gives release 3.0's
-hand-off GDS the same two open groups as every earlier release (memory pins
-off grid, density without fill), and a stricter copy of the kit's antenna
-deck finds no marker (run records DRC with the kit's extra rules and
-Antennas with a stricter copy of the kit's deck).
+Outside the sign-off command, a stricter copy of the kit's antenna deck
+finds no marker on release 3.0's hand-off GDS (run record Antennas with a
+stricter copy of the kit's deck). The kit's whole DRC deck gave the layout
+before the COEF and reset mends the same two open groups as every earlier
+release (memory pins off grid, density without fill) and was not run on
+the mended one (run record DRC with the kit's extra rules).
 
 Release 2.1
 -----------
@@ -124,29 +148,29 @@ grade and of the lock phase fix.
      - release 2.1
    * - setup, slow corner, ``func`` / ``shift``
      - +0.255 / +0.255 ns
-     - +0.239 / +0.346 ns
+     - +0.181 / +0.661 ns
    * - hold, fast corner
      - +0.030 ns
-     - +0.037 ns
+     - +0.065 ns
    * - power (typical, bench workload, goal 310 mW)
      - 298.4 mW
-     - 298.9 mW
+     - 298.8 mW
    * - clock slew at typical
      - 90 ps
-     - 129 ps
+     - 91 ps
    * - flat check, setup slow / hold fast
      - +0.253 / +0.028 ns
-     - +0.238 / +0.037 ns
+     - +0.182 / +0.026 ns
    * - views, slow / typical / fast
      - 8.1 / 8.4 / 7.3 ps
-     - 30.4 / 18.6 / 13.6 ps
+     - 10.2 / 5.8 / 5.6 ps
    * - coverage, mutants of the tile; of the region
      - not judged (stopped by the fault)
      - 100%, 100%, 27 of 30, 20 of 20; 100%, 100%, 29 of 30, 20 of 20
 
 The grade's abstract equals release 1.2's in outline, pins, layers,
 obstructions and supply pins (``make grade-lef``). Its antenna figures come
-from its own port wiring and differ on 740 of 768 pins, so the chip reads
+from its own port wiring and differ on 750 of 768 pins, so the chip reads
 them from the grade's LEF (Region trigger unit integration notes, section
 The 160 MHz grade). The region's layout took eight runs to close on the
 new RTL, which the run record of the 160 MHz grade lists.
@@ -158,15 +182,18 @@ new RTL, which the run record of the 160 MHz grade lists.
 The picture is the final layout of release 2.1's region (``make
 grade-picture``).
 
-The same run gave **SIGNOFF PASS** with ``--record`` for ``rtu_tile_160``
-(28 passed) and ``rtu_region_160`` (30), and passed the grade's project
-checks: flat timing (+0.238 ns, +0.037 ns), the views (30.4, 18.6 and
-13.6 ps, loaded 29.7, 19.1 and 14.0 ps), two abutted copies at 6.25 ns
-(+2.47 / +1.12 ns slow, +4.71 / +0.40 ns fast), the floorplan and chain
-check, equivalence of both levels and the abstract's comparison with
-release 1.2's. ``make release`` on the record's commit ``1e6da86`` gave
-SIGNOFF PASS with ``--release`` for both (29 and 31 checks passed), with
-nothing open.
+With the COEF and reset mends the region was laid out again by the same
+flow, with its hold stage at 0.07 ns so that the project's flat check of
+the sample inputs holds too (run record COEF taps and the core reset
+crossing). ``make signoff`` in the development tree at ``85305f7`` gave
+``rtu_tile_160`` SIGNOFF PASS with ``--record`` (28 passed), and after the
+hold stage of ``fdaf6f1`` ``rtu_region_160`` gave SIGNOFF PASS with
+``--record`` (30). The grade's project checks passed on that layout: flat
+timing (+0.182 ns, +0.026 ns), the views (10.2, 5.8 and 5.6 ps, loaded
+10.1, 6.6 and 6.2 ps), two abutted copies at 6.25 ns (+1.71 / +1.32 ns
+slow, +4.45 / +0.45 ns fast), the floorplan and chain check, equivalence of
+both levels and the abstract's comparison with release 1.2's. ``make
+release`` was not run on this record.
 
 Release 2.0
 -----------
@@ -202,34 +229,36 @@ equals release 1.2's byte for byte. The views are in
      - release 1.3
    * - setup, slow corner, ``func`` / ``shift``
      - +0.180 / +0.267 ns
-     - +0.184 / +0.320 ns
+     - +0.149 / +0.215 ns
    * - hold, fast corner
      - +0.077 ns
-     - +0.075 ns
+     - +0.063 ns
    * - clock slew at typical
      - 106 ps
-     - 107 ps
+     - 115 ps
    * - static IR drop
      - 0.327%
      - 0.327%
    * - power (typical, bench workload)
      - 279.2 mW
-     - 279.5 mW
+     - 279.7 mW
    * - cells of the top
      - 17,946
-     - 18,016 placed (94 added, 24 removed, 0 moved, 0 resized)
+     - 18,047 placed (221 added, 116 removed, 0 moved, 0 resized)
    * - flat check, setup slow / hold fast
      - +0.178 / +0.077 ns
-     - +0.182 / +0.077 ns
+     - +0.188 / +0.063 ns
    * - coverage, mutants (patched RTL and bench)
      - 100%, 100%; 30 of 30, 20 of 20
      - 100%, 100%; 29 of 30, 20 of 20
 
 The run record Lock phase fix (release 1.3) gives the search of every unit
 that frames beats, the drain's derivation, the runs that fail on release
-1.2's RTL and the patch against its estimate. The patch has 94 cells
-against a bound of 100: 5 flops, 46 gates, 2 taps, 3 clock leaves and 38
-repair buffers. For the chip, release 1.3 changes the lock rule at the
+1.2's RTL and the patch against its estimate. With the COEF and reset
+mends the ECO adds 221 cells against a bound of 250: 134 of the patch (13
+flops with their gates, taps, 5 clock leaves and a scan output buffer), 84
+repair buffers and 3 hold cells. 10 of its cells take a larger size in the
+setup stage (run record COEF taps and the core reset crossing). For the chip, release 1.3 changes the lock rule at the
 pins (no new lock within 32 cycles of the last locked crossing's end),
 ``nbr_w_first`` and ``hit_first`` before the first lock, the frame check of
 an unlocked copy, and the views' numbers. Ports, pins, registers and
@@ -249,7 +278,13 @@ patched RTL and the abstract's byte equality with release 1.2's.
 The record is committed in ``1e6da86``, and ``make release`` on that commit
 ran all eight configurations with ``--release`` against it. It gave SIGNOFF
 PASS for all eight, ``rtu_tile_lock_phase`` (29 passed) and
-``rtu_region_lock_phase`` (32) among them, with nothing open.
+``rtu_region_lock_phase`` (32) among them, with nothing open. With the COEF
+and reset mends, ``make signoff`` in the development tree at ``85305f7``
+gave ``rtu_tile_lock_phase`` SIGNOFF PASS again (28 passed) and
+``rtu_region_lock_phase`` every check but its goal on cells added, and
+after that goal (``d9e0782``) the region gave SIGNOFF PASS with
+``--record`` (31 passed). The table above gives the mended release, whose
+project checks all passed. ``make release`` was not run on that record.
 
 .. image:: images/rtu_region_lock_phase.png
    :alt: new cells of the lock phase ECO
@@ -534,6 +569,28 @@ crossings to drain:
 
 Release 1.3 removes the fault at its cause (see above).
 
+Erratum for releases 1.0 to 1.2: COEF taps and the core reset
+-------------------------------------------------------------
+
+Releases 1.0 to 1.2 have two further faults, which the hand-offs of
+releases 1.3, 2.1 and 3.0 mend (see COEF taps and core reset above).
+
+- Each tile's filter sums taps 0, 1 and 4 one cycle before taps 2 and 3,
+  and takes each part's COEF fields from its own copy in that cycle. A COEF
+  write while running can therefore give a tower one Et whose taps come
+  from the old and the new value. With samples 5 and 0 in turn and COEF
+  changing from 0x11111 (Et 15) to 0xFFFFF (Et 225), the kept Et can read
+  155. Write COEF only with ``run`` clear, once the last locked crossing
+  has left the hit pins, as the interface already asks for exact results.
+- The APB front end sees the core's reset through a synchronizer that the
+  core reset clears at once, with no further stage, and the held answer is
+  cleared by the same reset. An ``rst_n`` that asserts close to a ``pclk``
+  edge during a transfer can end it with OKAY and a partly zeroed
+  ``prdata``, with ``pslverr`` and a nonzero ``prdata``, or with OKAY for a
+  write that the core dropped, followed by a second ``pready``. Software
+  should make no APB access while ``rst_n`` may assert, or read back the
+  registers and PED words written around a core reset.
+
 Hand-off files
 --------------
 
@@ -611,20 +668,24 @@ exceptions and its routed layout's slack, routing, constraints and frozen
 items, and proves its final and synthesized netlists equal to the patched
 RTL. For the 160 MHz grade it builds both levels through routing and the
 hold stage, runs the sign-off command before and after routing on each,
-runs the region's bench at 6.25 ns, and proves both final netlists.
+runs the region's bench at 6.25 ns, and proves both final netlists. For
+release 3.0 it does the same at 6.666 ns and runs the differential
+simulation against release 1.3. The directed tests of the COEF write and
+of a core reset during an APB transfer run on the RTL of releases 1.3 and
+3.0, and fail on release 1.3's RTL without the mends.
 
 The benches and the grade run beside the layout steps, and their output
-follows at the end. The run ends with a line ``N passed, N failed, of 41
+follows at the end. The run ends with a line ``N passed, N failed, of 56
 steps``, and passes only with every step passed. On a clean clone of
-``0e9c353`` it took 31.5 minutes and wrote 15 GB under ``build/``. CI stops
-at once with less than 18 GB free there.
+``85305f7`` it took 51 minutes beside ``make signoff`` and wrote 20 GB
+under ``build/``. CI stops at once with less than 24 GB free there.
 
 ``make signoff`` rebuilds every result from the committed files, the three
 ECOs and both levels of the grade included. It writes the hand-off of each
 release and checks that every manifest names the clean commit checked out,
-signs off the eight configurations with ``--record``, each tile before its
+signs off the ten configurations with ``--record``, each tile before its
 region, and runs the project's checks on every release. ``make release``
-then runs the eight configurations with ``--release`` against that record,
+then runs the ten configurations with ``--release`` against that record,
 four at a time, the tiles first. ``make all`` builds without the sign-off
 runs. A stage reruns only when the content of its inputs changes. The
 project's own sign-off checks run with ``make -f signoff/checks.mk
@@ -678,3 +739,6 @@ check-signoff-scripts``.
      - ``grade`` (both levels to GDS), ``grade-handoff``, ``grade-lef``,
        ``grade-equivalence``, ``grade-floorplan``, ``grade-checks``,
        ``grade-picture``
+   * - releases 1.3, 2.1 and 3.0, without a level
+     - ``edge-windows`` (the windows of the interface's Edges across the
+       clocks, from each hand-off's extraction)

@@ -458,3 +458,43 @@ this file.
      - 0 markers in each (kit's deck on 3.0: 0)
      - 
      - Antennas with a stricter copy of the kit's deck
+   * - release 1.3 ECO with the mends, run A
+     - rtu_region_lock_phase
+     - routed, sign-off slack
+     - -0.410
+     - 
+     - 
+     - 
+     - 
+     - 
+     - COEF taps and the core reset crossing
+   * - release 1.3 ECO with the mends, run C
+     - rtu_region_lock_phase
+     - sign-off, setup and hold stages
+     - +0.149
+     - 0
+     - +0.063 fast
+     - 
+     - 0
+     - 221 cells added, 116 removed; power 279.7 mW
+     - COEF taps and the core reset crossing
+   * - release 2.1 region with the mends
+     - rtu_region_160
+     - sign-off, hold stage at 0.07 ns
+     - +0.181
+     - 0
+     - +0.065 fast
+     - 
+     - 0
+     - power 298.8 mW; flat +0.182 / +0.026
+     - COEF taps and the core reset crossing
+   * - release 3.0 region with the mends
+     - rtu_region_lp
+     - sign-off, setup and hold stages
+     - +0.155
+     - 0
+     - +0.058 fast
+     - 
+     - 0
+     - power 245.4 mW; flat +0.155 / +0.058, skew 0.296
+     - COEF taps and the core reset crossing

@@ -1,6 +1,40 @@
 Sign-off
 ========
 
+The record holds releases 1.3, 2.1 and 3.0 with the COEF and reset mends.
+``make signoff`` in the development tree at ``85305f7`` rebuilt what the
+mends changed, found each hand-off manifest naming ``85305f7``, and ran
+``signoff run ... --record`` on the ten configurations. Release 1.3's
+region then ran again after its goal (``d9e0782``) and release 2.1's after
+its hold stage (``fdaf6f1``), each with ``--record``:
+
+::
+
+  SIGNOFF PASS rtu_tile: 28 passed; not applicable: frozen, macros, rebuilt, levels, faults, record
+  SIGNOFF PASS rtu_region: 30 passed; not applicable: frozen, rebuilt, faults, record
+  SIGNOFF PASS rtu_region_tower_mask: 31 passed; not applicable: rebuilt, faults, record
+  SIGNOFF PASS rtu_region_timing_eco: 31 passed; not applicable: rebuilt, faults, record
+  SIGNOFF PASS rtu_tile_lock_phase: 28 passed; not applicable: frozen, macros, rebuilt, levels, faults, record
+  SIGNOFF FAIL rtu_region_lock_phase (not signed off): 30 passed; failed: goals; not applicable: rebuilt, faults, record
+          fail cells_added: 221 (at most 200)
+  SIGNOFF PASS rtu_tile_160: 28 passed; not applicable: frozen, macros, rebuilt, levels, faults, record
+  SIGNOFF PASS rtu_region_160: 30 passed; not applicable: frozen, rebuilt, faults, record
+  SIGNOFF PASS rtu_tile_lp: 28 passed; not applicable: frozen, macros, rebuilt, levels, faults, record
+  SIGNOFF PASS rtu_region_lp: 30 passed; not applicable: frozen, rebuilt, faults, record
+  RECORD PASS 10 configurations
+
+  after d9e0782:  SIGNOFF PASS rtu_region_lock_phase: 31 passed; not applicable: rebuilt, faults, record
+  after fdaf6f1:  SIGNOFF PASS rtu_region_160: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+The rows of releases 1.0 to 1.2 and of the four tiles came out equal to
+the record before. The project's flat check of release 2.1 at ``85305f7``
+missed hold by 14.5 ps and passed after ``fdaf6f1`` (+0.026 ns); every
+other project check passed. ``make release`` was not run on this record.
+The run record COEF taps and the core reset crossing gives the figures.
+
+Record of release 3.0
+---------------------
+
 All ten configurations, releases 1.0 to 3.0, were signed off with ``make
 signoff`` on a clean checkout of commit ``20452e4`` (``build/`` empty),
 which rebuilt every level, ECO, the grade and release 3.0, wrote every
