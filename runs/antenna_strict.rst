@@ -119,5 +119,46 @@ outside make), also found no marker, in 47 minutes beside CI. Beyond the
 copy it can mark only nets with a diffusion joined whose ratios reach the
 protected limits (20,000 for metal, 500 for vias).
 
+Hand-offs with the COEF and reset mends
+---------------------------------------
+
+The hand-offs were written again with the mends, and each GDS was run
+again, one thread each beside ``make signoff`` (release 2.1's on four
+threads after its hold stage). Releases 1.0 to 1.2 keep their layouts, and
+their GDS differ from the ones above only in the dates that the merge
+writes. Every run found no marker.
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - GDS SHA-256
+     - run
+     - markers
+   * - 1.0
+     - ``16f46840…``
+     - 24 min
+     - 0
+   * - 1.1
+     - ``1ea2e0a0…``
+     - 25 min
+     - 0
+   * - 1.2
+     - ``88a15815…``
+     - 26 min
+     - 0
+   * - 1.3
+     - ``e92a3a31…``
+     - 29 min
+     - 0
+   * - 2.1
+     - ``81c5e883…``
+     - 28 min
+     - 0
+   * - 3.0
+     - ``02ee3417…``
+     - 30 min
+     - 0
+
 Not run: the kit's deck as shipped on the GDS of releases 1.0 to 2.1, and
 release 2.0's GDS, which was not kept.
