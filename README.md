@@ -195,7 +195,7 @@ gives their versions and the step that each runs.
 | designs/ | the top, sources, clocks and bench of each level |
 | constraints/ | SDC for each level and mode, and the flow's own |
 | flow/ | floorplan, pins, power grid, scan, clock tree, antenna, ECO, hand-off and checks of each level, the tower mask, timing and lock phase ECOs, the 160 MHz grade, release 3.0 |
-| eco/ | the patches of releases 1.1, 1.3 and 3.0 to the RTL, model and bench |
+| eco/ | the patches of releases 1.1, 1.3 and 3.0 to the RTL, model and bench, and the COEF and reset mends of releases 1.3, 2.1 and 3.0 |
 | signoff/ | sign-off configurations, locked limits, open items, the project's own checks |
 | runs/ | the run table, the recorded sign-off figures and a record of each run that decided something |
 | tools/ | everything that names the tools |
