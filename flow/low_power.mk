@@ -1,8 +1,9 @@
 # RELEASE 3.0: THE LOW-POWER BASE
 # Both levels laid out anew at 150 MHz from release 1.3's RTL with the
 # patches of eco/lock_phase_fix and eco/low_power applied after those of
-# eco/tower_mask, eco/lock_phase and eco/coef_reset. The reference tree of the differential
-# simulation takes the same patches but the low-power RTL patch. Each level
+# eco/tower_mask, eco/lock_phase, eco/coef_reset and eco/core_ready. The
+# reference tree of the differential simulation takes the same patches but
+# the low-power RTL patch. Each level
 # is made in a make of its own, without the settings that this make exports
 # for its own level.
 LOW_POWER := $(ROOT)/build/rtu_lp

@@ -118,7 +118,7 @@ reason = "the APB reset pin, asserted at once and released by its synchronizer"
 scheme = "synchroniser"
 from = ["u_core_reset.stage2"]
 to = ["u_core_ready_sync.stage1"]
-reason = "the released core reset as a level into pclk, through a synchronizer that only the APB reset acts on and whose output is the front end's only view of the core's reset"
+reason = "the released core reset as a level into pclk, through a synchronizer that no reset clears, which follows the core reset while presetn holds the front end and whose output is the front end's only view of the core's reset"
 
 [[crossing]]
 scheme = "qualified"

@@ -21,7 +21,7 @@ for tree in "$release_13" "$release_30"; do
   [ -f "$tree/done" ] && [ -d "$tree/rtl" ] || fail "$tree is missing, run make lock-phase-source low-power-source"
 done
 for file in "$memories/RM_IHPSG13_1P_core_behavioral_bm_bist.v" "$memories/RM_IHPSG13_1P_256x64_c2_bm_bist.v" \
-  tests/models/sg13g2_slgcp_1.sv tests/core_reset_tb.sv eco/coef_reset/rtl.patch; do
+  tests/models/sg13g2_slgcp_1.sv tests/core_reset_tb.sv eco/coef_reset/rtl.patch eco/core_ready/rtl.patch; do
   [ -f "$file" ] || fail "$file is missing"
 done
 
@@ -35,6 +35,8 @@ done
 cp -r "$release_13/rtl" "$build/release_13/" || fail "$release_13/rtl could not be copied"
 cp -r "$release_30/rtl" "$build/release_30/" || fail "$release_30/rtl could not be copied"
 cp -r "$release_13/rtl" "$build/unmended/" || fail "$release_13/rtl could not be copied"
+patch -R -p1 -s --no-backup-if-mismatch -d "$build/unmended" < eco/core_ready/rtl.patch \
+  || fail "eco/core_ready/rtl.patch does not come out of $release_13/rtl"
 patch -R -p1 -s --no-backup-if-mismatch -d "$build/unmended" < eco/coef_reset/rtl.patch \
   || fail "eco/coef_reset/rtl.patch does not come out of $release_13/rtl"
 

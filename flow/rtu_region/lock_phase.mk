@@ -1,14 +1,15 @@
 # RELEASE 1.3: LOCK PHASE
 # The ECO's RTL, model and bench are release 1.1's with the patches of
-# eco/lock_phase and eco/coef_reset applied after those of eco/tower_mask,
-# in a copy of the tree under its own build folder. The 160 MHz grade of
-# release 2.1 and release 3.0 read the same copy.
+# eco/lock_phase, eco/coef_reset and eco/core_ready applied after those of
+# eco/tower_mask, in a copy of the tree under its own build folder. The
+# 160 MHz grade of release 2.1 and release 3.0 read the same copy.
 LOCK_PHASE := $(ROOT)/build/rtu_region_lock_phase
 LOCK_PHASE_SRC := $(LOCK_PHASE)/src
 LOCK_PHASE_RTL := flow/rtu_region/lock_phase_rtl_files.txt
 LOCK_PHASE_PATCHES := $(TOWER_MASK_PATCHES) \
   $(wildcard $(addprefix eco/lock_phase/,rtl.patch model.patch bench.patch)) \
-  $(wildcard $(addprefix eco/coef_reset/,rtl.patch model.patch bench.patch))
+  $(wildcard $(addprefix eco/coef_reset/,rtl.patch model.patch bench.patch)) \
+  $(wildcard $(addprefix eco/core_ready/,rtl.patch model.patch bench.patch))
 
 .PHONY: lock-phase-source
 lock-phase-source: $(LOCK_PHASE_SRC)/done
