@@ -71,6 +71,7 @@ benches() {
   step ring-recovery tests/run_ring_recovery.sh
   step coef-write tests/run_coef_write.sh
   step core-reset tests/run_core_reset.sh
+  step apb-release tests/run_apb_release.sh
 }
 benches > build/check/benches.out 2>&1 &
 benches_pid=$!
@@ -180,7 +181,7 @@ cat build/check/low_power.out
 echo "build/ now holds $(du -sh build/ | cut -f1)"
 
 # A step that left no verdict counts as failed.
-expected=56
+expected=57
 passed=$(grep -c '^PASS ' "$results")
 failed=$(grep -c '^FAIL ' "$results")
 echo "failed: $(grep '^FAIL ' "$results" | cut -d' ' -f2 | tr '\n' ' ')"
