@@ -117,7 +117,14 @@ lock-phase-frozen-check: $(LOCK_PHASE_ECO)/patch.txt
 # antennas, fill.
 LOCK_PHASE_SETUP_MARGIN := 0.1
 LOCK_PHASE_DENSITY := 0.75
-LOCK_PHASE_VARS := LOCK_PHASE_SETUP_MARGIN LOCK_PHASE_DENSITY FILL_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+
+# The last layout keeps the second layout's spots, which are legal. Placed
+# again, its new cells landed up to 1.9 mm from them: three registers
+# 0.7 mm from the clock leaf planned beside them, and the tie of the held
+# answer's reset pins.
+LOCK_PHASE_KEEP_SPOTS := 1
+LOCK_PHASE_VARS := LOCK_PHASE_SETUP_MARGIN LOCK_PHASE_DENSITY LOCK_PHASE_KEEP_SPOTS FILL_CELLS MIN_ROUTING_LAYER \
+  MAX_ROUTING_LAYER
 
 lock_phase_session = ECO_SDC=$(abspath $(FLOW_SDC)) ECO_SLOW_LIBS="$(lib_slow)" ECO_FAST_LIBS="$(lib_fast)" \
   ECO_SETUP_MARGIN=$(LOCK_PHASE_SETUP_MARGIN) ECO_DENSITY=$(LOCK_PHASE_DENSITY) PLATFORM_DIR=$(PLATFORM_DIR) \
@@ -129,8 +136,8 @@ $(LOCK_PHASE_ECO)/routed.stamp: $(LOCK_PHASE_ECO)/patch.stamp FORCE
 
 $(LOCK_PHASE_ECO)/routed.odb: $(LOCK_PHASE_ECO)/patch.txt $(LOCK_PHASE_ECO)/routed.stamp
 	mkdir -p $(LOCK_PHASE_LOGS)
-	DB_IN=$(LOCK_PHASE_START).odb ECO_PATCH=$< ECO_OUT=$(LOCK_PHASE_ECO)/routed $(lock_phase_session) \
-	  > $(LOCK_PHASE_LOGS)/routed.log 2>&1 || { tail $(LOCK_PHASE_LOGS)/routed.log; exit 1; }
+	ECO_KEEP_SPOTS=$(LOCK_PHASE_KEEP_SPOTS) DB_IN=$(LOCK_PHASE_START).odb ECO_PATCH=$< ECO_OUT=$(LOCK_PHASE_ECO)/routed \
+	  $(lock_phase_session) > $(LOCK_PHASE_LOGS)/routed.log 2>&1 || { tail $(LOCK_PHASE_LOGS)/routed.log; exit 1; }
 	@grep -E "FLW-030|^worst slack|^tns" $(LOCK_PHASE_LOGS)/routed.log
 
 $(LOCK_PHASE_ECO)/routed.def $(LOCK_PHASE_ECO)/routed.v $(LOCK_PHASE_ECO)/routed.added: $(LOCK_PHASE_ECO)/routed.odb ;
@@ -138,7 +145,9 @@ $(LOCK_PHASE_ECO)/routed.def $(LOCK_PHASE_ECO)/routed.v $(LOCK_PHASE_ECO)/routed
 # SETUP
 # Misses on sign-off's own slow-corner parasitics of the routed ECO are
 # mended on the ECO's own cells: each one that drives a missing path takes
-# the next size of its function.
+# the next size of its function, and a released driver that is weak for its
+# load gets a buffer. The stage also gives each pin of a tie its own.
+# Nothing is sized where sign-off finds no miss.
 LOCK_PHASE_SETUP_SIGNOFF := $(LOCK_PHASE)/setup_signoff
 LOCK_PHASE_SETUP_SPEF := $(LOCK_PHASE_SETUP_SIGNOFF)/parasitics/slow_1p08V_125C.spef
 
@@ -149,11 +158,13 @@ $(LOCK_PHASE_SETUP_SPEF): $(LOCK_PHASE_ECO)/routed.odb
 	test -s $@
 
 $(LOCK_PHASE_ECO)/setup.odb: $(LOCK_PHASE_SETUP_SPEF) flow/rtu_region/lock_phase_setup.tcl
-	DB_IN=$(LOCK_PHASE_ECO)/routed.odb ECO_ADDED=$(LOCK_PHASE_ECO)/routed.added ECO_LIBS="$(lib_slow)" \
+	slack=$$($(PYTHON) -c 'import json, sys; print(json.load(open(sys.argv[1]))["figures"]["setup_slack_ns"])' \
+	  $(LOCK_PHASE_SETUP_SIGNOFF)/report.json) || exit 1; \
+	ECO_SIGNOFF_SLACK=$$slack DB_IN=$(LOCK_PHASE_ECO)/routed.odb ECO_ADDED=$(LOCK_PHASE_ECO)/routed.added ECO_LIBS="$(lib_slow)" \
 	  ECO_SDC=$(abspath $(FLOW_SDC)) ECO_SPEF=$< ECO_OUT=$(LOCK_PHASE_ECO)/setup PLATFORM_DIR=$(PLATFORM_DIR) \
 	  $(PNR_BATCH) $(ROOT)/flow/rtu_region/lock_phase_setup.tcl > $(LOCK_PHASE_LOGS)/setup.log 2>&1 \
 	  || { tail $(LOCK_PHASE_LOGS)/setup.log; exit 1; }
-	@grep -E "FLW-0311|^sized|^worst slack|^tns" $(LOCK_PHASE_LOGS)/setup.log
+	@grep -E "FLW-031|^sized|^buffered|^tie|^worst slack|^tns" $(LOCK_PHASE_LOGS)/setup.log
 
 $(LOCK_PHASE_ECO)/setup.def: $(LOCK_PHASE_ECO)/setup.odb ;
 

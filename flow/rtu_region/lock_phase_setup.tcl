@@ -15,6 +15,14 @@ report_tns -digits 4
 set misses [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 -slack_max 0]
 utl::info FLW 312 "lock phase setup: [llength $misses] endpoints miss on the sign-off extraction"
 
+# Sign-off's own timer decides whether anything misses at all. This timer
+# read the same parasitics 0.17 ns more pessimistically, and sizing
+# on its word once turned +0.051 ns at sign-off into -0.023 ns.
+if {$::env(ECO_SIGNOFF_SLACK) >= 0} {
+  set misses {}
+  utl::info FLW 313 "lock phase setup: sign-off finds no miss ($::env(ECO_SIGNOFF_SLACK) ns), no repair"
+}
+
 # The ECO's own cells that drive a point of a missing path
 set added [dict create]
 set added_list [open $::env(ECO_ADDED)]
@@ -94,6 +102,97 @@ foreach inst [lsort [dict keys $drivers]] {
     puts "sized $inst from [$master getName] to $next"
   }
 }
+
+# TIES
+# A tie of the patch can hold pins spread over the region (the reset pins
+# of the held answer's flops and of the core ready synchronizer), where its
+# one net gave them up to 2.9 ns of slew. Each pin gets its own tie beside
+# it.
+set ties 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![dict exists $added [$inst getName]] || ![regexp {^sg13g2_tie(hi|lo)$} [$master getName]]} {
+    continue
+  }
+  foreach output [$inst getITerms] {
+    set net [$output getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm getInst] ne $inst} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] < 2} {
+      continue
+    }
+    set pin [[$output getMTerm] getName]
+    foreach load $loads {
+      set tie [odb::dbInst_create $block $master lock_phase_tie_$ties]
+      set tie_net [odb::dbNet_create $block lock_phase_tie_net_$ties]
+      $tie_net setSigType SIGNAL
+      $tie setLocation {*}[[$load getInst] getLocation]
+      $tie setPlacementStatus PLACED
+      $load disconnect
+      $load connect $tie_net
+      [$tie findITerm $pin] connect $tie_net
+      incr ties
+    }
+    puts "tie [$inst getName] split over [llength $loads] pins"
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    break
+  }
+}
+
+# Released drivers keep their sizes, so one on a missing path with over
+# 50 fF of load for each unit of drive gets a new buffer beside it (a
+# buf_1 of the APB read-back at 85 fF, where the ECO's routes made its net
+# longer).
+set weak [dict create]
+foreach path $misses {
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    set name [get_full_name $pin]
+    set slash [string last "/" $name]
+    if {$slash < 0 || [get_property $pin direction] ne "output"} {
+      continue
+    }
+    set inst [get_cells -of_objects $pin]
+    if {[dict exists $added [get_full_name $inst]]} {
+      continue
+    }
+    set cell [get_lib_cells -quiet -of_objects $inst]
+    if {$cell eq "" || ![regexp {^sg13g2_.*_(\d+)$} [get_name $cell] -> drive]} {
+      continue
+    }
+    set net [get_nets -of_objects $pin]
+    set load [$net capacitance [sta::cmd_scene] max]
+    if {$load > 50e-15 * $drive} {
+      set size 16
+      foreach candidate {2 4 8 16} {
+        if {$load <= 50e-15 * $candidate} {
+          set size $candidate
+          break
+        }
+      }
+      dict set weak [get_full_name $net] [list $net $inst sg13g2_buf_$size]
+    }
+  }
+}
+set count 0
+dict for {name driver} $weak {
+  lassign $driver net inst cell
+  set box [[sta::sta_to_db_inst $inst] getBBox]
+  insert_buffer -buffer_cell $cell -net $net \
+    -location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]] \
+    -buffer_name lock_phase_setup_buffer_$count -net_name lock_phase_setup_net_$count
+  puts "buffered $name after [get_full_name $inst] with $cell"
+  incr count
+}
+
 detailed_placement
 check_placement -verbose
 foreach inst $released {
@@ -106,6 +205,9 @@ report_worst_slack -max -digits 4
 set changed [dict create]
 dict for {name place} $places {
   set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    continue
+  }
   if {[list [[$inst getMaster] getName] {*}[$inst getLocation]] ne $place} {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]

@@ -161,9 +161,12 @@ proc lock_released {status} {
 
 # New cells start beside what they connect to, and the global placer
 # spreads them over the free sites around there, because hundreds of them
-# start on a few spots.
+# start on a few spots. A patch whose spots come from an earlier layout of
+# the same cells can keep them (ECO_KEEP_SPOTS).
 lock_released LOCKED
-global_placement -incremental -skip_io -density $::env(ECO_DENSITY) -keep_resize_below_overflow 0
+if {![info exists ::env(ECO_KEEP_SPOTS)] || !$::env(ECO_KEEP_SPOTS)} {
+  global_placement -incremental -skip_io -density $::env(ECO_DENSITY) -keep_resize_below_overflow 0
+}
 
 # Joins, taps and clock leaves belong beside the released cell or net that
 # they serve, so they go back to their spots before legalizing.
