@@ -9,6 +9,14 @@ source [file join [file dirname [info script]] reset_tree.tcl]
 # to the hold stage after routing, which reads sign-off's parasitics.
 set_false_path -hold -through [get_pins -of_objects [get_cells u_tile*] -filter "direction == output"]
 
+# HOLD FROM THE CORE RESET
+# Repair at global route once put 0.8 ns of delay cells at the root of the
+# core reset tree, which every recovery path of the region passes, and the
+# release missed recovery at the slow corner by 65 ps. Without them,
+# sign-off had given every removal path of the region 0.28 ns or more, so
+# the paths from the reset synchronizer are left to the hold stage too.
+set_false_path -hold -from [get_cells u_core_reset.stage2*]
+
 # MEMORY CLOCK PINS
 # The tree builder could not keep its slew aim in this placement, built for
 # 2.6 times it and left four ring memories on an inv_4 leaf at 214 ps. The

@@ -11,6 +11,9 @@ RTL_LIST := flow/rtu_region/lock_phase_rtl_files.txt
 # the hold stage keeps the sample inputs clear of that as well.
 ECO_HOLD_MARGIN := 0.07
 
+# The clock tree stage sources the grade's own scripts.
+STAGE_FILES_cts = flow/rtu_region_160/cts.tcl flow/rtu_region_160/reset_tree.tcl
+
 # The patched RTL is a copy made by the release 1.3 rules.
 $(STAMPS)/synth: $(ROOT)/build/rtu_region_lock_phase/src/done
 
