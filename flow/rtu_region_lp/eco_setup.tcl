@@ -65,10 +65,14 @@ foreach path $paths {
     if {[get_property $pin direction] ne "output"} {
       continue
     }
+    set inst [get_cells -of_objects $pin]
+    set cell [get_lib_cells -quiet -of_objects $inst]
+    if {$cell eq ""} {
+      continue
+    }
     set net [get_nets -of_objects $pin]
     set load [$net capacitance [sta::cmd_scene] max]
-    set inst [get_cells -of_objects $pin]
-    set master [get_property [get_lib_cells -of_objects $inst] name]
+    set master [get_property $cell name]
     if {![regexp {_(\d+)$} $master -> drive] || $load <= 50e-15 * $drive} {
       continue
     }
