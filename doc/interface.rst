@@ -281,9 +281,10 @@ seen in the ``pclk`` domain
 LATENCY write with L outside 4 to 120          after the handshake   apb
 PED access that reaches the core while         after the handshake   apb
 ``run`` is set
-transfer in flight when ``rst_n`` asserts      by the fourth         resets
+transfer in flight when ``rst_n`` asserts      at the fourth         resets
 that has no answer in the ``pclk`` domain      ``pclk`` edge after
-                                               it (see Resets)
+                                               it, or the fifth
+                                               (see Resets)
 =============================================  ====================  =============
 
 A PED access reaches the core with ``run`` set only where the front end's
@@ -311,8 +312,7 @@ time t on the pins is taken by the first receiving clock edge at or after
 t - w on the pins, with w from the table. A positive w means that a
 receiving edge up to w before the event still takes it, and a negative one
 that the event must lead the edge by at least -w. A receiving edge within
-0.1 ns of t - w may take it one edge later instead. That edge is the
-first edge after the event.
+0.1 ns of t - w, on either side, may or may not take it.
 
 .. list-table:: w in ns, release and corner
    :header-rows: 1
@@ -469,14 +469,17 @@ leaves its reset at the second ``clk`` edge after ``rst_n`` rises, or with
 the pin in test mode. Up to that edge it ignores ``smp_*``, ``l1a`` and
 ``nbr_e_*``, so a framing mismatch on ``nbr_e_*`` sets no error. The APB
 front end sees the core's reset only through a two-flop ``pclk``
-synchronizer, so after ``rst_n`` rises, an access whose first access cycle
-begins within 2 ``clk`` and 4 ``pclk`` cycles may still be refused at once.
-After ``presetn`` rises, the first access is served normally, but a refusal
-in the first 2 ``pclk`` cycles may take up to 3 access cycles instead of
-one. With ``test_mode`` high both synchronizers are bypassed, and each
-domain leaves reset with its reset pin.
+synchronizer that no reset clears, and that follows the core's reset
+while ``presetn`` holds the front end. After ``rst_n`` rises, an access
+whose first access cycle begins within 2 ``clk`` and 4 ``pclk`` cycles may
+still be refused at once. After ``presetn`` rises, the first access is
+served normally, but a refusal in the first 2 ``pclk`` cycles may take up
+to 3 access cycles instead of one. With ``test_mode`` high both reset
+synchronizers are bypassed, and each domain leaves reset with its reset
+pin.
 
-A transfer in flight when ``rst_n`` asserts ends exactly once:
+A transfer in flight when ``rst_n`` asserts, or whose first access cycle
+begins by the second ``pclk`` edge after it, ends exactly once:
 
 - A transfer whose final access cycle has begun (``pready`` high) ends as
   answered before the reset.

@@ -875,9 +875,12 @@ changes and release 1.3 stays an ECO on release 1.2's database.
 - The front end took the core's ready state from a synchronizer that the
   core reset cleared at once, straight into its state and answer flops, and
   the held answer was cleared by the same reset. The synchronizer now takes
-  the released core reset as data and only the APB reset acts on it, and
-  the held answer (``rdata``, ``err``) has no reset, so the front end sees
-  the core reset at one ``pclk`` edge in all of its flops.
+  the released core reset as data and no reset acts on it, and the held
+  answer (``rdata``, ``err``) has no reset, so the front end sees the core
+  reset at one ``pclk`` edge in all of its flops. Because the synchronizer
+  keeps sampling while ``presetn`` holds the front end, the front end
+  leaves its reset with the core's state already loaded and never decides
+  on a reset value.
 
 The top gains the COEF register with its clock leaf and chain joins, and
 synthesis forms the held answer's selection anew once its flops lose the

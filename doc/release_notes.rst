@@ -12,26 +12,31 @@ COEF taps and core reset
 ------------------------
 
 The hand-offs of releases 1.3, 2.1 and 3.0 carry two mends to the region,
-in the patch eco/coef_reset, which applies after eco/lock_phase:
+in the patches eco/coef_reset and eco/core_ready, which apply after
+eco/lock_phase:
 
 - The fields of COEF taps 2 and 3 reach the tiles one ``clk`` cycle after
   the others, through eight flops in the region, so every Et takes all five
   taps from one COEF value. The tiles are unchanged.
 - The APB front end sees the core's reset only through a two-flop ``pclk``
-  synchronizer that the APB reset alone acts on, and the held answer has
-  no reset. A transfer in flight when ``rst_n`` asserts ends exactly once,
-  with its answer where that answer reached the ``pclk`` domain first and
-  otherwise with ``pslverr`` by the fourth ``pclk`` edge (Region trigger
-  unit interface, section Resets).
+  synchronizer that no reset clears, and the held answer has no reset. The
+  synchronizer follows the core's reset while ``presetn`` holds the front
+  end, so no transfer is taken while the core is in reset. A transfer in
+  flight when ``rst_n`` asserts ends exactly once, with its answer where
+  that answer reached the ``pclk`` domain first and otherwise with
+  ``pslverr`` by the fifth ``pclk`` edge (Region trigger unit interface,
+  section Resets).
 
 Release 1.3 takes the mends in its ECO on release 1.2's final database, so
 its ports, pins, outline, released cells and abstract stay as they were.
 Releases 2.1 and 3.0 lay out their regions again with the same flows. The
-run record COEF taps and the core reset crossing gives the faults, the
-tests and the runs. Releases 1.0 to 1.2 carry both faults (see the
-erratum below), and so do hand-offs of releases 1.3, 2.1 and 3.0 whose
-MANIFEST names a commit without eco/coef_reset, which came in with
-``80f7257``.
+run records COEF taps and the core reset crossing and Core ready after
+the APB reset give the faults, the tests and the runs. Releases 1.0 to
+1.2 carry the first two faults of the erratum below. Hand-offs of
+releases 1.3, 2.1 and 3.0 whose MANIFEST names a commit without
+eco/coef_reset (which came in with ``80f7257``) carry the first two, and
+those whose MANIFEST names a commit without eco/core_ready carry the
+third.
 
 Release 3.0
 -----------
@@ -569,11 +574,13 @@ crossings to drain:
 
 Release 1.3 removes the fault at its cause (see above).
 
-Erratum for releases 1.0 to 1.2: COEF taps and the core reset
--------------------------------------------------------------
+Erratum: COEF taps and the resets
+---------------------------------
 
-Releases 1.0 to 1.2 have two further faults, which the hand-offs of
-releases 1.3, 2.1 and 3.0 mend (see COEF taps and core reset above).
+Releases 1.0 to 1.2 have the first two faults below, and earlier
+hand-offs of releases 1.3, 2.1 and 3.0 the third (see COEF taps and core
+reset above for which hand-offs). The current hand-offs of releases 1.3,
+2.1 and 3.0 mend all three.
 
 - Each tile's filter sums taps 0, 1 and 4 one cycle before taps 2 and 3,
   and takes each part's COEF fields from its own copy in that cycle. A COEF
@@ -590,6 +597,16 @@ releases 1.3, 2.1 and 3.0 mend (see COEF taps and core reset above).
   write that the core dropped, followed by a second ``pready``. Software
   should make no APB access while ``rst_n`` may assert, or read back the
   registers and PED words written around a core reset.
+- In hand-offs of releases 1.3, 2.1 and 3.0 with eco/coef_reset and
+  without eco/core_ready, the APB reset sets the front end's copy of the
+  core's ready state to ready, and the copy first loads the core's state
+  at the third ``pclk`` edge after ``presetn`` rises. With both resets
+  asserted and ``presetn`` released first, a transfer whose first access
+  cycle begins in that time is taken while the core is in reset, and may
+  end with ``pslverr`` late or after the core, out of its reset by then,
+  has performed it. Release ``rst_n`` at least 4 ``pclk`` cycles before
+  ``presetn``, or make no APB access in the first 4 ``pclk`` cycles after
+  ``presetn`` rises.
 
 Hand-off files
 --------------
