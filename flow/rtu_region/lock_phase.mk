@@ -147,7 +147,8 @@ $(LOCK_PHASE_ECO)/routed.def $(LOCK_PHASE_ECO)/routed.v $(LOCK_PHASE_ECO)/routed
 # mended on the ECO's own cells: each one that drives a missing path takes
 # the next size of its function, and a released driver that is weak for its
 # load gets a buffer. The stage also gives each pin of a tie its own.
-# Nothing is sized where sign-off finds no miss.
+# Nothing is sized where sign-off finds no path under the ECO's goal, which
+# is the repair's margin.
 LOCK_PHASE_SETUP_SIGNOFF := $(LOCK_PHASE)/setup_signoff
 LOCK_PHASE_SETUP_SPEF := $(LOCK_PHASE_SETUP_SIGNOFF)/parasitics/slow_1p08V_125C.spef
 
@@ -160,7 +161,7 @@ $(LOCK_PHASE_SETUP_SPEF): $(LOCK_PHASE_ECO)/routed.odb
 $(LOCK_PHASE_ECO)/setup.odb: $(LOCK_PHASE_SETUP_SPEF) flow/rtu_region/lock_phase_setup.tcl
 	slack=$$($(PYTHON) -c 'import json, sys; print(json.load(open(sys.argv[1]))["figures"]["setup_slack_ns"])' \
 	  $(LOCK_PHASE_SETUP_SIGNOFF)/report.json) || exit 1; \
-	ECO_SIGNOFF_SLACK=$$slack DB_IN=$(LOCK_PHASE_ECO)/routed.odb ECO_ADDED=$(LOCK_PHASE_ECO)/routed.added ECO_LIBS="$(lib_slow)" \
+	ECO_SIGNOFF_SLACK=$$slack ECO_SETUP_MARGIN=$(LOCK_PHASE_SETUP_MARGIN) DB_IN=$(LOCK_PHASE_ECO)/routed.odb ECO_ADDED=$(LOCK_PHASE_ECO)/routed.added ECO_LIBS="$(lib_slow)" \
 	  ECO_SDC=$(abspath $(FLOW_SDC)) ECO_SPEF=$< ECO_OUT=$(LOCK_PHASE_ECO)/setup PLATFORM_DIR=$(PLATFORM_DIR) \
 	  $(PNR_BATCH) $(ROOT)/flow/rtu_region/lock_phase_setup.tcl > $(LOCK_PHASE_LOGS)/setup.log 2>&1 \
 	  || { tail $(LOCK_PHASE_LOGS)/setup.log; exit 1; }

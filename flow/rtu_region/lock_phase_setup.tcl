@@ -15,12 +15,12 @@ report_tns -digits 4
 set misses [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 -slack_max 0]
 utl::info FLW 312 "lock phase setup: [llength $misses] endpoints miss on the sign-off extraction"
 
-# Sign-off's own timer decides whether anything misses at all. This timer
-# read the same parasitics 0.17 ns more pessimistically, and sizing
-# on its word once turned +0.051 ns at sign-off into -0.023 ns.
-if {$::env(ECO_SIGNOFF_SLACK) >= 0} {
+# Sign-off's own run decides whether anything is under the ECO's setup
+# goal at all. This timer reads the same parasitics up to 0.17 ns more
+# pessimistically, so its misses cover the paths under the goal there.
+if {$::env(ECO_SIGNOFF_SLACK) >= $::env(ECO_SETUP_MARGIN)} {
   set misses {}
-  utl::info FLW 313 "lock phase setup: sign-off finds no miss ($::env(ECO_SIGNOFF_SLACK) ns), no repair"
+  utl::info FLW 313 "lock phase setup: sign-off finds no path under the goal ($::env(ECO_SIGNOFF_SLACK) ns), no repair"
 }
 
 # The ECO's own cells that drive a point of a missing path
@@ -41,7 +41,7 @@ foreach path $misses {
     }
     set inst [string range $name 0 [expr {$slash - 1}]]
     if {[dict exists $added $inst]} {
-      dict set drivers $inst 1
+      dict set drivers $inst [[get_nets -of_objects $pin] capacitance [sta::cmd_scene] max]
     }
   }
 }
@@ -75,24 +75,33 @@ global_route -start_incremental
 
 # REPAIR
 # The repair of release 1.1's stage found no change worth its area on this
-# ECO's paths, so each of the ECO's own cells that drives a missing path
-# takes the next size of its function instead.
+# ECO's paths. Each of the ECO's own cells that drives a missing path with
+# over 30 fF of load for each unit of drive takes the smallest size of its
+# function that has 30 fF a unit. Taking the next size of every such cell
+# once loaded their drivers more than it gained and lost 0.074 ns.
 set places [dict create]
 foreach inst [$block getInsts] {
   if {[dict exists $added [$inst getName]]} {
     dict set places [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
   }
 }
-foreach inst [lsort [dict keys $drivers]] {
+dict for {inst load} $drivers {
   set master [[$block findInst $inst] getMaster]
   set base [regsub {_[0-9]+$} [$master getName] ""]
   set drive [lindex [regexp -inline {_([0-9]+)$} [$master getName]] 1]
+  if {$drive eq "" || $load <= 30e-15 * $drive} {
+    continue
+  }
   set next ""
   set next_drive 0
   foreach cell [get_lib_cells ${base}_*] {
     set size [lindex [regexp -inline {_([0-9]+)$} [get_name $cell]] 1]
-    if {$size ne "" && [regsub {_[0-9]+$} [get_name $cell] ""] eq $base && $size > $drive
-        && ($next eq "" || $size < $next_drive)} {
+    if {$size eq "" || [regsub {_[0-9]+$} [get_name $cell] ""] ne $base || $size <= $drive} {
+      continue
+    }
+    set enough [expr {$load <= 30e-15 * $size}]
+    set next_enough [expr {$next ne "" && $load <= 30e-15 * $next_drive}]
+    if {$next eq "" || ($enough && (!$next_enough || $size < $next_drive)) || (!$enough && !$next_enough && $size > $next_drive)} {
       set next [get_name $cell]
       set next_drive $size
     }
