@@ -325,37 +325,37 @@ that the event must lead the edge by at least -w. A receiving edge within
      - 3.0 slow
      - 3.0 fast
    * - APB request (``pclk`` edge that raises it), ``clk`` edges
-     - +1.16
-     - +0.63
-     - +0.42
-     - +0.22
+     - +1.19
+     - +0.64
+     - +0.87
      - +0.38
-     - +0.33
+     - -2.09
+     - -0.66
    * - ``rst_n`` rising, ``clk`` edges
-     - +1.91
+     - +1.92
      - +0.95
-     - +1.37
-     - +0.69
-     - +1.29
-     - +0.71
+     - +1.43
+     - +0.64
+     - +1.88
+     - +0.89
    * - ``rst_n`` falling, ``pclk`` edges
-     - -3.20
-     - -1.21
-     - -1.69
-     - -0.61
-     - -2.67
-     - -0.97
+     - -3.45
+     - -1.51
+     - -3.18
+     - -1.23
+     - -1.86
+     - -0.71
    * - ``presetn`` rising, ``pclk`` edges
      - -0.26
      - -0.09
-     - +0.06
-     - +0.12
-     - +0.24
-     - +0.15
+     - -0.23
+     - -0.01
+     - +0.19
+     - +0.14
 
 The figures are timed on sign-off's extraction of each hand-off layout,
 without derating or clock uncertainty (``make edge-windows``, run record
-COEF taps and the core reset crossing).
+Core ready after the APB reset).
 
 Tower mask
 ----------

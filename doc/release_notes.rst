@@ -687,14 +687,14 @@ RTL. For the 160 MHz grade it builds both levels through routing and the
 hold stage, runs the sign-off command before and after routing on each,
 runs the region's bench at 6.25 ns, and proves both final netlists. For
 release 3.0 it does the same at 6.666 ns and runs the differential
-simulation against release 1.3. The directed tests of the COEF write and
-of a core reset during an APB transfer run on the RTL of releases 1.3 and
-3.0, and fail on release 1.3's RTL without the mends.
+simulation against release 1.3. The directed tests of the COEF write, of
+a core reset during an APB transfer and of a write across the release of
+both resets run on the RTL of releases 1.3 and 3.0, and fail on release
+1.3's RTL without the mends.
 
 The benches and the grade run beside the layout steps, and their output
-follows at the end. The run ends with a line ``N passed, N failed, of 56
-steps``, and passes only with every step passed. On a clean clone of
-``85305f7`` it took 51 minutes beside ``make signoff`` and wrote 20 GB
+follows at the end. The run ends with a line ``N passed, N failed, of 57
+steps``, and passes only with every step passed. It writes about 20 GB
 under ``build/``. CI stops at once with less than 24 GB free there.
 
 ``make signoff`` rebuilds every result from the committed files, the three
