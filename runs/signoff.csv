@@ -20,55 +20,55 @@ rtu_region_160,bench_cycles_per_crossing,4
 rtu_region_160,bench_traffic_from_ns,62956.8
 rtu_region_160,bench_traffic_to_ns,75456.8
 rtu_region_160,bench_trigger_latency_cycles,27
-rtu_region_160,cell_area_um2,340062
+rtu_region_160,cell_area_um2,344578
 rtu_region_160,core_area_um2,6.18043e+06
 rtu_region_160,die_area_um2,6.2208e+06
-rtu_region_160,excepted_endpoints,6958
+rtu_region_160,excepted_endpoints,6952
 rtu_region_160,exceptions,12
-rtu_region_160,hold_slack_ns,0.065236
+rtu_region_160,hold_slack_ns,0.069642
 rtu_region_160,max_delays_ns,26.25
 rtu_region_160,period_ns,6.25
-rtu_region_160,power_mw,298.752
-rtu_region_160,setup_slack_ns,0.181356
-rtu_region_160,synth_cells,7355
-rtu_region_160,timed_endpoints,24330
-rtu_region_160,wire_length_um,2.79761e+06
+rtu_region_160,power_mw,297.764
+rtu_region_160,setup_slack_ns,0.155318
+rtu_region_160,synth_cells,7368
+rtu_region_160,timed_endpoints,24325
+rtu_region_160,wire_length_um,2.72289e+06
 rtu_region_lock_phase,bench_cycles_per_crossing,4
 rtu_region_lock_phase,bench_traffic_from_ns,62980.9
 rtu_region_lock_phase,bench_traffic_to_ns,76312.9
 rtu_region_lock_phase,bench_trigger_latency_cycles,27
-rtu_region_lock_phase,cell_area_um2,345788
+rtu_region_lock_phase,cell_area_um2,346676
 rtu_region_lock_phase,core_area_um2,6.18043e+06
 rtu_region_lock_phase,die_area_um2,6.2208e+06
-rtu_region_lock_phase,excepted_endpoints,6956
+rtu_region_lock_phase,excepted_endpoints,6952
 rtu_region_lock_phase,exceptions,12
-rtu_region_lock_phase,hold_slack_ns,0.063155
+rtu_region_lock_phase,hold_slack_ns,0.076985
 rtu_region_lock_phase,max_delays_ns,26.666
 rtu_region_lock_phase,period_ns,6.666
-rtu_region_lock_phase,power_mw,279.742
-rtu_region_lock_phase,setup_slack_ns,0.149179
-rtu_region_lock_phase,synth_cells,7332
-rtu_region_lock_phase,timed_endpoints,24329
-rtu_region_lock_phase,wire_length_um,2.71839e+06
+rtu_region_lock_phase,power_mw,279.86
+rtu_region_lock_phase,setup_slack_ns,0.089657
+rtu_region_lock_phase,synth_cells,7330
+rtu_region_lock_phase,timed_endpoints,24325
+rtu_region_lock_phase,wire_length_um,2.74584e+06
 rtu_region_lp,bench_cycles_per_crossing,4
 rtu_region_lp,bench_idle_from_ns,62887.5
 rtu_region_lp,bench_idle_to_ns,68220.3
 rtu_region_lp,bench_traffic_from_ns,68380.3
 rtu_region_lp,bench_traffic_to_ns,81712.3
 rtu_region_lp,bench_trigger_latency_cycles,27
-rtu_region_lp,cell_area_um2,335397
+rtu_region_lp,cell_area_um2,342415
 rtu_region_lp,core_area_um2,6.18043e+06
 rtu_region_lp,die_area_um2,6.2208e+06
-rtu_region_lp,excepted_endpoints,6958
+rtu_region_lp,excepted_endpoints,6954
 rtu_region_lp,exceptions,12
-rtu_region_lp,hold_slack_ns,0.057542
+rtu_region_lp,hold_slack_ns,0.060694
 rtu_region_lp,max_delays_ns,26.666
 rtu_region_lp,period_ns,6.666
-rtu_region_lp,power_mw,245.428
-rtu_region_lp,setup_slack_ns,0.155126
-rtu_region_lp,synth_cells,7316
-rtu_region_lp,timed_endpoints,24338
-rtu_region_lp,wire_length_um,2.64883e+06
+rtu_region_lp,power_mw,246.238
+rtu_region_lp,setup_slack_ns,0.240403
+rtu_region_lp,synth_cells,7340
+rtu_region_lp,timed_endpoints,24334
+rtu_region_lp,wire_length_um,2.75115e+06
 rtu_region_timing_eco,bench_cycles_per_crossing,4
 rtu_region_timing_eco,bench_traffic_from_ns,62967.5
 rtu_region_timing_eco,bench_traffic_to_ns,76299.5

@@ -1,7 +1,50 @@
 Sign-off
 ========
 
-The record holds releases 1.3, 2.1 and 3.0 with the COEF and reset mends.
+The record holds releases 1.3, 2.1 and 3.0 with the COEF and reset mends
+and the core ready mend. ``make signoff`` on a clean checkout of commit
+``57ac6ae`` (``build/`` empty) rebuilt every level, ECO, the grade and
+release 3.0, wrote every hand-off (``make handoff-commit`` found each
+manifest naming ``57ac6ae``) and ran ``signoff run ... --record`` on the ten
+configurations, three at a time, the tiles first, in 199 minutes beside a
+CI run and the stricter antenna check:
+
+::
+
+  rtu_tile: SIGNOFF PASS rtu_tile: 28 passed; not applicable: frozen, macros, rebuilt, levels, faults, record
+  rtu_region: SIGNOFF PASS rtu_region: 30 passed; not applicable: frozen, rebuilt, faults, record
+  rtu_region_tower_mask: SIGNOFF PASS rtu_region_tower_mask: 31 passed; not applicable: rebuilt, faults, record
+  rtu_region_timing_eco: SIGNOFF PASS rtu_region_timing_eco: 31 passed; not applicable: rebuilt, faults, record
+  rtu_tile_lock_phase: SIGNOFF PASS rtu_tile_lock_phase: 28 passed; not applicable: frozen, macros, rebuilt, levels, faults, record
+  rtu_region_lock_phase: SIGNOFF OPEN rtu_region_lock_phase (not signed off): 30 passed; open: goals; not applicable: rebuilt, faults, record
+  rtu_tile_160: SIGNOFF PASS rtu_tile_160: 28 passed; not applicable: frozen, macros, rebuilt, levels, faults, record
+  rtu_region_160: SIGNOFF PASS rtu_region_160: 30 passed; not applicable: frozen, rebuilt, faults, record
+  rtu_tile_lp: SIGNOFF PASS rtu_tile_lp: 28 passed; not applicable: frozen, macros, rebuilt, levels, faults, record
+  rtu_region_lp: SIGNOFF PASS rtu_region_lp: 30 passed; not applicable: frozen, rebuilt, faults, record
+  RECORD PASS 10 configurations
+
+Release 1.3's region is not signed off: its ECO's own goal on setup slack
+(at least 0.100 ns) reads +0.090 ns, listed in ``signoff/pending``; every
+other item passed. The rows of releases 1.0 to 1.2 and of the four tiles
+came out equal to the record before, and ``runs/signoff.csv`` changed only
+in the rows of the three mended regions. Every project check of every
+release passed in the same run (flat, views, abutment, TopMetal2, four-state
+simulation, floorplan and chains, scan shift, equivalence, abstracts,
+release 3.0's differential simulation over 815,336 cycles, idle power, the
+two-copy lock and the ring recovery), and ``make signoff`` ended with
+status 2 on release 1.3's verdict. ``make release`` was not run on this
+record. The run record Core ready after the APB reset gives the figures.
+
+::
+
+  GDS of the hand-offs (SHA-256, first 16 digits), MANIFEST commit 57ac6ae
+  release 1.0  6e6fdc85fd41785b    release 1.3  1849e154e7dbf659
+  release 1.1  d77f33bf2c1f38c4    release 2.1  8cc33d8e136ce745
+  release 1.2  300d307f41e3d91a    release 3.0  aae8f483924dfdcb
+
+Earlier record of the COEF and reset mends
+------------------------------------------
+
 ``make signoff`` in the development tree at ``85305f7`` rebuilt what the
 mends changed, found each hand-off manifest naming ``85305f7``, and ran
 ``signoff run ... --record`` on the ten configurations. Release 1.3's
