@@ -258,7 +258,7 @@ release 2.0's. ``make grade-handoff`` writes its files to
 - The antenna figures of each pin (gate and diffusion areas, partial metal
   and cut areas, and area ratios) come from the grade's own wires and
   buffers between the pin and its first cell. They differ from release
-  1.2's on 750 of the 768 pins, and they are part of the hand-off.
+  1.2's on 747 of the 768 pins, and they are part of the hand-off.
   The chip's antenna check must read them from the grade's LEF
   (``build/handoff_160/rtu_region.lef``) for every copy of the grade, even
   where the floorplan was made with release 1.2's LEF. ``make grade-lef``
@@ -277,8 +277,8 @@ unchanged. ``make low-power-handoff`` writes its files to
 ``build/handoff_lp`` with the same names and a ``MANIFEST`` of their own.
 What differs for the chip:
 
-- Power. The region draws 245.4 mW at the bench's workload and 102.0 mW
-  with both clocks running and no lock (typical corner), against 279.7 mW
+- Power. The region draws 246.2 mW at the bench's workload and 102.3 mW
+  with both clocks running and no lock (typical corner), against 279.9 mW
   and 137.8 mW for release 1.3. The IR drop is 0.248%.
 - Supply pins. One segment of the VDD TopMetal1 strap in the west edge
   strip, beside the ring memories, spans 292.48 to 1,151.48 um where
@@ -291,7 +291,7 @@ What differs for the chip:
   and +1.63 ns of hold at the slow corner and +4.89 ns and +0.59 ns at the
   fast one.
 - Antenna figures. They come from release 3.0's own wires and buffers
-  between each pin and its first cell and differ from release 1.3's on 736
+  between each pin and its first cell and differ from release 1.3's on 744
   of the 768 pins. The chip's antenna check must read them from release
   3.0's LEF (``build/handoff_lp/rtu_region.lef``). ``make low-power-lef``
   lists each figure that differs, pin by pin, in

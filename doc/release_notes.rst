@@ -59,29 +59,29 @@ and eco/lock_phase. Its record is the run record Low-power base (release
      - release 1.3
      - release 3.0
    * - power, typical, workload: tile; region
-     - 48.1 mW; 279.7 mW
-     - 39.4 mW; 245.4 mW (goals 40.5 mW and 250 mW)
+     - 48.1 mW; 279.9 mW
+     - 39.4 mW; 246.2 mW (goals 40.5 mW and 250 mW)
    * - power, typical, idle (both clocks, no lock): tile; region
      - 28.3 mW; 137.8 mW
-     - 19.9 mW; 102.0 mW
+     - 19.9 mW; 102.3 mW
    * - setup, slow corner: tile; region
-     - +0.154 ns; +0.149 ns
-     - +0.142 ns; +0.155 ns
+     - +0.154 ns; +0.090 ns
+     - +0.142 ns; +0.240 ns
    * - hold, every corner and mode: tile; region
-     - +0.054 ns; +0.063 ns
-     - +0.075 ns; +0.058 ns
+     - +0.054 ns; +0.077 ns
+     - +0.075 ns; +0.061 ns
    * - clock slew at typical: tile; region
-     - 97 ps; 115 ps
-     - 137 ps; 92 ps
+     - 97 ps; 121 ps
+     - 137 ps; 88 ps
    * - flat check, setup slow / hold fast; latency and skew at slow
-     - +0.188 / +0.063 ns; 2.47 to 3.05 ns, 0.582 ns
-     - +0.155 / +0.058 ns; 2.01 to 2.30 ns, 0.296 ns
+     - +0.089 / +0.077 ns; 2.47 to 2.87 ns, 0.404 ns
+     - +0.238 / +0.031 ns; 2.54 to 2.75 ns, 0.216 ns
    * - views, slow / typical / fast (loaded)
-     - 13.3 / 7.9 / 5.1 ps (13.6 / 8.2 / 4.5)
-     - 12.3 / 6.9 / 3.9 ps (12.8 / 7.4 / 3.8)
+     - 13.8 / 8.0 / 5.0 ps (14.1 / 8.3 / 4.5)
+     - 13.7 / 12.2 / 12.7 ps (13.9 / 11.0 / 11.8)
    * - two copies, slow setup / hold, fast setup / hold
      - +2.52 / +1.56, +4.98 / +0.53 ns
-     - +2.24 / +1.63, +4.89 / +0.59 ns
+     - +2.07 / +1.83, +4.83 / +0.69 ns
    * - tile outline; utilization at the floorplan, placed, routed
      - 320 x 2,268 um; 61.74%, 66.67%, 68.71%
      - 320 x 2,358.72 um; 61.98%, 66.67%, 69.92%
@@ -116,7 +116,7 @@ The abstract equals release 1.3's in outline, pins, layers and
 obstructions (``make low-power-lef``). One supply pin line differs: the
 segment of the west edge strip's VDD TopMetal1 strap that meets the
 Metal5 straps beside the ring memories moves 100.8 um down with the ring
-band. The antenna figures of 736 of its 768 pins differ, because they
+band. The antenna figures of 744 of its 768 pins differ, because they
 come from release 3.0's own port wiring, and the chip reads them from
 release 3.0's LEF (Region trigger unit integration notes, section Release
 3.0). ``make low-power-handoff`` writes the hand-off to
@@ -153,29 +153,29 @@ grade and of the lock phase fix.
      - release 2.1
    * - setup, slow corner, ``func`` / ``shift``
      - +0.255 / +0.255 ns
-     - +0.181 / +0.661 ns
+     - +0.155 / +0.369 ns
    * - hold, fast corner
      - +0.030 ns
-     - +0.065 ns
+     - +0.070 ns
    * - power (typical, bench workload, goal 310 mW)
      - 298.4 mW
-     - 298.8 mW
+     - 297.8 mW
    * - clock slew at typical
      - 90 ps
-     - 91 ps
+     - 93 ps
    * - flat check, setup slow / hold fast
      - +0.253 / +0.028 ns
-     - +0.182 / +0.026 ns
+     - +0.154 / +0.046 ns
    * - views, slow / typical / fast
      - 8.1 / 8.4 / 7.3 ps
-     - 10.2 / 5.8 / 5.6 ps
+     - 10.3 / 6.6 / 3.8 ps
    * - coverage, mutants of the tile; of the region
      - not judged (stopped by the fault)
      - 100%, 100%, 27 of 30, 20 of 20; 100%, 100%, 29 of 30, 20 of 20
 
 The grade's abstract equals release 1.2's in outline, pins, layers,
 obstructions and supply pins (``make grade-lef``). Its antenna figures come
-from its own port wiring and differ on 750 of 768 pins, so the chip reads
+from its own port wiring and differ on 747 of 768 pins, so the chip reads
 them from the grade's LEF (Region trigger unit integration notes, section
 The 160 MHz grade). The region's layout took eight runs to close on the
 new RTL, which the run record of the 160 MHz grade lists.
@@ -234,25 +234,25 @@ equals release 1.2's byte for byte. The views are in
      - release 1.3
    * - setup, slow corner, ``func`` / ``shift``
      - +0.180 / +0.267 ns
-     - +0.149 / +0.215 ns
+     - +0.090 / +0.090 ns (the ECO's goal of 0.100 ns is open)
    * - hold, fast corner
      - +0.077 ns
-     - +0.063 ns
+     - +0.077 ns
    * - clock slew at typical
      - 106 ps
-     - 115 ps
+     - 121 ps
    * - static IR drop
      - 0.327%
      - 0.327%
    * - power (typical, bench workload)
      - 279.2 mW
-     - 279.7 mW
+     - 279.9 mW
    * - cells of the top
      - 17,946
-     - 18,047 placed (221 added, 116 removed, 0 moved, 0 resized)
+     - 18,133 placed (237 added, 49 removed, 0 moved, 0 resized)
    * - flat check, setup slow / hold fast
      - +0.178 / +0.077 ns
-     - +0.188 / +0.063 ns
+     - +0.089 / +0.077 ns
    * - coverage, mutants (patched RTL and bench)
      - 100%, 100%; 30 of 30, 20 of 20
      - 100%, 100%; 29 of 30, 20 of 20

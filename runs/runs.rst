@@ -498,3 +498,73 @@ this file.
      - 0
      - power 245.4 mW; flat +0.155 / +0.058, skew 0.296
      - COEF taps and the core reset crossing
+   * - release 1.3 ECO with core ready, run D
+     - rtu_region_lock_phase
+     - routed, sign-off slack
+     - -0.139
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Core ready after the APB reset
+   * - release 1.3 ECO with core ready, run E
+     - rtu_region_lock_phase
+     - setup stage, buffers after weak drivers
+     - +0.095
+     - 0
+     - +0.077 fast
+     - 
+     - 
+     - clock slew 241 ps, reset pin slew 2.86 ns over limits
+     - Core ready after the APB reset
+   * - release 1.3 ECO with core ready, run G
+     - rtu_region_lock_phase
+     - last layout on kept spots, ties split
+     - +0.052
+     - 0
+     - +0.077 fast
+     - 
+     - 0
+     - every sign-off item but the 0.1 ns goal
+     - Core ready after the APB reset
+   * - release 1.3 ECO with core ready, run J
+     - rtu_region_lock_phase
+     - setup stage sizes by load
+     - +0.090
+     - 0
+     - +0.077 fast
+     - 
+     - 
+     - 237 cells added, 49 removed; goal 0.1 ns open
+     - Core ready after the APB reset
+   * - release 2.1 region with core ready, R1
+     - rtu_region_160
+     - routed, sign-off slack
+     - +0.155
+     - 
+     - 
+     - 
+     - 
+     - recovery -0.065 (delay cells at the reset root)
+     - Core ready after the APB reset
+   * - release 2.1 region with core ready, R2
+     - rtu_region_160
+     - sign-off, hold stage
+     - +0.155
+     - 0
+     - +0.070 fast
+     - 
+     - 0
+     - recovery +1.23; power 297.8 mW
+     - Core ready after the APB reset
+   * - release 3.0 region with core ready
+     - rtu_region_lp
+     - sign-off, setup and hold stages
+     - +0.240
+     - 0
+     - +0.061 fast
+     - 
+     - 0
+     - power 246.2 mW
+     - Core ready after the APB reset
