@@ -481,6 +481,8 @@ pin.
 A transfer in flight when ``rst_n`` asserts, or whose first access cycle
 begins by the second ``pclk`` edge after it, ends exactly once:
 
+- A transfer that the front end refuses at once (the first two rows of the
+  refusal table) ends so, in its first access cycle.
 - A transfer whose final access cycle has begun (``pready`` high) ends as
   answered before the reset.
 - A transfer whose answer reached the front end's acknowledge synchronizer
